@@ -12,7 +12,14 @@ forms RSRQ against the RSRP that cell search supplied, and streams the
 results to the host DMA.
 
 The process is IHP SG13G2. The core clock is 117.5 MHz (8.51 ns) at the slow
-corner (1.08 V, 125 C).
+corner (1.08 V, 125 C). The mapper sustains one 128-sample frame every 652
+cycles on every lane (23.04 Msps is one sample every 5.1 cycles), with W
+open windows per carrier.
+
+The ports, the context format, the result stream, the registers and every
+handshake are specified in "Interface of the RSSI/RSRQ interference mapper".
+This document specifies the function behind them, the floorplan and the
+clocking.
 
 Levels and instances
 --------------------
@@ -48,9 +55,16 @@ Levels and instances
      - ``rssi_csr``
      - register port on ``clk_csr`` and the core-domain registers
 
+``rssi_lane`` is a hardened partition placed four times. The lanes are
+identical and take no parameter, so one hardened view serves all four, and
+everything that depends on the lane number (the bank rotation) is done in the
+top.
+
 ``OPEN_WINDOWS`` (W) is the top's only parameter, 4 by default and accepted
-from 2 to 6. Lanes take no parameter. The lane's output pacing follows the
-static input ``cfg_pace``, which the top ties to W.
+from 2 to 6. It sets the slots per carrier, the width of the crossbar's tag
+bundle and the depth of the bank queues. The sustained workload needs four
+slots, so a value below 4 cannot meet it. Lanes take no parameter. The lane's
+output pacing follows the static input ``cfg_pace``, which the top ties to W.
 
 Memories, clock gates and synchronizers are instantiated only inside their
 wrappers: ``rssi_sram_sp512x64``, ``rssi_sram_sp512x32``,
@@ -81,12 +95,74 @@ asynchronously and released through ``rssi_reset_sync`` (two stages) in its
 own domain. With ``test_mode`` at 1 the wrapper passes the reset port
 straight through. The lanes receive the synchronized core reset on ``rst_n``.
 
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``rst_core_n`` alone
+     - ``rst_csr_n`` alone
+   * - lanes: input buffers, step count, pipeline, outputs
+     - cleared
+     - unchanged
+   * - filter history, transform buffer, coefficient memory
+     - kept (not reset)
+     - unchanged
+   * - context store
+     - contents kept, the 64 context-valid flags cleared
+     - unchanged
+   * - gate: timebase, slots, window totals, refill count
+     - cleared, timebase invalid
+     - unchanged
+   * - crossbar, bank queues, readout, pending dones
+     - cleared, a record in progress ends
+     - unchanged
+   * - accumulator words
+     - cleared by the clear sweep after release
+     - unchanged
+   * - core registers
+     - reset values
+     - unchanged
+   * - register port, core side
+     - idle; a request still high is executed after the sweep
+     - unchanged; an executed request is not executed again
+   * - register port, ``clk_csr`` side
+     - unchanged
+     - ``csr_ack`` low; captured address and data kept
+
+After a core reset the banks run a clear sweep that writes zero to all 512
+words of every bank, one word a cycle, so it takes 512 cycles after the
+release. While the core is in reset or sweeping, ``ctx_ready`` is low and no
+register request is acknowledged. Contexts are valid only once written after
+the reset, so cell search rewrites them. The coefficient memory keeps its
+contents, and processing restarts when the host sets ``CTRL.run``. No window
+opens until a sample zero has loaded the timebase and the filter history has
+been refilled (section Timebase and windows).
+
+No port accepts a transfer while the logic behind it is in reset. The lanes
+take no sample while the core is in reset, ``ctx_ready`` and ``res_valid``
+are low, and no register request is acknowledged while either domain is in
+reset. What the
+ports show during and after each reset is specified in "Interface of the
+RSSI/RSRQ interference mapper", sections Context link, Result stream and
+Register port.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
 In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
-are 1 and both clocks run at 25 MHz (40 ns). Every flip-flop except the first
+are 1 and both clocks run at 25 MHz (40 ns). In ``shift`` the reset
+synchronizers pass their ports through and both reset ports are held
+inactive, so shifting never resets a chain. Every flip-flop except the first
 stage of each synchronizer is on a scan chain: four chains per lane, four on
-``clk_core`` and one on ``clk_csr`` at the top (21 in all). The clock gate is
-``sg13g2_slgcp_1`` behind ``rssi_clock_gate``, with its test enable on
-``scan_en``.
+``clk_core`` and one on ``clk_csr`` at the top (21 in all). Top chain
+``4 L + i`` is chain ``i`` of lane L (0 to 15), chains 16 to 19 are the top's
+``clk_core`` chains and chain 20 is the ``clk_csr`` chain. The chains of one
+level are balanced to within one flip-flop. The chain lengths come from the
+first synthesis run with scan. The clock gate is ``sg13g2_slgcp_1`` behind
+``rssi_clock_gate``, with its test enable on ``scan_en``.
 
 Numerics
 --------
@@ -98,8 +174,11 @@ N)))``, so that 1, -1, j and -j are exact (32768 is stored in 17 bits). A
 complex product ``(a + jb)(c + jd)`` is formed exactly as ``(ac - bd) + j(ad +
 bc)`` before any shift.
 
-Samples. ``in_iq[31:16]`` is I and ``in_iq[15:0]`` is Q. Sample ``n`` of the
-timebase belongs to frame ``m = n div 128`` at position ``b = n mod 128``.
+Samples. ``in_iq[31:16]`` is I and ``in_iq[15:0]`` is Q. The filter numbers a
+lane's samples in the order its steps take them: sample ``n`` is branch ``b =
+n mod 128`` of frame ``m = n div 128`` ("Interface of the RSSI/RSRQ
+interference mapper", section Lane inputs). The timebase of section Timebase
+and windows is counted separately.
 
 Polyphase filter. The prototype ``h[0..1023]`` is 16-bit signed. For frame
 ``m`` and branch ``b``::
@@ -133,16 +212,6 @@ transform buffer (word ``n`` of the half holds ``v_n``, I in bits 31:16).
 
 Bin power. ``P = floor((I^2 + Q^2) / 2^10)``, 22 bits unsigned.
 
-Pairs. Pair ``p = 8 u + w`` (0..63, in output order) carries bins ``2k`` and
-``2k + 1`` with ``k = u + 8 w``. ``upd_power[21:0]`` is bin ``2k`` and
-``upd_power[43:22]`` bin ``2k + 1``. Bin ``b`` lies at ``b x 180 kHz`` for
-``b < 64`` and ``(b - 128) x 180 kHz`` otherwise.
-
-Accumulators. Lane ``L`` sends pair ``p`` to bank ``(p + 2L) mod 8``, word
-``128 L + 8 c + floor(p / 8)`` for cell ``c``. Bits 31:0 accumulate bin
-``2k`` and bits 63:32 bin ``2k + 1``, modulo 2^32 (the width bound below
-shows that no sum wraps).
-
 dB. For ``x >= 1``: ``e`` is the position of the leading one (0..31), ``f``
 is the eight bits below it (zero-filled), ``lg(x) = 256 e + LUT[f]`` with
 ``LUT[f] = round(256 log2(1 + f / 256))``, and ``db(x) = floor(lg(x) * 3083 /
@@ -153,86 +222,171 @@ Results. For a completed cell with ``F`` accumulated frames and RSRP ``R``
 rssi_b)``, both signed 16-bit in 1/256 dB. When ``acc_b`` is 0, ``rssi_b`` is
 -32768 and ``rsrq_b`` is 32767.
 
-Cell contexts
+Lane pipeline
 -------------
 
-A context write is one 64-bit beat on the ``ctx_*`` link.
+Every lane unit is scheduled against 652 cycles a frame. What the lane shows
+at its ports (steps, status, enable and the timing of its updates) is
+specified in "Interface of the RSSI/RSRQ interference mapper", section Lane
+ports.
+
+Input buffer and steps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer holds eight samples. The top starts a step only when every
+enabled lane holds two samples, so the lanes run in lockstep. With steps at
+least 10 cycles apart, 64 steps take at least 640 of the 652 cycles. A lane
+whose carrier is switched off is taken out of the step condition by its
+enable bit, so a stopped carrier does not stall the others.
+
+Filter step
+~~~~~~~~~~~
+
+The filter history (512x64, single port) holds 1024 samples, two per word.
+One step processes a branch pair with seven word reads and one word write on
+the history port, in at least 10 cycles. Four real multipliers form the 16
+complex-by-real products of a step (32 real products) in eight cycles. Cycle
+0 is the cycle in which ``coef_step`` is high at the lane's port.
 
 .. list-table::
    :header-rows: 1
 
-   * - bits
-     - field
-     - meaning
-   * - 5:0
-     - index
-     - carrier in 5:4, cell in 3:0
-   * - 25:6
-     - offset
-     - start of the cell's pattern period, in samples of the timebase
-   * - 26
-     - numerology
-     - 0: 15 kHz, 7 symbols a 0.5 ms slot; 1: 30 kHz, 14 symbols a slot
-   * - 40:27
-     - mask
-     - reference symbols in the first slot of the period (bit i: symbol i)
-   * - 46:41
-     - period
-     - period in slots of 0.5 ms, minus 1; must divide 40 slots (20 ms)
-   * - 51:47
-     - count
-     - windows per measurement, 1..31; 0 disables measuring
-   * - 52
-     - enable
-     - the cell is tracked
-   * - 63:53
-     - rsrp
-     - RSRP from cell search, signed, 1/8 dB
+   * - cycle
+     - history port
+     - ``coef_data`` at the port
+     - multipliers
+   * - 0
+     - idle
+     -
+     - (two samples popped)
+   * - 1
+     - read tap 1 (frame ``m - 1``)
+     - tap 0
+     -
+   * - 2 to 7
+     - read taps 2 to 7
+     - taps 1 to 6
+     - taps 0 to 5
+   * - 8
+     - write the new word (frame ``m``)
+     - tap 7
+     - tap 6
+   * - 9
+     - idle
+     -
+     - tap 7
 
-Symbol lengths at 23.04 Msps: 15 kHz, symbol 0 is 1656 samples and symbols 1
-to 6 are 1644; 30 kHz, symbol 0 is 834 and symbols 1 to 13 are 822. A slot is
-11520 samples.
+A read issued in cycle ``t`` is captured at the memory's pins at the end of
+cycle ``t + 1``, and a coefficient word is registered at the lane's pins, so
+both operands of tap ``t`` are ready in cycle ``t + 2``. The new word goes to
+history slot ``m mod 8``, which holds frame ``m - 8`` and is read by no step
+of frame ``m``. The next step's first read falls in its own cycle 1, at the
+earliest cycle 11.
 
-Windows
--------
+Transform schedule
+~~~~~~~~~~~~~~~~~~
 
-The bin powers of frame ``m`` are built from samples ``128 (m - 7)`` to ``128
-m + 127``. Frame ``m`` is given the centre sample ``c_m = 128 m - 384``. A
-frame belongs to a window of a cell when ``c_m`` lies inside a reference
-symbol of that cell, so a frame belongs to at most one window of a cell, and a
-window is the run of frames whose centres lie in one reference symbol.
+The transform buffer (two-port 256x32, port A reads and port B writes) is
+split into two halves of 128 words. The filter fills one half with frame
+``m + 1`` while the transform works on frame ``m`` in the other. The fill
+writes ``v_n`` for ``n < 64``, and for ``n >= 64`` reads back ``v_(n-64)`` and
+writes ``A`` and ``B`` (the merged radix-2 pass).
 
-The timebase counts samples modulo 20 ms (460800 samples) from sample zero,
-which the front end marks by raising ``lane_sync`` with each lane's sample
-zero (every lane flags the first valid sample it takes while ``lane_sync`` is
-high). The top loads the timebase from the ``stat_sync`` flags of the
-lowest-numbered enabled lane. Timing offsets count from sample zero. Each
-step advances the timebase by 2 plus the largest number of samples that any
-enabled lane dropped since the previous step, so that a stalled lane does not
-shift the windows of the others. After reset, after any dropped sample and
-after a change of the enabled lanes, no window opens until 1024 samples (512
-steps) have passed, because the filter history is not continuous before
-that.
+.. list-table::
+   :header-rows: 1
 
-Slots. Each carrier has W slots. A window takes a free slot at its first
-frame and holds it to its last. A window that finds no slot is skipped whole
-and counted once on that carrier's slot-skip counter.
+   * - phase
+     - port A reads
+     - port B writes
+   * - fill, steps ``q = 0`` to 31
+     - 0
+     - 64
+   * - fill, steps ``q = 32`` to 63, radix 2
+     - 64
+     - 128
+   * - first radix-8 pass
+     - 128
+     - 128
+   * - last radix-8 pass
+     - 128
+     - 0
+   * - total a frame
+     - 320
+     - 320
 
-Measurements. A cell's measurement completes at the end of a window that
-brings its window total to the context's count or more, unless the next
-reference symbol of the cell directly follows that window's symbol, in which
-case it completes at the end of the last adjacent window. The readout then
-reads and clears the cell's 64 words. A window of that cell that reaches the
-banks before the clear has finished is skipped and counted on the carrier's
-readout-skip counter.
+The 640 accesses a frame take 49% of the 2 x 652 port slots, within the bound
+of 85% (1,108 slots), and each port is busy 320 of 652 cycles. The fill takes
+its slots at fixed times after each step, and the transform uses the rest, so
+the schedule depends only on the step times.
 
-A context write to a cell whose measurement is in progress ends that
-measurement with no result and clears its words before the new context takes
-effect. A context write to a cell whose measurement has completed is held
-(``ctx_ready`` low) until that cell's readout and clear have finished.
+The cycle budget counts from the edge of the step with ``q = 63`` of frame
+``m``:
 
-Accumulate path
----------------
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle, at most
+   * - last filter output of the frame, radix 2 written
+     - 16
+   * - first radix-8 pass written
+     - 147
+   * - pair 0 leaves the lane (last pass for ``u = 0``, power)
+     - 155
+   * - pair 63 leaves the lane, ``155 + 63 (W + 1)``
+     - 470 at W = 4, 596 at W = 6
+
+The first radix-8 pass cannot wait for the fill to end. During the pass the
+next frame's fill takes two of every ten write slots, so its 128 writes need
+about 160 cycles, and a pass started at cycle 16 would put pair 63 beyond 600
+cycles at W = 6. Group ``r`` of both halves reads only words that are final
+after step ``60 + floor(r / 2)``, so groups 0 and 1 start after step 60 and
+the pass overlaps the last three steps of the fill. The last pass for ``u``
+needs output ``u`` of all 16 groups, so each group writes its ``u = 0``
+output first.
+
+The transform of every frame, including its paced output, ends within 600
+cycles of the step with ``q = 63``. The gate relies on this, because it
+issues the done of a measurement that ends with frame ``m`` when it decides
+frame ``m + 1``, at least 640 cycles after that step. By then pair 63 has
+left the lane and its last queued write (latency 15 at W = 6) has reached the
+bank. The lane unit test of the transform measures this budget.
+
+Bin power and pacing
+~~~~~~~~~~~~~~~~~~~~
+
+The last pass feeds the power unit, which forms ``P`` of two bins and emits
+one pair update from the lane's output register (E0) at its north edge. The
+top ties ``cfg_pace`` to W, so pair updates leave at least ``W + 1`` cycles
+apart, 64 pairs take at least 320 cycles at W = 4 and each bank has two port cycles in every ``2 W + 2`` left
+for the readout (section Accumulate pipeline).
+
+Pairs and bank map
+------------------
+
+Pair ``p = 8 u + w`` (0..63, in output order) carries bins ``2k`` and ``2k +
+1`` with ``k = u + 8 w``. ``upd_power[21:0]`` is bin ``2k`` and
+``upd_power[43:22]`` bin ``2k + 1``. Bin ``b`` lies at ``b x 180 kHz`` for
+``b < 64`` and ``(b - 128) x 180 kHz`` otherwise.
+
+Lane ``L`` sends pair ``p`` to bank ``(p + 2L) mod 8``, word ``128 L + 8 c +
+floor(p / 8)`` for cell ``c``. Bits 31:0 accumulate bin ``2k`` and bits 63:32
+bin ``2k + 1``, modulo 2^32 (section Fixed-point widths shows that no sum
+wraps).
+
+For one lane and cell the 64 pairs fill eight words in each of the eight
+banks, and over 4 lanes and 16 cells every one of the 512 words of every bank
+is used exactly once. Because the lanes run in lockstep, pair ``p`` of all
+four lanes leaves in the same cycle and goes to banks ``p``, ``p + 2``, ``p +
+4`` and ``p + 6`` (mod 8), four different banks. A bank receives pairs only in
+slots whose ``p`` has its parity, so one lane's pair at most every second pair
+slot.
+
+The readout sends bins ``2k`` and ``2k + 1`` as beat ``1 + k`` of the record,
+from the word of pair ``p = 8 (k mod 8) + floor(k / 8)``.
+
+Accumulate pipeline
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -262,223 +416,560 @@ Accumulate path
      - add and write back
      - bank macro
 
-An update that finds its bank idle is written six cycles after it leaves the
-lane (cycle 0 is the cycle in which ``upd_valid`` is high at the lane port;
-cycle 6 is the cycle in which the bank macro's ``A_WEN`` is high with that
-address). The j-th read-modify-write of one pair (j from 0) is written at
-cycle ``6 + 4 floor(j / 2) + (j mod 2)``: the port runs read, read, write,
-write.
+Latency counts clock edges from the edge that loads the lane's output
+register (E0) to the edge at which the bank macro writes the sum (E6, with
+``A_MEN`` and ``A_WEN`` high and the update's address at its pins). An update
+that finds its bank idle is written at latency 6. The j-th read-modify-write
+of one pair (j from 0) is written at latency ``6 + 4 floor(j / 2) + (j mod
+2)``, since the port runs read, read, write, write. The updates of one pair
+are ordered by slot, lowest first, so at four open windows they are written
+at 6, 7, 10 and 11. The add and write-back is fixed to one cycle after the
+registered read data.
 
-Lane interface
---------------
+A latency of 6 for an update that finds its bank idle is the limit's case
+without contention, one cycle inside the limit of 7, for every lane and bank.
+The other updates of the same pair queue behind it on the single port, and no
+fixed map of cells to banks avoids that. The accumulate-latency test
+measures from each lane's ``upd_*`` port to the bank macro's write pins,
+which exist in the RTL and in the routed netlist alike.
+
+A pair with W open windows needs ``2 W`` port cycles of its bank, and the
+bank's next pair comes at least ``2 W + 2`` cycles later, so accumulation
+never backs up and the queue holds at most W updates. Updates have priority
+on the bank port, and the readout and the clear sweep use the cycles left. No
+two read-modify-writes in flight share an address, because the windows of one
+pair belong to different cells and the same word recurs only one frame later.
+
+The crossbar captures a carrier's tags with that lane's pair 0 update of each
+frame (section Top unit interfaces). A pair whose carrier has no open window
+is dropped.
+
+Timebase and windows
+--------------------
+
+Timebase
+~~~~~~~~
+
+The gate keeps one timebase for all carriers. It counts samples modulo 20 ms
+(460800 samples) from sample zero, which the front end marks by raising
+``lane_sync`` on the mapper and on cell search alike. Timing offsets in the
+contexts count from the same sample zero. The top loads the timebase from the
+``stat_sync`` flags of the lowest-numbered enabled lane: at a step whose
+sample ``i`` is sample zero, that sample's timebase value becomes 0. Each
+step advances the timebase by 2 plus the largest number of samples that any
+enabled lane dropped since the previous step, so that a stalled lane does not
+shift the windows of the others.
+
+The timebase is invalid after a core reset and whenever no lane is enabled,
+and becomes valid at the next load. A load that changes the value of a valid
+timebase ends every open window with the last frame decided before the load.
+
+Frames
+~~~~~~
+
+The bin powers of a frame are built from the 1024 samples that end with its
+last sample, samples ``128 (m - 7)`` to ``128 m + 127`` of the lane's
+sequence. The frame's centre ``c`` is the timebase value of its last sample
+less 511, modulo 460800. When sample zero is sample 0 of a frame,
+``c_m = 128 m - 384``. The centre lies about four frames (the prototype's
+group delay) before the frame's own samples, and the gate decides a frame
+after its last step, which accounts for the transform's frame.
+
+Reference symbols
+~~~~~~~~~~~~~~~~~
+
+Symbol lengths at 23.04 Msps: 15 kHz, symbol 0 is 1656 samples and symbols 1
+to 6 are 1644; 30 kHz, symbol 0 is 834 and symbols 1 to 13 are 822. A slot is
+11520 samples. Symbol ``i`` of a slot begins at ``1656 + 1644 (i - 1)`` at 15
+kHz and at ``834 + 822 (i - 1)`` at 30 kHz, for ``i >= 1``.
+
+For a cell with a valid context, let ``x = (c - offset) mod 460800``, the slot
+``k = floor(x / 11520)`` (0 to 39) and the position ``r = x mod 11520``. The
+frame's centre lies in reference symbol ``i`` of the cell when ``k mod
+(period + 1) = 0``, ``r`` lies in symbol ``i`` and mask bit ``i`` is 1. At 15
+kHz only mask bits 0 to 6 are used. When ``period + 1`` divides 40, as the
+context format requires, the pattern repeats every period. For other values
+it follows the same formula and restarts at every wrap of ``x``.
+
+Windows and slots
+~~~~~~~~~~~~~~~~~
+
+A frame belongs to a window of a cell when its centre lies inside a reference
+symbol of that cell (the centre rule). A window is the run of consecutive
+decided frames whose centres lie in one reference symbol, the same ``k`` and
+``i``. A frame therefore belongs to at most one window of a cell, and two
+windows of one cell never overlap, even on adjacent symbols. Centres are at
+least 128 samples apart, so a window has at most 13 frames.
+
+Each carrier has W slots. A window takes a free slot at its first frame and
+holds it to its last. A slot whose window's last frame is ``m`` is free for
+frame ``m + 1``. Windows that open in the same frame take free slots in
+ascending cell order, each the lowest-numbered free slot. A window that finds
+no slot is skipped whole and counted once on that carrier's slot-skip
+counter. A skipped window takes no slot and does not count toward the cell's
+window total.
+
+No window opens in these cases, and an open window goes on through them
+unless stated:
+
+* the timebase is invalid;
+* the carrier's lane is disabled when the frame is decided (an open window
+  of that carrier ends with the frame before);
+* the frame's 1024 samples include a sample taken before the last
+  discontinuity of the filter history. The discontinuities are a core reset, a
+  sample dropped by any enabled lane and a change of the enabled lanes. The
+  rule holds for 512 steps, because the history memory is not reset and is
+  not continuous before then.
+
+Measurements, readout and clearing
+----------------------------------
+
+A cell's window total counts its windows that took a slot since its
+measurement began, and ``F`` counts their frames. When a window of the cell
+ends with frame ``m``, the gate tests the measurement as it decides frame
+``m + 1``. The measurement completes with frame ``m`` when the total is at
+least the context's count and frame ``m + 1`` does not continue the cell into
+a window in the next symbol of the same slot. Otherwise it goes on.
+A measurement therefore completes only at the last of a run of adjacent
+reference symbols. A run ends at the end of a slot, and it ends early when the
+adjacent window is skipped or cannot open. The test is made only at the end
+of a window, so a context write that lowers the count has its effect at the
+end of the cell's next window and never completes a measurement at once.
+
+The gate issues the done of the completed measurement as it decides frame
+``m + 1``, with the context's RSRP (section Top unit interfaces). The readout
+reads the cell's 64 words in the banks' free port cycles, writes zero to each
+word after reading it, converts the bins to dB, forms RSRQ and streams one
+record. A done with ``done_discard`` set (a context write ended the
+measurement) only clears the words.
+
+A cell waits for its read and clear (its ``clear_busy`` bit is set) from the
+decision that issues its done until its last word is cleared. A window of the
+cell whose first frame is decided while the cell waits, including the
+decision that issues the done, is skipped and counted once on the carrier's
+readout-skip counter. Which windows meet a waiting cell depends on how far the
+readout has come, so a test accounts for each window of the cell either in a
+record or on the counter.
+
+Readout rate. The eight beats ``1 + k`` to ``8 + k`` for ``k`` a multiple of
+8 come from one bank, so the readout reads one bank's eight words while it
+clears the eight words of the bank before. With idle banks a record takes
+about 70 cycles. While every carrier has W windows open, a bank has two free
+port cycles in ten at W = 4, and a record takes about 320 cycles. At most 4W
+measurements complete with one frame, because each needs a window that ends
+there. With ``res_ready`` held high at W = 4, the readout finishes about 5.7
+records a frame under full accumulation (326 idle cycles at 70 and 326 busy
+cycles at 320), so the 16 records of one frame take about 2.8 frames, and
+about 1.7 frames without other accumulation. These rates are estimates until
+the adjacent-symbol run measures them. A cell whose next window's first frame
+comes at least five frames after the last frame of its completing window
+never loses a window to the readout, and three frames suffice while no other
+cell accumulates. This covers the LTE CRS patterns of one, two and four ports
+(symbols 0 and 4, or 0, 1 and 4, completing at 1), the NR SSB bursts of four
+adjacent symbols, which complete at their last symbol, and the sustained
+workload. Results backpressure delays the readout without limit. Its effects
+are specified in "Interface of the RSSI/RSRQ interference mapper", section
+Result stream.
+
+A context write to a cell is applied as that document's section Context link
+states. In the gate, a write that takes effect while the cell's measurement
+is in progress ends the measurement with no result at the last frame before
+it and issues a done with ``done_discard``. A write to a cell that waits for
+its read and clear is held in the context store.
+
+Top unit interfaces
+-------------------
+
+The gate decides frame ``m`` once the step with ``q = 63`` of frame ``m`` has
+been issued, and presents its tags from then until it decides the next frame.
+The crossbar captures the tags with the pair 0 update of each frame and keeps
+them for that frame's 64 pairs. A lane's pair 0 of frame ``m`` leaves the lane
+at least 16 cycles after that step, and the gate needs at most 80 cycles to
+decide a frame, so the crossbar waits for ``tag_ready``, which is high from
+the decision until the next decision starts.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - dir
+   * - signal
+     - from, to
      - width
      - meaning
-   * - ``clk_core``
-     - in
+   * - ``tag_ready``
+     - gate, crossbar
      - 1
-     - core clock
-   * - ``rst_n``
-     - in
-     - 1
-     - synchronized core reset, active low
-   * - ``in_iq``
-     - in
-     - 32
-     - sample, I in 31:16
-   * - ``in_valid``
-     - in
-     - 1
-     - ``in_iq`` holds a sample
-   * - ``in_sync``
-     - in
-     - 1
-     - with ``in_valid``: this sample is sample zero
-   * - ``coef_step``
-     - in
-     - 1
-     - a filter step starts; the eight coefficient words follow on
-       ``coef_data`` in the next eight cycles, tap 0 first
-   * - ``coef_data``
-     - in
-     - 32
-     - coefficient word
-   * - ``cfg_enable``
-     - in
-     - 1
-     - the lane takes samples and joins steps; low flushes the input buffer
-   * - ``cfg_pace``
-     - in
-     - 3
-     - W: pair updates leave at most once every W + 1 cycles
-   * - ``upd_valid``
-     - out
-     - 1
-     - a pair update
-   * - ``upd_pair``
-     - out
+     - the tags of the frame whose updates come next are valid
+   * - ``tag_valid``
+     - gate, crossbar
+     - 4 x W
+     - slot j of carrier L holds an open window in that frame
+   * - ``tag_cell``
+     - gate, crossbar
+     - 4 x W x 4
+     - the cell of slot j of carrier L
+   * - ``done_valid``, ``done_ready``
+     - gate, readout
+     - 1, 1
+     - a cell to read out and clear (handshake)
+   * - ``done_index``
+     - gate, readout
      - 6
-     - pair number p
-   * - ``upd_power``
-     - out
-     - 44
-     - bin powers, bin 2k in 21:0
-   * - ``stat_ready``
-     - out
+     - context index (carrier in 5:4)
+   * - ``done_discard``
+     - gate, readout
      - 1
-     - the input buffer holds two samples
-   * - ``stat_overrun``
-     - out
-     - 1
-     - one cycle per dropped sample
-   * - ``stat_sync``
-     - out
-     - 2
-     - with ``coef_step``: bit i set when sample i of the step is sample zero
-   * - ``scan_en``, ``test_mode``
-     - in
-     - 1
-     - scan controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 4
-     - scan chains
-
-``stat_*`` are registered. The top starts a step (``coef_step``) only when
-every enabled lane shows ``stat_ready``, and never two steps less than 10
-cycles apart. A lane pops two samples on ``coef_step``. Steps with ``q = 63``
-end a frame; the lane then transforms that frame while the next one fills.
-
-Top ports
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - ports
-     - width
-     - edge
-   * - lane inputs
-     - ``lane0_iq`` .. ``lane3_iq``, ``lane0_valid`` .. ``lane3_valid``,
-       ``lane_sync``
-     - 32, 1, 1
-     - south, lane 0 west to lane 3 east
-   * - context link
-     - ``ctx_valid``, ``ctx_ready``, ``ctx_data``
-     - 1, 1, 64
-     - north, west part
-   * - core clock and reset
-     - ``clk_core``, ``rst_core_n``
-     - 1
-     - north, midpoint
-   * - results
-     - ``res_valid``, ``res_ready``, ``res_data``, ``res_last``
-     - 1, 1, 64, 1
-     - east
-   * - register port
-     - ``clk_csr``, ``rst_csr_n``, ``csr_req``, ``csr_ack``, ``csr_write``,
-       ``csr_addr``, ``csr_wdata``, ``csr_rdata``
-     - 1, 1, 1, 1, 1, 12, 32, 32
-     - east
-   * - test
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 1, 1, 21, 21
-     - west
-
-Result stream
--------------
-
-A completed cell leaves as 65 beats on ``res_*``, the header first and
-``res_last`` on the last beat.
-
-.. list-table::
-   :header-rows: 1
-
-   * - beat
-     - bits
-     - content
-   * - 0
-     - 5:0
-     - context index (carrier in 5:4, cell in 3:0)
-   * - 0
-     - 15:8
-     - windows accumulated
-   * - 0
-     - 27:16
+     - clear only, no result (a context write ended the measurement)
+   * - ``done_frames``
+     - gate, readout
+     - 12
      - frames accumulated ``F``
-   * - 0
-     - 47:32
-     - ``32 R``, the RSRP in 1/256 dB
-   * - 0
-     - 63:48, 31:28, 7:6
-     - zero
-   * - 1 + k (k = 0..63)
-     - 15:0, 31:16
-     - ``rssi`` and ``rsrq`` of bin ``2k``
-   * - 1 + k
-     - 47:32, 63:48
-     - ``rssi`` and ``rsrq`` of bin ``2k + 1``
+   * - ``done_windows``
+     - gate, readout
+     - 8
+     - windows accumulated
+   * - ``done_rsrp``
+     - gate, readout
+     - 11
+     - RSRP of the context, 1/8 dB
+   * - ``clear_busy``
+     - readout, gate and context store
+     - 64
+     - bit i: cell i is waiting for or in its read and clear
+   * - ``sweep_busy``
+     - banks, all
+     - 1
+     - the clear sweep after a core reset is running
 
-Registers
+The gate issues the done of a measurement that ends with frame ``m`` when it
+decides frame ``m + 1``; by then frame ``m``'s updates have drained, because
+the transform of a frame ends within 600 cycles of its last step. Dones of one
+frame are issued in ascending context index, and the readout serves them in
+that order.
+
+Fixed-point widths
+------------------
+
+The widths of the filter, the transform and the accumulators are chosen with
+the error-bound method of "A Real Time 1080P 30FPS GMM Based Background
+Subtraction Design", section 4.3.6 (Update). Each variable is taken as its
+exact value plus a truncation error below one unit of its last bit, and the
+error of a product is bounded by the cross terms of each exact operand with
+the other's error, the product of the two errors being neglected.
+
+Filter and transform
+~~~~~~~~~~~~~~~~~~~~
+
+The derivation for the polyphase filter, the three transform passes and the
+bin power comes from the reference model and is entered here, with the error
+bound ``e_P`` of one bin power that it gives.
+
+Accumulators
+~~~~~~~~~~~~
+
+The longest measurement that the context format allows sets the width. The
+count is at most 31 windows. After the count is reached, a measurement can
+still extend over the rest of a run of adjacent reference symbols, which lies
+within one slot, so by at most 13 windows (14 symbols a slot at 30 kHz). A
+measurement has at most 44 windows. A window's frames have centres at least
+128 samples apart inside one symbol of at most 1656 samples, so a window has
+at most ``ceil(1656 / 128) = 13`` frames, and ``F`` is at most 572.
+
+A bin power is below 2^22. The sum is at most ``572 x (2^22 - 1) =
+2,399,141,316``, which is 56% of the 32-bit range (4,294,967,296), so no sum
+wraps. The bound has further margin, because the two maxima cannot meet. At
+15 kHz a run has at most 7 symbols (37 windows of 13 frames, ``F`` at most
+481), at 30 kHz a window has at most 7 frames (``F`` at most 308), and
+``|I|`` and ``|Q|`` below 2^15 keep ``P`` at or below 2^21. ``F`` fits the
+12 bits of ``done_frames`` and of the record's header, and 44 windows fit 8
+bits.
+
+The accumulation adds no error of its own, since every bin power is an
+integer and the sum is exact. The error of an accumulator is at most ``F
+e_P``, and the mean ``acc / F``, whose dB value the readout forms, keeps the
+bound ``e_P`` of a single bin power.
+
+Floorplan
 ---------
 
-Core-domain registers, 32 bits, at byte addresses (``csr_addr[1:0]`` is
-ignored). Unlisted addresses read 0 and ignore writes.
+The block is a 4:1 strip between the digital front end to the south and the
+cell-search block to the north. The four lanes stand in lane order along the
+south edge, and the top's memories and logic fill the band above them.
+
+Outline
+~~~~~~~
+
+The outline is derived from the cell estimates at 54% utilization, counting
+the memories as placed area, at about 20 um² a cell after scan.
 
 .. list-table::
    :header-rows: 1
 
-   * - address
-     - name
-     - access
+   * - item
      - content
-   * - 0x000
-     - ``CTRL``
-     - rw
-     - bit 0 ``run``; bits 7:4 lane enables
-   * - 0x004
-     - ``STATUS``
-     - r
-     - bit 0 clear sweep busy; bit 1 running; bit 2 history refilled
-   * - 0x008
-     - ``COEF_ADDR``
-     - rw
-     - bits 8:0 coefficient word address
-   * - 0x00C
-     - ``COEF_DATA``
-     - w
-     - writes the word at ``COEF_ADDR`` and increments it; ignored while
-       ``run`` is 1
-   * - 0x010 + 4 L
-     - ``SLOT_SKIP[L]``
-     - r, write clears
-     - windows of carrier L skipped for lack of a slot
-   * - 0x020 + 4 L
-     - ``READ_SKIP[L]``
-     - r, write clears
-     - windows of carrier L skipped because its clear had not finished
-   * - 0x030 + 4 L
-     - ``OVERRUN[L]``
-     - r, write clears
-     - samples dropped by lane L
-   * - 0x040
-     - ``FRAMES``
-     - r
-     - frames processed since reset, wrapping
+     - area
+   * - lane, cells
+     - 17,000 x 20 um²
+     - 340,000 um²
+   * - lane, memories
+     - 512x64 (784.48 x 191.34 um) and 256x32 two-port (702.83 x 136.97 um)
+     - 246,369 um²
+   * - lane at 54%
+     -
+     - 1,085,900 um²
+   * - top, cells
+     - 15,000 x 20 um²
+     - 300,000 um²
+   * - top, memories
+     - 8 x 512x64, 512x32 (416.64 x 191.34 um), 64x64 (784.48 x 64.36 um)
+     - 1,331,027 um²
+   * - top at 54%
+     -
+     - 3,020,420 um²
+   * - south port band
+     - 20 um x 5,500 um
+     - 110,000 um²
+   * - lane channels
+     - 3 x 36 um x 808 um
+     - 87,264 um²
+   * - total
+     -
+     - 7,561,284 um²
 
-Register port handshake: the host raises ``csr_req`` with ``csr_write``,
-``csr_addr`` and ``csr_wdata`` stable, and holds them until ``csr_ack`` rises;
-``csr_rdata`` is valid while ``csr_ack`` is high after a read; the host then
-lowers ``csr_req`` and the port lowers ``csr_ack``. Address and data are
-captured in flip-flops that no reset clears and that stay frozen until the
-core has seen the request fall. A reset of the register-port domain alone
-never changes a core register. After a core reset alone, a ``csr_req`` that
-is still high is executed once, after the clear sweep, and acknowledged. No
-core register request is acknowledged while the core is in reset or
-sweeping.
+A 4:1 strip of that area is about 5,500 x 1,375 um. The lanes take the width
+less three 36 um channels and 10 um at each end, ``(5,500 - 108 - 20) / 4 =
+1,343`` um, and their area then sets their height, ``1,085,900 / 1,343 = 808``
+um. The band above the lanes is ``1,375 - 20 - 808 = 547`` um. The outline is
+fixed at RTL freeze from the measured cell area. The measured cell counts and
+areas come from the first synthesis run and are entered here.
+
+Lanes
+~~~~~
+
+The four lanes sit in lane order along the south edge, above a 20 um band of
+top rows, with 36 um channels between them. Inside a lane the history memory
+sits at the south-west corner, mirrored so that its pins face north, and the
+transform buffer at the north-west corner with its pins facing south. The
+logic fills the 480 um band between them and the 558 um column beside them,
+where the ``in_*`` pins enter from the south and the ``upd_*``, ``coef_*``,
+``cfg_*``, ``stat_*``, ``clk_core``, ``rst_n`` and ``scan_*`` pins leave to
+the north. Lanes 0 and 1 are placed R0 and lanes 2 and 3 mirrored (MY), so the
+four logic columns lie at about 1,074, 2,453, 3,047 and 4,426 um and are
+symmetric about the strip's centre at 2,750 um.
+
+Top band
+~~~~~~~~
+
+From south to north the strip holds these rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - height
+     - content
+   * - south port band
+     - 20 um
+     - lane input port buffers and the ``lane_sync`` route
+   * - lanes
+     - 808 um
+     - ``u_lane0`` to ``u_lane3``
+   * - receive channel
+     - 40 um
+     - E1 registers, coefficient broadcast stages, ``stat_*`` and ``cfg_*``
+       registers of each lane
+   * - bank row S
+     - 191.34 um
+     - two banks MX, ``u_coef`` R0, two banks MX
+   * - crossbar channel
+     - 120 um
+     - ``u_xbar``, E2, E3 and E5 registers, adders, bank queues
+   * - bank row N
+     - 191.34 um
+     - four banks R0, pins down
+   * - gap to the north edge
+     - 4.3 um
+     - routing
+
+Bank row N is 3,138 um wide and row S 3,555 um, both centred on the strip, so
+the farthest lane-to-bank route is about 3.1 to 3.5 mm for lane 0 and for
+lane 3 alike. The coefficient store sits in the middle of row S with its pins
+facing the lanes, about 1.7 mm from the logic columns of lanes 0 and 3 and 0.3
+mm from those of lanes 1 and 2. The context store and the gate take the west
+end (973 um beside row S) near the context pins, and the readout and register
+port take the east end near their pins. Memories are placed only as R0 or MX,
+so their supply pins stay upright on Metal4.
+
+Channels
+~~~~~~~~
+
+The channels are the memories' keep-outs. The receive channel and the
+crossbar channel face pins, and the memories' pinless sides abut the north
+edge or each other with only a routing gap.
+
+* The south band holds one buffer for each of the 133 lane input ports, under
+  its pin and above its lane, and the route of ``lane_sync`` from the
+  strip's centre to the four lanes. Five rows of 3.78 um and the edge margin
+  make 20 um.
+* The lane channels carry only the top's supply straps and routes between
+  the lanes. Their 36 um is what the strip's width leaves, within the limit
+  of 40 um.
+* The receive channel holds about 92 registers for each lane (51 for E1, 33
+  for the broadcast stage, 8 for ``stat_*`` and ``cfg_*``). At 63.5 um² a
+  scan flip-flop, half again for buffers and 54% utilization this needs about
+  16,000 um² over a 558 um logic column, 29 um, and the channel is 40 um
+  (ten rows and the keep-out to ``u_coef``'s pins).
+* The crossbar channel holds about 7,400 cells: for each bank a request
+  register and queue (55 bits each, W + 1 entries), 64 read-data flops and
+  two 32-bit adders, and for each lane an E2 transit register and the
+  crossbar's multiplexers. At 20 um² a cell and 54% this is about 274,000 um²,
+  77 um over the 3,555 um of row S. The channel is 120 um so that the 140 pins
+  of each bank edge and the hold buffers left after the memory clock advance
+  have room.
+
+The band is judged at global route before anything else moves. Channel
+utilization and global-route overflow come from the first placement run and
+are entered here.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+   * - south
+     - lane inputs, lane 0 west to lane 3 east, each above its lane;
+       ``lane_sync`` at the centre
+     - 133
+   * - north, west part
+     - context link
+     - 66
+   * - north, midpoint
+     - ``clk_core``, ``rst_core_n``
+     - 2
+   * - east
+     - results and register port
+     - 148
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 44
+
+Power grid
+~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5, with their supply grid on
+Metal5 and TopMetal1 and their supply pins on TopMetal1. The top routes
+signals up to TopMetal1 and uses TopMetal2 for supply only. Every memory gets
+Metal5 straps across its Metal4 supply pins. The static IR-drop limit of 3%
+per rail is split as 1.5% inside a lane and 1.5% in the top, since a lane's
+drop adds to the top's drop at its supply pins. The measured drops come from
+the first power-grid run and are entered here.
+
+Clocking and timing budgets
+---------------------------
+
+``clk_core`` enters at the north midpoint. The top's tree drives the top's
+registers, its ten memories and the four lanes' clock pins on their north
+edges. Each lane's internal tree is built with the lane, and the top's tree
+is balanced against the lane's insertion delay, so that the registers on
+either side of a lane boundary (E0 and E1, the broadcast stage and the lane's
+coefficient register) see the same clock. ``clk_csr`` enters on the east edge
+and clocks only the register port's own flip-flops. The lane's insertion
+delay and the top's skew at the lane boundary come from the first clock-tree
+run and are entered here.
+
+Memory timing
+~~~~~~~~~~~~~
+
+Every memory's read data is captured in flip-flops placed at its pin edge,
+with no logic in front of them. At the slow corner read data arrives after
+the memory's clock as the table gives, against 8.51 ns less 0.255 ns of
+uncertainty (8.255 ns) and 5% OCV on the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - read data
+     - with 5% OCV
+     - margin
+     - margin, clock 0.4 ns early
+   * - 512x64 (history, banks)
+     - 6.42 ns
+     - 6.74 ns
+     - 1.51 ns
+     - 1.91 ns
+   * - 512x32 (coefficients)
+     - 6.38 ns
+     - 6.70 ns
+     - 1.56 ns
+     - 1.96 ns
+   * - 256x32 two-port (transform)
+     - 5.25 ns
+     - 5.51 ns
+     - 2.74 ns
+     - 3.14 ns
+   * - 64x64 (contexts)
+     - 5.15 ns
+     - 5.41 ns
+     - 2.85 ns
+     - 3.25 ns
+
+The margin covers the capture flip-flop's setup, the short wire to it and
+the clock skew. The memories' inputs need up to 0.85 ns of hold at the slow
+corner, against about 0.45 ns of a flip-flop's clock-to-output, while their
+address and data setup has several nanoseconds to spare. Each memory's clock
+pin is therefore clocked about 0.4 ns ahead of the registers around it. That
+adds 0.4 ns to every read path and takes 0.4 ns off the hold that the inputs
+need, leaving about 0.5 ns with the 50 ps hold uncertainty, close to what the
+clock-to-output gives, so most hold buffers are saved. The bank's add and
+write-back path (E5 to the memory's data pins) loses the same 0.4 ns and
+keeps about 7.4 ns for a 32-bit add. The advance reached and the number of
+hold buffers come from the first clock-tree run and are entered here.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partners' budgets apply to every port of an interface in both
+directions: 3.4 ns for the lane inputs, 3.8 ns for the context link, 4.25 ns
+for the results and 25 ns for the register port, all against the interface's
+own clock. The lane's budgets follow from the top's. A path that crosses a
+lane boundary has 8.255 ns, and the top's share is set by what lies between
+the lane's pins and the nearest top register or port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - lane constraint
+     - top's share
+     - lane's share
+   * - ``in_iq``, ``in_valid``, ``in_sync``
+     - input delay 4.6 ns
+     - 3.4 ns partner budget and 1.2 ns for the port buffer and the south
+       band (``lane_sync`` runs about 2.2 mm to the outer lanes)
+     - 3.655 ns to the first register
+   * - ``coef_step``, ``coef_data``, ``cfg_enable``, ``cfg_pace``
+     - input delay 2.5 ns
+     - register in the receive channel above the lane
+     - 5.755 ns
+   * - ``rst_n``
+     - input delay 4.0 ns
+     - the top's reset tree from ``rssi_reset_sync``
+     - 4.255 ns of reset tree, recovery included
+   * - ``upd_*``, ``stat_*``
+     - output delay 6.0 ns
+     - route to the receive channel and the register's setup
+     - 2.255 ns from the lane's clock pin, output register at the pin
+   * - ``scan_in``, ``scan_out`` (``shift``, 40 ns)
+     - input and output delay 16 ns
+     - 16 ns
+     - 24 ns less uncertainty
+
+The placed timing target is the slow corner within 5% of 8.51 ns at the first
+placement, with scan, clock gates, OCV and uncertainty. Flat timing with
+extracted parasitics across both levels is the final check of these budgets.
+The slack at each lane port comes from the first flat timing run and is
+entered here.
