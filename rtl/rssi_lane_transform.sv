@@ -1,0 +1,503 @@
+module rssi_lane_transform (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic [17:0] phase_active,
+  input  logic [17:0] phase_upper,
+  input  logic [5:0]  step_pair,
+  input  logic        step_half,
+  input  logic [31:0] branch_even,
+  input  logic [31:0] branch_odd,
+  input  logic        start,
+  input  logic        start_half,
+  input  logic        pair_taken,
+  output logic        pair_push,
+  output logic [43:0] pair_power
+);
+
+  // fill of the step in phases 9 to 18
+  logic [5:0]  fill_pair;
+  logic        fill_half;
+  logic        fill_read;
+  logic        fill_write;
+  logic        fill_load;
+  logic        fill_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pair <= 6'd0;
+      fill_half <= 1'b0;
+    end else if (phase_active[8]) begin
+      fill_pair <= step_pair;
+      fill_half <= step_half;
+    end
+  end
+
+  assign fill_read = (phase_active[9] & phase_upper[9]) | (phase_active[10] & phase_upper[10]);
+  assign fill_write = phase_active[12] | phase_active[13];
+  assign fill_load = (phase_active[12] & phase_upper[12]) | (phase_active[13] & phase_upper[13]);
+  assign fill_second = phase_active[13];
+
+  // transform sequence state
+  logic        busy;
+  logic        half;
+  logic        read_active;
+  logic        read_pass;
+  logic [3:0]  read_group;
+  logic [2:0]  read_word;
+  logic [7:0]  pass_one_writes;
+  logic        pass_one_written;
+  logic        held_full;
+  logic        held_pass;
+  logic [3:0]  held_group;
+  logic [2:0]  emit_count;
+  logic [3:0]  credit;
+  logic        last_ok;
+  logic        issue;
+  logic        window_clear;
+  logic        emit;
+  logic        emit_last;
+  logic        land;
+  logic        land_last;
+
+  assign pass_one_written = pass_one_writes[7];
+
+  // the word that completes a group is read only when the held group frees in time
+  assign last_ok = ~held_full | (~held_pass & (emit_count >= 3'd4));
+  assign issue = busy & read_active & ~fill_read & (~read_pass | pass_one_written) & ((read_word != 3'd7) | last_ok);
+
+  // a first-pass group is emitted in one burst whose writes miss every fill write and load
+  assign window_clear = ~(|phase_active[8:0]) & ~(|(phase_active[11:9] & phase_upper[11:9]));
+  assign emit = held_full & (held_pass ? (~held_group[0] | (credit != 4'd0)) : ((emit_count != 3'd0) | window_clear));
+  assign emit_last = emit & (emit_count == 3'd7);
+
+  // port A, fill read-back first
+  logic        read_req;
+  logic [7:0]  read_addr;
+  logic [31:0] read_data;
+  logic [31:0] read_word_q;
+  logic [3:1]  tag_valid;
+  logic [2:0]  tag_word [3:1];
+  logic [3:0]  tag_group [3:1];
+  logic [3:1]  tag_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_req <= 1'b0;
+      read_addr <= 8'd0;
+    end else begin
+      read_req <= fill_read | issue;
+      if (fill_read) begin
+        read_addr <= {fill_half, 1'b0, fill_pair[4:0], phase_active[10]};
+      end else if (read_pass) begin
+        read_addr <= {half, read_group[0], read_group[3:1], read_word};
+      end else begin
+        read_addr <= {half, read_group[3], read_word, read_group[2:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_word_q <= read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= 3'd0;
+      for (int i = 1; i <= 3; i++) begin
+        tag_word[i] <= 3'd0;
+        tag_group[i] <= 4'd0;
+      end
+      tag_pass <= 3'd0;
+    end else begin
+      tag_valid <= {tag_valid[2:1], issue & enable};
+      tag_word[1] <= read_word;
+      tag_group[1] <= read_group;
+      tag_pass[1] <= read_pass;
+      for (int i = 2; i <= 3; i++) begin
+        tag_word[i] <= tag_word[i-1];
+        tag_group[i] <= tag_group[i-1];
+        tag_pass[i] <= tag_pass[i-1];
+      end
+    end
+  end
+
+  assign land = tag_valid[3];
+  assign land_last = land & (tag_word[3] == 3'd7);
+
+  // reader
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      half <= 1'b0;
+      read_active <= 1'b0;
+      read_pass <= 1'b0;
+      read_group <= 4'd0;
+      read_word <= 3'd0;
+    end else if (!enable) begin
+      busy <= 1'b0;
+      read_active <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      half <= start_half;
+      read_active <= 1'b1;
+      read_pass <= 1'b0;
+      read_group <= 4'd0;
+      read_word <= 3'd0;
+    end else begin
+      if (emit_last & held_pass & (held_group == 4'd15)) begin
+        busy <= 1'b0;
+      end
+      if (issue) begin
+        read_word <= read_word + 3'd1;
+        if (read_word == 3'd7) begin
+          read_group <= read_group + 4'd1;
+          if (read_group == 4'd15) begin
+            read_pass <= 1'b1;
+            read_active <= ~read_pass;
+          end
+        end
+      end
+    end
+  end
+
+  // held group and emission
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_full <= 1'b0;
+      held_pass <= 1'b0;
+      held_group <= 4'd0;
+      emit_count <= 3'd0;
+      credit <= 4'd8;
+    end else if (!enable) begin
+      held_full <= 1'b0;
+      emit_count <= 3'd0;
+      credit <= 4'd8;
+    end else begin
+      if (land_last) begin
+        held_full <= 1'b1;
+        held_pass <= tag_pass[3];
+        held_group <= tag_group[3];
+      end else if (emit_last) begin
+        held_full <= 1'b0;
+      end
+      if (emit) begin
+        emit_count <= emit_count + 3'd1;
+      end
+      if ((emit & held_pass & held_group[0]) & ~pair_taken) begin
+        credit <= credit - 4'd1;
+      end else if (~(emit & held_pass & held_group[0]) & pair_taken) begin
+        credit <= credit + 4'd1;
+      end
+    end
+  end
+
+  // radix-8 datapath
+  logic [31:0] radix_result;
+  logic [2:1]  emit_valid;
+  logic [2:1]  emit_pass;
+  logic [3:0]  emit_group [2:1];
+  logic [2:0]  emit_index [2:1];
+
+  rssi_lane_radix8 u_radix8 (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .land           (land),
+    .land_word      (tag_word[3]),
+    .word           (read_word_q),
+    .emit           (emit),
+    .emit_index     (emit_count),
+    .product_enable (emit_valid[1]),
+    .result         (radix_result)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_valid <= 2'd0;
+      emit_pass <= 2'd0;
+      for (int i = 1; i <= 2; i++) begin
+        emit_group[i] <= 4'd0;
+        emit_index[i] <= 3'd0;
+      end
+    end else begin
+      emit_valid <= {emit_valid[1], emit & enable};
+      emit_pass <= {emit_pass[1], held_pass};
+      emit_group[1] <= held_group;
+      emit_index[1] <= emit_count;
+      emit_group[2] <= emit_group[1];
+      emit_index[2] <= emit_index[1];
+    end
+  end
+
+  // complex multiplier, shared by the radix-2 fill and the first pass
+  logic [5:0]         twiddle_exponent;
+  logic [5:0]         twiddle_index;
+  logic               twiddle_negate;
+  logic signed [16:0] twiddle_real;
+  logic signed [16:0] twiddle_imag;
+  logic               pass_one_load;
+  logic signed [16:0] branch_real;
+  logic signed [16:0] branch_imag;
+  logic signed [16:0] back_real;
+  logic signed [16:0] back_imag;
+  logic signed [16:0] mean_real;
+  logic signed [16:0] mean_imag;
+
+  assign pass_one_load = emit_valid[2] & ~emit_pass[2];
+  assign twiddle_exponent = 6'(emit_group[2][2:0] * emit_index[2]);
+  assign twiddle_index = fill_load ? {fill_pair[4:0], fill_second} : {twiddle_exponent[4:0], 1'b0};
+  assign twiddle_negate = ~fill_load & twiddle_exponent[5];
+
+  rssi_lane_twiddle u_twiddle (
+    .index     (twiddle_index),
+    .real_part (twiddle_real),
+    .imag_part (twiddle_imag)
+  );
+
+  assign branch_real = 17'(signed'(fill_second ? branch_odd[31:16] : branch_even[31:16]));
+  assign branch_imag = 17'(signed'(fill_second ? branch_odd[15:0] : branch_even[15:0]));
+  assign back_real = 17'(signed'(read_word_q[31:16]));
+  assign back_imag = 17'(signed'(read_word_q[15:0]));
+  assign mean_real = (back_real + branch_real) >>> 1;
+  assign mean_imag = (back_imag + branch_imag) >>> 1;
+
+  logic signed [16:0] factor_real;
+  logic signed [16:0] factor_imag;
+  logic signed [16:0] twiddle_held_real;
+  logic signed [16:0] twiddle_held_imag;
+  logic [3:0]         multiply_valid;
+  logic [3:0]         multiply_pass;
+  logic [3:0]         multiply_shift;
+  logic [7:0]         multiply_addr [3];
+  logic               factor_clk;
+  logic               partial_clk;
+  logic               sum_clk;
+
+  rssi_clock_gate u_factor_gate (
+    .clk       (clk),
+    .enable    (fill_load | pass_one_load),
+    .scan_en   (scan_en),
+    .gated_clk (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    if (fill_load) begin
+      factor_real <= back_real - branch_real;
+      factor_imag <= back_imag - branch_imag;
+    end else begin
+      factor_real <= 17'(signed'(radix_result[31:16]));
+      factor_imag <= 17'(signed'(radix_result[15:0]));
+    end
+    twiddle_held_real <= twiddle_negate ? -twiddle_real : twiddle_real;
+    twiddle_held_imag <= twiddle_negate ? -twiddle_imag : twiddle_imag;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid <= 4'd0;
+      multiply_pass <= 4'd0;
+      multiply_shift <= 4'd0;
+      for (int i = 0; i < 3; i++) begin
+        multiply_addr[i] <= 8'd0;
+      end
+    end else begin
+      multiply_valid <= {multiply_valid[2:0], fill_load | (pass_one_load & enable)};
+      multiply_pass <= {multiply_pass[2:0], ~fill_load};
+      multiply_shift <= {multiply_shift[2:0], fill_load};
+      if (fill_load) begin
+        multiply_addr[0] <= {fill_half, 1'b1, fill_pair[4:0], fill_second};
+      end else begin
+        multiply_addr[0] <= {half, emit_group[2][3], emit_index[2], emit_group[2][2:0]};
+      end
+      multiply_addr[1] <= multiply_addr[0];
+      multiply_addr[2] <= multiply_addr[1];
+    end
+  end
+
+  // partial products, twiddle split in a signed high part and an unsigned low byte
+  logic signed [25:0] partial_high [4];
+  logic signed [25:0] partial_low [4];
+  logic signed [34:0] product_real;
+  logic signed [34:0] product_imag;
+
+  rssi_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (multiply_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  for (genvar j = 0; j < 4; j++) begin : g_partial
+    logic signed [16:0] left;
+    logic signed [16:0] right;
+
+    assign left = (j % 2 == 1) ? factor_imag : factor_real;
+    assign right = (j == 0 || j == 3) ? twiddle_held_real : twiddle_held_imag;
+
+    always_ff @(posedge partial_clk) begin
+      partial_high[j] <= left * $signed(right[16:8]);
+      partial_low[j] <= left * $signed({1'b0, right[7:0]});
+    end
+  end
+
+  rssi_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (multiply_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  // products 0 to 3 are re*re, im*im, re*im, im*re
+  always_ff @(posedge sum_clk) begin
+    product_real <= (35'(partial_high[0]) <<< 8) + 35'(partial_low[0]) - (35'(partial_high[1]) <<< 8) - 35'(partial_low[1]);
+    product_imag <= (35'(partial_high[2]) <<< 8) + 35'(partial_low[2]) + (35'(partial_high[3]) <<< 8) + 35'(partial_low[3]);
+  end
+
+  logic signed [19:0] scaled_real;
+  logic signed [19:0] scaled_imag;
+  logic signed [15:0] twiddled_real;
+  logic signed [15:0] twiddled_imag;
+
+  assign scaled_real = multiply_shift[2] ? {product_real[34], product_real[34:16]} : product_real[34:15];
+  assign scaled_imag = multiply_shift[2] ? {product_imag[34], product_imag[34:16]} : product_imag[34:15];
+
+  rssi_lane_saturate #(.WIDTH(20)) u_saturate_real (
+    .value  (scaled_real),
+    .result (twiddled_real)
+  );
+
+  rssi_lane_saturate #(.WIDTH(20)) u_saturate_imag (
+    .value  (scaled_imag),
+    .result (twiddled_imag)
+  );
+
+  // port B, fill words first
+  logic        write_req;
+  logic [7:0]  write_addr;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_req <= 1'b0;
+      write_addr <= 8'd0;
+      pass_one_writes <= 8'd0;
+    end else begin
+      write_req <= fill_write | multiply_valid[2];
+      if (fill_write) begin
+        write_addr <= {fill_half, 1'b0, fill_pair[4:0], fill_second};
+      end else begin
+        write_addr <= multiply_addr[2];
+      end
+      if (start) begin
+        pass_one_writes <= 8'd0;
+      end else if (multiply_valid[2] & multiply_pass[2] & ~pass_one_written) begin
+        pass_one_writes <= pass_one_writes + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      if (fill_load) begin
+        write_data <= {mean_real[15:0], mean_imag[15:0]};
+      end else begin
+        write_data <= {branch_real[15:0], branch_imag[15:0]};
+      end
+    end else begin
+      write_data <= {twiddled_real, twiddled_imag};
+    end
+  end
+
+  rssi_sram_dp256x32 u_buffer (
+    .clk     (clk),
+    .rd_req  (read_req),
+    .rd_addr (read_addr),
+    .rd_data (read_data),
+    .wr_req  (write_req),
+    .wr_addr (write_addr),
+    .wr_data (write_data)
+  );
+
+  // bin power of the last pass
+  logic signed [15:0] bin_real;
+  logic signed [15:0] bin_imag;
+  logic [30:0]        square_real;
+  logic [30:0]        square_imag;
+  logic [21:0]        power;
+  logic [1:0]         power_valid;
+  logic [1:0]         power_half;
+  logic [2:0]         power_index [2];
+  logic [21:0]        even_power [8];
+  logic               bin_clk;
+  logic               square_clk;
+
+  rssi_clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (emit_valid[2] & emit_pass[2]),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    bin_real <= radix_result[31:16];
+    bin_imag <= radix_result[15:0];
+  end
+
+  rssi_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (power_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
+    square_real <= 31'(bin_real * bin_real);
+    square_imag <= 31'(bin_imag * bin_imag);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_valid <= 2'd0;
+      power_half <= 2'd0;
+      power_index[0] <= 3'd0;
+      power_index[1] <= 3'd0;
+    end else begin
+      power_valid <= {power_valid[0], emit_valid[2] & emit_pass[2] & enable};
+      power_half <= {power_half[0], emit_group[2][0]};
+      power_index[0] <= emit_index[2];
+      power_index[1] <= power_index[0];
+    end
+  end
+
+  assign power = 22'((32'(square_real) + 32'(square_imag)) >> 10);
+
+  // half 0 waits here for its partner bin of half 1
+  for (genvar w = 0; w < 8; w++) begin : g_even_power
+    logic        even_clk;
+    logic [21:0] value;
+
+    rssi_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (power_valid[1] & ~power_half[1] & (power_index[1] == w)),
+      .scan_en   (scan_en),
+      .gated_clk (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      value <= power;
+    end
+
+    assign even_power[w] = value;
+  end
+
+  assign pair_push = power_valid[1] & power_half[1];
+  assign pair_power = {power, even_power[power_index[1]]};
+
+  // schedule checks
+  assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_load && pass_one_load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_write && multiply_valid[2] && multiply_pass[2]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_read && issue));
+
+endmodule
