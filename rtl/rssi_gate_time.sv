@@ -1,0 +1,187 @@
+module rssi_gate_time (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        step,
+  input  logic        step_last,
+  input  logic [1:0]  step_sync,
+  input  logic [3:0]  lane_active,
+  input  logic [3:0]  stat_overrun,
+  output logic        frame_start,
+  output logic [3:0][21:0] frame_base,
+  output logic        frame_blocked,
+  output logic        history_refilled
+);
+
+  localparam logic [19:0] CYCLE         = 20'd460800;
+  localparam logic [9:0]  HISTORY_STEPS = 10'd512;
+  // the centre of frame m is 128 m - 384, and its last step's first sample is 128 m + 126
+  localparam logic [19:0] CENTRE_LAG    = 20'd510;
+
+  logic             step_q;
+  logic             last_q;
+  logic [8:2]       stage;
+  logic [3:0]       active_q;
+  logic [3:0]       active_last;
+  logic             lanes_changed;
+  logic [3:0]       overrun_q;
+  logic [3:0][18:0] drops;
+  logic [18:0]      drop_max;
+  logic [18:0]      drop_step;
+  logic [19:0]      sum;
+  logic [19:0]      first;
+  logic [19:0]      first_synced;
+  logic [19:0]      time_now;
+  logic [19:0]      first_reduced;
+  logic [19:0]      next_time;
+  logic [19:0]      centre;
+  logic [18:0]      centre_plain;
+  logic [18:0]      centre_synced;
+  logic [9:0]       refill;
+
+  // step notice and lane status, registered where they arrive
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q    <= 1'b0;
+      last_q    <= 1'b0;
+      active_q  <= 4'd0;
+      overrun_q <= 4'd0;
+    end else begin
+      step_q    <= step;
+      active_q  <= lane_active;
+      overrun_q <= stat_overrun;
+      if (step) begin
+        last_q <= step_last;
+      end
+    end
+  end
+
+  // stage n is high n cycles after the coefficient store issued the step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[7:2], step_q};
+    end
+  end
+
+  assign frame_start = stage[4] & last_q;
+
+  // samples dropped by each lane since the last step
+  for (genvar lane = 0; lane < 4; lane++) begin : g_drops
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drops[lane] <= 19'd0;
+      end else if (step_q) begin
+        drops[lane] <= {18'd0, overrun_q[lane]};
+      end else if (overrun_q[lane] && drops[lane] != 19'h7FFFF) begin
+        drops[lane] <= drops[lane] + 19'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    drop_max = 19'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (active_q[lane] && drops[lane] > drop_max) begin
+        drop_max = drops[lane];
+      end
+    end
+  end
+
+  // a change of the enabled lanes restarts the history count at the next step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_last   <= 4'd0;
+      lanes_changed <= 1'b0;
+    end else begin
+      active_last <= active_q;
+      if (active_q != active_last) begin
+        lanes_changed <= 1'b1;
+      end else if (stage[2]) begin
+        lanes_changed <= 1'b0;
+      end
+    end
+  end
+
+  // timebase of the step's first sample; the sync flags of the step arrive eight cycles after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_step <= 19'd0;
+      sum       <= 20'd0;
+      first     <= 20'd0;
+      time_now  <= 20'd0;
+      refill    <= 10'd0;
+    end else begin
+      if (step_q) begin
+        drop_step <= drop_max;
+      end
+      if (stage[2]) begin
+        sum <= time_now + {1'b0, drop_step};
+      end
+      if (stage[2] && (drop_step != 19'd0 || lanes_changed)) begin
+        refill <= 10'd1;
+      end else if (stage[2] && refill != HISTORY_STEPS) begin
+        refill <= refill + 10'd1;
+      end
+      if (stage[3]) begin
+        first <= first_reduced;
+      end
+      if (stage[8]) begin
+        time_now <= next_time;
+      end
+    end
+  end
+
+  always_comb begin
+    first_reduced = sum;
+    if (sum >= 2 * CYCLE) begin
+      first_reduced = sum - 2 * CYCLE;
+    end else if (sum >= CYCLE) begin
+      first_reduced = sum - CYCLE;
+    end
+  end
+
+  always_comb begin
+    first_synced = first;
+    if (step_sync[0]) begin
+      first_synced = 20'd0;
+    end else if (step_sync[1]) begin
+      first_synced = CYCLE - 20'd1;
+    end
+  end
+
+  assign next_time = (first_synced >= CYCLE - 20'd2) ? first_synced + 20'd2 - CYCLE : first_synced + 20'd2;
+  assign centre    = (first < CENTRE_LAG) ? first + CYCLE - CENTRE_LAG : first - CENTRE_LAG;
+
+  // frame values change only at a frame's last step and hold until the next one
+  always_comb begin
+    centre_synced = centre_plain;
+    if (step_sync[0]) begin
+      centre_synced = 19'(CYCLE - CENTRE_LAG);
+    end else if (step_sync[1]) begin
+      centre_synced = 19'(CYCLE - CENTRE_LAG - 20'd1);
+    end
+  end
+
+  // the centre plus 0 to 3 cycles of the timebase, so that a cell's distance takes one subtraction
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_plain  <= 19'd0;
+      frame_blocked <= 1'b1;
+      frame_base    <= '0;
+    end else begin
+      if (stage[4] && last_q) begin
+        centre_plain  <= centre[18:0];
+        frame_blocked <= (refill != HISTORY_STEPS);
+      end
+      if (stage[8] && last_q) begin
+        for (int k = 0; k < 4; k++) begin
+          frame_base[k] <= {3'd0, centre_synced} + 22'(k * 460800);
+        end
+      end
+    end
+  end
+
+  assign history_refilled = (refill == HISTORY_STEPS);
+
+endmodule
