@@ -35,7 +35,7 @@ module rssi_lane (
   logic        active;
   logic [17:0] phase_active;
   logic [17:0] phase_upper;
-  logic [18:1] phase_last;
+  logic [19:1] phase_last;
   logic [31:0] head_first;
   logic [31:0] head_second;
 
@@ -78,11 +78,11 @@ module rssi_lane (
     if (!rst_n) begin
       phase_active[17:1] <= 17'd0;
       phase_upper[17:1] <= 17'd0;
-      phase_last <= 18'd0;
+      phase_last <= 19'd0;
     end else begin
       phase_active[17:1] <= phase_active[16:0];
       phase_upper[17:1] <= phase_upper[16:0];
-      phase_last <= {phase_last[17:1], frame_done};
+      phase_last <= {phase_last[18:1], frame_done};
     end
   end
 
@@ -111,7 +111,7 @@ module rssi_lane (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .active        (active),
-    .phase_active  (phase_active[11:1]),
+    .phase_active  (phase_active[12:1]),
     .pair          (step_pair),
     .frame         (step_frame),
     .sample_first  (head_first),
@@ -130,13 +130,14 @@ module rssi_lane (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .enable       (cfg_enable),
+    .step_next    (coef_step),
     .phase_active (phase_active),
     .phase_upper  (phase_upper),
     .step_pair    (held_pair),
     .step_half    (held_frame[0]),
     .branch_even  (branch_even),
     .branch_odd   (branch_odd),
-    .start        (phase_last[18] & cfg_enable),
+    .start        (phase_last[19] & cfg_enable),
     .start_half   (last_half),
     .pair_taken   (pair_taken),
     .pair_push    (pair_push),

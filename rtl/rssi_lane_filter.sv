@@ -3,7 +3,7 @@ module rssi_lane_filter (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        active,
-  input  logic [11:1] phase_active,
+  input  logic [12:1] phase_active,
   input  logic [5:0]  pair,
   input  logic [2:0]  frame,
   input  logic [31:0] sample_first,
@@ -24,10 +24,12 @@ module rssi_lane_filter (
   logic [63:0] operand;
   logic        samples_clk;
   logic        partial_clk;
+  logic        product_clk;
   logic        sum_clk;
   logic        result_clk;
   logic signed [23:0] partial_high [4];
   logic signed [24:0] partial_low [4];
+  logic signed [31:0] product [4];
   logic signed [34:0] sum [4];
   logic signed [15:0] result [4];
 
@@ -101,11 +103,15 @@ module rssi_lane_filter (
       partial_low[j] <= value * $signed({1'b0, coefficient[7:0]});
     end
 
+    always_ff @(posedge product_clk) begin
+      product[j] <= (32'(partial_high[j]) <<< 8) + 32'(partial_low[j]);
+    end
+
     always_ff @(posedge sum_clk) begin
-      if (phase_active[3]) begin
-        sum[j] <= 35'(partial_high[j] <<< 8) + 35'(partial_low[j]);
+      if (phase_active[4]) begin
+        sum[j] <= 35'(product[j]);
       end else begin
-        sum[j] <= sum[j] + 35'(partial_high[j] <<< 8) + 35'(partial_low[j]);
+        sum[j] <= sum[j] + 35'(product[j]);
       end
     end
 
@@ -115,9 +121,16 @@ module rssi_lane_filter (
     );
   end
 
-  rssi_clock_gate u_sum_gate (
+  rssi_clock_gate u_product_gate (
     .clk       (clk),
     .enable    (|phase_active[10:3]),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  rssi_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (|phase_active[11:4]),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
@@ -125,7 +138,7 @@ module rssi_lane_filter (
   // filtered branches, I in 31:16
   rssi_clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (phase_active[11]),
+    .enable    (phase_active[12]),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );

@@ -6,7 +6,7 @@ module rssi_lane_radix8 (
   input  logic [31:0] word,
   input  logic        emit,
   input  logic [2:0]  emit_index,
-  input  logic        product_enable,
+  input  logic [2:0]  stage_valid,
   output logic [31:0] result
 );
 
@@ -26,8 +26,6 @@ module rssi_lane_radix8 (
   logic               even_clk;
   logic               odd_clk;
   logic               held_clk;
-  logic               emit_clk;
-  logic               product_clk;
 
   assign word_real = 19'(signed'(word[31:16]));
   assign word_imag = 19'(signed'(word[15:0]));
@@ -111,8 +109,11 @@ module rssi_lane_radix8 (
   logic signed [18:0] pick_even_imag;
   logic signed [18:0] pick_odd_real;
   logic signed [18:0] pick_odd_imag;
+  logic signed [18:0] chosen_even_real;
+  logic signed [18:0] chosen_even_imag;
   logic signed [19:0] cross_real;
   logic signed [19:0] cross_imag;
+  logic [2:0]         chosen_index;
   logic signed [19:0] turned_real;
   logic signed [19:0] turned_imag;
   logic signed [19:0] direct_real;
@@ -121,35 +122,23 @@ module rssi_lane_radix8 (
   logic signed [19:0] scaled_imag;
   logic signed [19:0] direct_hold_real;
   logic signed [19:0] direct_hold_imag;
-  logic signed [34:0] product_real;
-  logic signed [34:0] product_imag;
+  logic signed [26:0] upper_real;
+  logic signed [26:0] upper_imag;
+  logic signed [27:0] lower_real;
+  logic signed [27:0] lower_imag;
   logic signed [35:0] total_real;
   logic signed [35:0] total_imag;
   logic signed [15:0] result_real;
   logic signed [15:0] result_imag;
+  logic               emit_clk;
+  logic               turn_clk;
+  logic               product_clk;
+  logic               total_clk;
 
   assign pick_even_real = held_even_real[emit_index[1:0]];
   assign pick_even_imag = held_even_imag[emit_index[1:0]];
   assign pick_odd_real = held_odd_real[emit_index[1:0]];
   assign pick_odd_imag = held_odd_imag[emit_index[1:0]];
-
-  always_comb begin
-    if (emit_index[0]) begin
-      cross_real = 20'(pick_odd_real) + 20'(pick_odd_imag);
-      cross_imag = 20'(pick_odd_imag) - 20'(pick_odd_real);
-    end else begin
-      cross_real = 20'(pick_odd_real);
-      cross_imag = 20'(pick_odd_imag);
-    end
-  end
-
-  rssi_lane_rotate #(.WIDTH(20)) u_rotate_output (
-    .turn      (emit_index[2:1]),
-    .in_real   (cross_real),
-    .in_imag   (cross_imag),
-    .out_real  (turned_real),
-    .out_imag  (turned_imag)
-  );
 
   rssi_clock_gate u_emit_gate (
     .clk       (clk),
@@ -158,38 +147,70 @@ module rssi_lane_radix8 (
     .gated_clk (emit_clk)
   );
 
+  // select and cross sum
   always_ff @(posedge emit_clk) begin
+    chosen_index <= emit_index;
+    chosen_even_real <= pick_even_real;
+    chosen_even_imag <= pick_even_imag;
     if (emit_index[0]) begin
-      direct_real <= 20'(pick_even_real);
-      direct_imag <= 20'(pick_even_imag);
+      cross_real <= 20'(pick_odd_real) + 20'(pick_odd_imag);
+      cross_imag <= 20'(pick_odd_imag) - 20'(pick_odd_real);
+    end else begin
+      cross_real <= 20'(pick_odd_real);
+      cross_imag <= 20'(pick_odd_imag);
+    end
+  end
+
+  rssi_lane_rotate #(.WIDTH(20)) u_rotate_output (
+    .turn      (chosen_index[2:1]),
+    .in_real   (cross_real),
+    .in_imag   (cross_imag),
+    .out_real  (turned_real),
+    .out_imag  (turned_imag)
+  );
+
+  rssi_clock_gate u_turn_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (turn_clk)
+  );
+
+  // quarter turn and the even sum
+  always_ff @(posedge turn_clk) begin
+    if (chosen_index[0]) begin
+      direct_real <= 20'(chosen_even_real);
+      direct_imag <= 20'(chosen_even_imag);
       scaled_real <= turned_real;
       scaled_imag <= turned_imag;
     end else begin
-      direct_real <= 20'(pick_even_real) + turned_real;
-      direct_imag <= 20'(pick_even_imag) + turned_imag;
+      direct_real <= 20'(chosen_even_real) + turned_real;
+      direct_imag <= 20'(chosen_even_imag) + turned_imag;
       scaled_real <= 20'sd0;
       scaled_imag <= 20'sd0;
     end
   end
 
-  // constant product by 23170
+  // constant product by 23170 = 90 * 256 + 130, in two parts
   rssi_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (product_enable),
+    .enable    (stage_valid[1]),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_real <= 35'(scaled_real) * 35'sd23170;
-    product_imag <= 35'(scaled_imag) * 35'sd23170;
+    upper_real <= 27'(scaled_real) * 27'sd90;
+    upper_imag <= 27'(scaled_imag) * 27'sd90;
+    lower_real <= 28'(scaled_real) * 28'sd130;
+    lower_imag <= 28'(scaled_imag) * 28'sd130;
     direct_hold_real <= direct_real;
     direct_hold_imag <= direct_imag;
   end
 
   // floor by 2^18 and saturate
-  assign total_real = (36'(direct_hold_real) <<< 15) + 36'(product_real);
-  assign total_imag = (36'(direct_hold_imag) <<< 15) + 36'(product_imag);
+  assign total_real = (36'(direct_hold_real) <<< 15) + (36'(upper_real) <<< 8) + 36'(lower_real);
+  assign total_imag = (36'(direct_hold_imag) <<< 15) + (36'(upper_imag) <<< 8) + 36'(lower_imag);
 
   rssi_lane_saturate #(.WIDTH(18)) u_saturate_real (
     .value  (total_real[35:18]),
@@ -201,6 +222,15 @@ module rssi_lane_radix8 (
     .result (result_imag)
   );
 
-  assign result = {result_real, result_imag};
+  rssi_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (stage_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    result <= {result_real, result_imag};
+  end
 
 endmodule

@@ -3,6 +3,7 @@ module rssi_lane_transform (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        enable,
+  input  logic        step_next,
   input  logic [17:0] phase_active,
   input  logic [17:0] phase_upper,
   input  logic [5:0]  step_pair,
@@ -16,7 +17,7 @@ module rssi_lane_transform (
   output logic [43:0] pair_power
 );
 
-  // fill of the step in phases 9 to 18
+  // fill of the step in phases 10 to 19
   logic [5:0]  fill_pair;
   logic        fill_half;
   logic        fill_read;
@@ -28,16 +29,16 @@ module rssi_lane_transform (
     if (!rst_n) begin
       fill_pair <= 6'd0;
       fill_half <= 1'b0;
-    end else if (phase_active[8]) begin
+    end else if (phase_active[9]) begin
       fill_pair <= step_pair;
       fill_half <= step_half;
     end
   end
 
-  assign fill_read = (phase_active[9] & phase_upper[9]) | (phase_active[10] & phase_upper[10]);
-  assign fill_write = phase_active[12] | phase_active[13];
-  assign fill_load = (phase_active[12] & phase_upper[12]) | (phase_active[13] & phase_upper[13]);
-  assign fill_second = phase_active[13];
+  assign fill_read = (phase_active[10] & phase_upper[10]) | (phase_active[11] & phase_upper[11]);
+  assign fill_write = phase_active[13] | phase_active[14];
+  assign fill_load = (phase_active[13] & phase_upper[13]) | (phase_active[14] & phase_upper[14]);
+  assign fill_second = phase_active[14];
 
   // transform sequence state
   logic        busy;
@@ -56,6 +57,7 @@ module rssi_lane_transform (
   logic        last_ok;
   logic        issue;
   logic        window_clear;
+  logic        load_clear;
   logic        emit;
   logic        emit_last;
   logic        land;
@@ -68,8 +70,12 @@ module rssi_lane_transform (
   assign issue = busy & read_active & ~fill_read & (~read_pass | pass_one_written) & ((read_word != 3'd7) | last_ok);
 
   // a first-pass group is emitted in one burst whose writes miss every fill write and load
-  assign window_clear = ~(|phase_active[8:0]) & ~(|(phase_active[11:9] & phase_upper[11:9]));
-  assign emit = held_full & (held_pass ? (~held_group[0] | (credit != 4'd0)) : ((emit_count != 3'd0) | window_clear));
+  assign window_clear = ~step_next & ~(|phase_active[7:0]) & ~(|(phase_active[10:8] & phase_upper[10:8]));
+
+  // a last-pass output loads the multiplier four cycles after its emission, clear of the fill loads
+  assign load_clear = ~(|(phase_active[10:9] & phase_upper[10:9]));
+
+  assign emit = held_full & (held_pass ? ((~held_group[0] | (credit != 4'd0)) & load_clear) : ((emit_count != 3'd0) | window_clear));
   assign emit_last = emit & (emit_count == 3'd7);
 
   // port A, fill read-back first
@@ -89,7 +95,7 @@ module rssi_lane_transform (
     end else begin
       read_req <= fill_read | issue;
       if (fill_read) begin
-        read_addr <= {fill_half, 1'b0, fill_pair[4:0], phase_active[10]};
+        read_addr <= {fill_half, 1'b0, fill_pair[4:0], phase_active[11]};
       end else if (read_pass) begin
         read_addr <= {half, read_group[0], read_group[3:1], read_word};
       end else begin
@@ -193,59 +199,65 @@ module rssi_lane_transform (
     end
   end
 
-  // radix-8 datapath
+  // radix-8 datapath, output four cycles after emission
   logic [31:0] radix_result;
-  logic [2:1]  emit_valid;
-  logic [2:1]  emit_pass;
-  logic [3:0]  emit_group [2:1];
-  logic [2:0]  emit_index [2:1];
+  logic [4:1]  emit_valid;
+  logic [4:1]  emit_pass;
+  logic [3:0]  emit_group [4:1];
+  logic [2:0]  emit_index [4:1];
 
   rssi_lane_radix8 u_radix8 (
-    .clk            (clk),
-    .scan_en        (scan_en),
-    .land           (land),
-    .land_word      (tag_word[3]),
-    .word           (read_word_q),
-    .emit           (emit),
-    .emit_index     (emit_count),
-    .product_enable (emit_valid[1]),
-    .result         (radix_result)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .land        (land),
+    .land_word   (tag_word[3]),
+    .word        (read_word_q),
+    .emit        (emit),
+    .emit_index  (emit_count),
+    .stage_valid (emit_valid[3:1]),
+    .result      (radix_result)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      emit_valid <= 2'd0;
-      emit_pass <= 2'd0;
-      for (int i = 1; i <= 2; i++) begin
+      emit_valid <= 4'd0;
+      emit_pass <= 4'd0;
+      for (int i = 1; i <= 4; i++) begin
         emit_group[i] <= 4'd0;
         emit_index[i] <= 3'd0;
       end
     end else begin
-      emit_valid <= {emit_valid[1], emit & enable};
-      emit_pass <= {emit_pass[1], held_pass};
+      emit_valid <= {emit_valid[3:1], emit & enable};
+      emit_pass <= {emit_pass[3:1], held_pass};
       emit_group[1] <= held_group;
       emit_index[1] <= emit_count;
-      emit_group[2] <= emit_group[1];
-      emit_index[2] <= emit_index[1];
+      for (int i = 2; i <= 4; i++) begin
+        emit_group[i] <= emit_group[i-1];
+        emit_index[i] <= emit_index[i-1];
+      end
     end
   end
 
-  // complex multiplier, shared by the radix-2 fill and the first pass
+  // complex multiplier, shared by the radix-2 fill, the first pass and the bin power
   logic [5:0]         twiddle_exponent;
   logic [5:0]         twiddle_index;
   logic               twiddle_negate;
   logic signed [16:0] twiddle_real;
   logic signed [16:0] twiddle_imag;
   logic               pass_one_load;
+  logic               power_load;
   logic signed [16:0] branch_real;
   logic signed [16:0] branch_imag;
   logic signed [16:0] back_real;
   logic signed [16:0] back_imag;
   logic signed [16:0] mean_real;
   logic signed [16:0] mean_imag;
+  logic signed [16:0] radix_real;
+  logic signed [16:0] radix_imag;
 
-  assign pass_one_load = emit_valid[2] & ~emit_pass[2];
-  assign twiddle_exponent = 6'(emit_group[2][2:0] * emit_index[2]);
+  assign pass_one_load = emit_valid[4] & ~emit_pass[4];
+  assign power_load = emit_valid[4] & emit_pass[4];
+  assign twiddle_exponent = 6'(emit_group[4][2:0] * emit_index[4]);
   assign twiddle_index = fill_load ? {fill_pair[4:0], fill_second} : {twiddle_exponent[4:0], 1'b0};
   assign twiddle_negate = ~fill_load & twiddle_exponent[5];
 
@@ -261,6 +273,8 @@ module rssi_lane_transform (
   assign back_imag = 17'(signed'(read_word_q[15:0]));
   assign mean_real = (back_real + branch_real) >>> 1;
   assign mean_imag = (back_imag + branch_imag) >>> 1;
+  assign radix_real = 17'(signed'(radix_result[31:16]));
+  assign radix_imag = 17'(signed'(radix_result[15:0]));
 
   logic signed [16:0] factor_real;
   logic signed [16:0] factor_imag;
@@ -268,6 +282,7 @@ module rssi_lane_transform (
   logic signed [16:0] twiddle_held_imag;
   logic [3:0]         multiply_valid;
   logic [3:0]         multiply_pass;
+  logic [3:0]         multiply_power;
   logic [3:0]         multiply_shift;
   logic [7:0]         multiply_addr [3];
   logic               factor_clk;
@@ -276,48 +291,57 @@ module rssi_lane_transform (
 
   rssi_clock_gate u_factor_gate (
     .clk       (clk),
-    .enable    (fill_load | pass_one_load),
+    .enable    (fill_load | pass_one_load | power_load),
     .scan_en   (scan_en),
     .gated_clk (factor_clk)
   );
 
+  // the power of bin Y is the real part of Y conj(Y); the sum stage adds the im*im product for it
   always_ff @(posedge factor_clk) begin
     if (fill_load) begin
       factor_real <= back_real - branch_real;
       factor_imag <= back_imag - branch_imag;
     end else begin
-      factor_real <= 17'(signed'(radix_result[31:16]));
-      factor_imag <= 17'(signed'(radix_result[15:0]));
+      factor_real <= radix_real;
+      factor_imag <= radix_imag;
     end
-    twiddle_held_real <= twiddle_negate ? -twiddle_real : twiddle_real;
-    twiddle_held_imag <= twiddle_negate ? -twiddle_imag : twiddle_imag;
+    if (power_load) begin
+      twiddle_held_real <= radix_real;
+      twiddle_held_imag <= radix_imag;
+    end else begin
+      twiddle_held_real <= twiddle_negate ? -twiddle_real : twiddle_real;
+      twiddle_held_imag <= twiddle_negate ? -twiddle_imag : twiddle_imag;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 4'd0;
       multiply_pass <= 4'd0;
+      multiply_power <= 4'd0;
       multiply_shift <= 4'd0;
       for (int i = 0; i < 3; i++) begin
         multiply_addr[i] <= 8'd0;
       end
     end else begin
-      multiply_valid <= {multiply_valid[2:0], fill_load | (pass_one_load & enable)};
-      multiply_pass <= {multiply_pass[2:0], ~fill_load};
+      multiply_valid <= {multiply_valid[2:0], fill_load | ((pass_one_load | power_load) & enable)};
+      multiply_pass <= {multiply_pass[2:0], ~fill_load & ~power_load};
+      multiply_power <= {multiply_power[2:0], ~fill_load & power_load};
       multiply_shift <= {multiply_shift[2:0], fill_load};
       if (fill_load) begin
         multiply_addr[0] <= {fill_half, 1'b1, fill_pair[4:0], fill_second};
       end else begin
-        multiply_addr[0] <= {half, emit_group[2][3], emit_index[2], emit_group[2][2:0]};
+        multiply_addr[0] <= {half, emit_group[4][3], emit_index[4], emit_group[4][2:0]};
       end
       multiply_addr[1] <= multiply_addr[0];
       multiply_addr[2] <= multiply_addr[1];
     end
   end
 
-  // partial products, twiddle split in a signed high part and an unsigned low byte
-  logic signed [25:0] partial_high [4];
-  logic signed [25:0] partial_low [4];
+  // partial products, twiddle split in a signed top part of five bits and three unsigned nibbles
+  logic signed [21:0] partial_top [4];
+  logic signed [20:0] partial_nibble [4][3];
+  logic signed [34:0] partial_sum [4];
   logic signed [34:0] product_real;
   logic signed [34:0] product_imag;
 
@@ -336,9 +360,14 @@ module rssi_lane_transform (
     assign right = (j == 0 || j == 3) ? twiddle_held_real : twiddle_held_imag;
 
     always_ff @(posedge partial_clk) begin
-      partial_high[j] <= left * $signed(right[16:8]);
-      partial_low[j] <= left * $signed({1'b0, right[7:0]});
+      partial_top[j] <= left * $signed(right[16:12]);
+      for (int n = 0; n < 3; n++) begin
+        partial_nibble[j][n] <= left * $signed({1'b0, right[4 * n +: 4]});
+      end
     end
+
+    assign partial_sum[j] = (35'(partial_top[j]) <<< 12) + (35'(partial_nibble[j][2]) <<< 8)
+                            + (35'(partial_nibble[j][1]) <<< 4) + 35'(partial_nibble[j][0]);
   end
 
   rssi_clock_gate u_sum_gate (
@@ -350,8 +379,12 @@ module rssi_lane_transform (
 
   // products 0 to 3 are re*re, im*im, re*im, im*re
   always_ff @(posedge sum_clk) begin
-    product_real <= (35'(partial_high[0]) <<< 8) + 35'(partial_low[0]) - (35'(partial_high[1]) <<< 8) - 35'(partial_low[1]);
-    product_imag <= (35'(partial_high[2]) <<< 8) + 35'(partial_low[2]) + (35'(partial_high[3]) <<< 8) + 35'(partial_low[3]);
+    if (multiply_power[1]) begin
+      product_real <= partial_sum[0] + partial_sum[1];
+    end else begin
+      product_real <= partial_sum[0] - partial_sum[1];
+    end
+    product_imag <= partial_sum[2] + partial_sum[3];
   end
 
   logic signed [19:0] scaled_real;
@@ -383,7 +416,7 @@ module rssi_lane_transform (
       write_addr <= 8'd0;
       pass_one_writes <= 8'd0;
     end else begin
-      write_req <= fill_write | multiply_valid[2];
+      write_req <= fill_write | (multiply_valid[2] & ~multiply_power[2]);
       if (fill_write) begin
         write_addr <= {fill_half, 1'b0, fill_pair[4:0], fill_second};
       end else begin
@@ -420,57 +453,16 @@ module rssi_lane_transform (
   );
 
   // bin power of the last pass
-  logic signed [15:0] bin_real;
-  logic signed [15:0] bin_imag;
-  logic [30:0]        square_real;
-  logic [30:0]        square_imag;
-  logic [21:0]        power;
-  logic [1:0]         power_valid;
-  logic [1:0]         power_half;
-  logic [2:0]         power_index [2];
-  logic [21:0]        even_power [8];
-  logic               bin_clk;
-  logic               square_clk;
+  logic        power_valid;
+  logic        power_half;
+  logic [2:0]  power_index;
+  logic [21:0] power;
+  logic [21:0] even_power [8];
 
-  rssi_clock_gate u_bin_gate (
-    .clk       (clk),
-    .enable    (emit_valid[2] & emit_pass[2]),
-    .scan_en   (scan_en),
-    .gated_clk (bin_clk)
-  );
-
-  always_ff @(posedge bin_clk) begin
-    bin_real <= radix_result[31:16];
-    bin_imag <= radix_result[15:0];
-  end
-
-  rssi_clock_gate u_square_gate (
-    .clk       (clk),
-    .enable    (power_valid[0]),
-    .scan_en   (scan_en),
-    .gated_clk (square_clk)
-  );
-
-  always_ff @(posedge square_clk) begin
-    square_real <= 31'(bin_real * bin_real);
-    square_imag <= 31'(bin_imag * bin_imag);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      power_valid <= 2'd0;
-      power_half <= 2'd0;
-      power_index[0] <= 3'd0;
-      power_index[1] <= 3'd0;
-    end else begin
-      power_valid <= {power_valid[0], emit_valid[2] & emit_pass[2] & enable};
-      power_half <= {power_half[0], emit_group[2][0]};
-      power_index[0] <= emit_index[2];
-      power_index[1] <= power_index[0];
-    end
-  end
-
-  assign power = 22'((32'(square_real) + 32'(square_imag)) >> 10);
+  assign power_valid = multiply_valid[2] & multiply_power[2];
+  assign power_half = multiply_addr[2][0];
+  assign power_index = multiply_addr[2][5:3];
+  assign power = product_real[31:10];
 
   // half 0 waits here for its partner bin of half 1
   for (genvar w = 0; w < 8; w++) begin : g_even_power
@@ -479,7 +471,7 @@ module rssi_lane_transform (
 
     rssi_clock_gate u_gate (
       .clk       (clk),
-      .enable    (power_valid[1] & ~power_half[1] & (power_index[1] == w)),
+      .enable    (power_valid & ~power_half & (power_index == w)),
       .scan_en   (scan_en),
       .gated_clk (even_clk)
     );
@@ -491,12 +483,13 @@ module rssi_lane_transform (
     assign even_power[w] = value;
   end
 
-  assign pair_push = power_valid[1] & power_half[1];
-  assign pair_power = {power, even_power[power_index[1]]};
+  assign pair_push = power_valid & power_half;
+  assign pair_power = {power, even_power[power_index]};
 
   // schedule checks
   assert property (@(posedge clk) disable iff (!rst_n) !(start && busy));
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_load && pass_one_load));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fill_load && power_load));
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_write && multiply_valid[2] && multiply_pass[2]));
   assert property (@(posedge clk) disable iff (!rst_n) !(fill_read && issue));
 

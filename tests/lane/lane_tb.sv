@@ -56,6 +56,8 @@ module lane_tb;
   logic [31:0] sync_word [1];
   string       vectors;
   int          interval_mode;
+  int          prelude_steps;
+  logic        prelude = 1'b0;
   int          errors = 0;
   int          checked_pairs = 0;
   int          checked_frames = 0;
@@ -106,7 +108,11 @@ module lane_tb;
     forever begin
       gap = interval_mode == 5 ? 5 : ((652 * (fed + 1)) / 128 - (652 * fed) / 128);
       repeat (gap - 1) next_cycle();
-      if (feeding && cfg_enable && fed < feed_limit(step_index)) begin
+      if (prelude && cfg_enable) begin
+        in_iq = $urandom();
+        in_valid = 1'b1;
+        in_sync = 1'b0;
+      end else if (feeding && cfg_enable && fed < feed_limit(step_index)) begin
         in_iq = samples[fed];
         in_valid = 1'b1;
         in_sync = (fed >= sync_word[0] && fed < sync_word[0] + 3);
@@ -124,6 +130,38 @@ module lane_tb;
     @(posedge rst_n);
     #1;
     since = 100;
+
+    // traffic before a reset that falls on the last prelude step, with samples still arriving
+    if (prelude_steps > 0) begin
+      prelude = 1'b1;
+      cfg_enable = 1'b1;
+      for (int s = 0; s < prelude_steps; s++) begin
+        next_cycle();
+        since++;
+        while (!(stat_ready && since >= 10)) begin
+          next_cycle();
+          since++;
+        end
+        if (s == prelude_steps - 1) begin
+          rst_n = 1'b0;
+          next_cycle();
+        end
+        coef_step = 1'b1;
+        next_cycle();
+        coef_step = 1'b0;
+        for (int t = 0; t < 8; t++) begin
+          coef_data = coef[t * 64 + s % 64];
+          if (s == prelude_steps - 1 && t == 3) begin
+            rst_n = 1'b1;
+            prelude = 1'b0;
+          end
+          next_cycle();
+        end
+        coef_data = 32'hxxxx_xxxx;
+        since = 9;
+      end
+    end
+
     for (int s = 0; s < STEPS; s++) begin
       step_index = s;
       if (steps[s] == 1'b1) begin
@@ -155,7 +193,7 @@ module lane_tb;
   logic [1:0] last_sync = 2'b00;
 
   always @(posedge clk_core) begin
-    if (coef_step && steps[step_index] == 1'b1) begin
+    if (coef_step && !prelude && rst_n && steps[step_index] == 1'b1) begin
       fork
         begin : sync_check
           int popped;
@@ -180,58 +218,73 @@ module lane_tb;
     end
   end
 
-  // pair updates against the model
-  int out_frame = -1;
+  // pair updates against the model; frames that owe pairs queue in order, so a late frame is still checked
+  int out_queue [$];
   int out_pair = 0;
   int last_valid_cycle = -100;
-  int frame_last_step = 0;
+  int frame_end [FRAMES];
 
-  task automatic close_frame;
-    if (out_frame >= 0 && frame_kind[out_frame] != 2'd0 && out_pair != 64) begin
-      fail($sformatf("frame %0d gave %0d pairs, expected 64", out_frame, out_pair));
-    end
-    if (out_frame >= 0 && frame_kind[out_frame] == 2'd1 && out_pair == 64) begin
-      checked_frames++;
+  task automatic close_frames;
+    foreach (out_queue[i]) begin
+      fail($sformatf("frame %0d gave %0d pairs, expected 64", out_queue[i], i == 0 ? out_pair : 0));
     end
   endtask
 
+  // control outputs are known whenever reset is off
   always @(posedge clk_core) begin
-    if (coef_step && step_index % 64 == 63) begin
-      close_frame();
-      out_frame = step_index / 64;
-      out_pair = 0;
-      frame_last_step = cycle;
+    if (rst_n) begin
+      assert (!$isunknown({upd_valid, stat_ready, stat_overrun, stat_sync}))
+      else fail($sformatf("control output unknown: upd_valid %b stat_ready %b stat_overrun %b stat_sync %b", upd_valid,
+                          stat_ready, stat_overrun, stat_sync));
     end
-    if (rst_n && upd_valid) begin
+  end
+
+  always @(posedge clk_core) begin
+    int frame;
+    if (prelude || !rst_n) begin
+      last_valid_cycle = -100;
+    end else if (coef_step && step_index % 64 == 63 && frame_kind[step_index / 64] != 2'd0) begin
+      out_queue.push_back(step_index / 64);
+      frame_end[step_index / 64] = cycle;
+    end
+    if (rst_n && !prelude && upd_valid) begin
       if (cycle - last_valid_cycle < cfg_pace + 1) begin
         fail($sformatf("pairs %0d cycles apart", cycle - last_valid_cycle));
       end
       last_valid_cycle = cycle;
-      if (out_frame < 0 || frame_kind[out_frame] == 2'd0 || !cfg_enable) begin
-        fail($sformatf("pair update with no frame to send (frame %0d)", out_frame));
+      if (out_queue.size() == 0 || !cfg_enable) begin
+        fail("pair update with no frame to send");
       end else begin
+        frame = out_queue[0];
         if (upd_pair != 6'(out_pair)) begin
-          fail($sformatf("frame %0d pair %0d, expected pair %0d", out_frame, upd_pair, out_pair));
+          fail($sformatf("frame %0d pair %0d, expected pair %0d", frame, upd_pair, out_pair));
         end
-        if (frame_kind[out_frame] == 2'd1) begin
-          if (upd_power !== expected[64 * out_frame + out_pair]) begin
-            fail($sformatf("frame %0d pair %0d power %011h, expected %011h", out_frame, out_pair, upd_power,
-                           expected[64 * out_frame + out_pair]));
+        if (frame_kind[frame] == 2'd1) begin
+          if (upd_power !== expected[64 * frame + out_pair]) begin
+            fail($sformatf("frame %0d pair %0d power %011h, expected %011h", frame, out_pair, upd_power,
+                           expected[64 * frame + out_pair]));
           end
           checked_pairs++;
         end
         if (out_pair == 63) begin
-          if (cycle - frame_last_step > worst_transform) begin
-            worst_transform = cycle - frame_last_step;
+          $display("frame %0d transform %0d cycles", frame, cycle - frame_end[frame]);
+          if (cycle - frame_end[frame] > worst_transform) begin
+            worst_transform = cycle - frame_end[frame];
           end
-          if (cfg_pace == 3'd4 && cycle - frame_last_step > TRANSFORM_LIMIT) begin
-            fail($sformatf("frame %0d transform took %0d cycles", out_frame, cycle - frame_last_step));
+          if (cfg_pace == 3'd4 && cycle - frame_end[frame] > TRANSFORM_LIMIT) begin
+            fail($sformatf("frame %0d transform took %0d cycles", frame, cycle - frame_end[frame]));
           end
+          if (frame_kind[frame] == 2'd1) begin
+            checked_frames++;
+          end
+          void'(out_queue.pop_front());
+          out_pair = 0;
+        end else begin
+          out_pair++;
         end
-        out_pair++;
       end
     end
-    if (rst_n && stat_overrun) begin
+    if (rst_n && !prelude && stat_overrun) begin
       overruns++;
     end
   end
@@ -242,6 +295,12 @@ module lane_tb;
     end
     if (!$value$plusargs("interval=%d", interval_mode)) begin
       interval_mode = 0;
+    end
+    if (!$value$plusargs("prelude=%d", prelude_steps)) begin
+      prelude_steps = 0;
+    end
+    if (!$value$plusargs("pace=%d", cfg_pace)) begin
+      cfg_pace = 3'd4;
     end
     $readmemh({vectors, "/coef.hex"}, coef);
     $readmemh({vectors, "/samples.hex"}, samples);
@@ -260,7 +319,7 @@ module lane_tb;
 
     wait (step_index == STEPS);
     repeat (700) next_cycle();
-    close_frame();
+    close_frames();
 
     // overrun: ten samples with no step, the last two are dropped
     if (overruns != 0) begin

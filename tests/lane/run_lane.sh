@@ -21,3 +21,9 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNC
 
 # full-gain taps, which saturate the filter and the transform
 "$out/obj/Vlane_tb" +vectors="$out/vectors_full" +verilator+rand+reset+2
+
+# a reset in mid-traffic, with a transform and queued pairs in flight
+"$out/obj/Vlane_tb" +vectors="$out/vectors" +prelude=100 +verilator+rand+reset+2
+
+# slower output pacing; the budget is checked at pace 4 and only measured here
+"$out/obj/Vlane_tb" +vectors="$out/vectors" +pace=5 +verilator+rand+reset+2
