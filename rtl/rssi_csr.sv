@@ -11,6 +11,7 @@ module rssi_csr (
   input  logic        rst_core_n,
   input  logic        sweep_busy,
   input  logic        history_refilled,
+  input  logic        timebase_valid,
   input  logic        frame_decided,
   input  logic [3:0]  slot_skip,
   input  logic [3:0]  read_skip,
@@ -250,7 +251,7 @@ module rssi_csr (
     read_value = 32'd0;
     case (hold_word)
       WORD_CTRL:      read_value = {24'd0, lane_enable, 3'd0, run};
-      WORD_STATUS:    read_value = {29'd0, history_refilled, running, sweep_busy};
+      WORD_STATUS:    read_value = {28'd0, timebase_valid, history_refilled, running, 1'b0};
       WORD_COEF_ADDR: read_value = {23'd0, coef_addr};
       10'h004:        read_value = slot_skip_count[0];
       10'h005:        read_value = slot_skip_count[1];

@@ -31,7 +31,8 @@ module rssi_gate #(
   output logic [3:0]                         slot_skip,
   output logic [3:0]                         read_skip,
   output logic                               frame_decided,
-  output logic                               history_refilled
+  output logic                               history_refilled,
+  output logic                               timebase_valid
 );
 
   logic        frame_start;
@@ -73,7 +74,8 @@ module rssi_gate #(
     .frame_start      (frame_start),
     .frame_base       (frame_base),
     .frame_blocked    (frame_blocked),
-    .history_refilled (history_refilled)
+    .history_refilled (history_refilled),
+    .timebase_valid   (timebase_valid)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -59,7 +59,14 @@ module rssi_gate_decide #(
   logic [63:0]  done_hold;
   logic [5:0]   issue_cell;
   logic         issue_load;
-  logic [63:0]  owed_lowest;
+
+  // dones in completion order; a cell owes at most one done, so 64 entries never overflow
+  logic [63:0][5:0] queue_index;
+  logic [5:0]       queue_head;
+  logic [5:0]       queue_tail;
+  logic [6:0]       queue_count;
+  logic             queue_push;
+  logic             queue_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +127,7 @@ module rssi_gate_decide #(
   // a window cut short by a blocked frame, a disabled lane or a timebase jump; its updates have drained
   assign ended_early    = open_kept & ~in_in_ref;
   assign complete_early = ended_early & ~open_adjacent[in_index] & (in_count != 5'd0) & (windows_kept >= {1'b0, in_count});
-  assign owed_now       = owed[in_index] | discard_owed | complete_early;
+  assign owed_now       = owed[in_index] | owed_next[in_index] | discard_owed | complete_early;
 
   // windows that open with this frame
   assign start        = in_in_ref & ~open_kept;
@@ -175,9 +182,6 @@ module rssi_gate_decide #(
       owed         <= 64'd0;
       owed_next    <= 64'd0;
       owed_discard <= 64'd0;
-    end else if (walk_prep) begin
-      owed      <= owed | owed_next;
-      owed_next <= 64'd0;
     end else if (in_valid) begin
       owed[in_index]         <= owed_now;
       owed_next[in_index]    <= complete_end;
@@ -247,19 +251,39 @@ module rssi_gate_decide #(
     end
   end
 
-  // dones leave between walks in ascending index; the cell's context is read for its RSRP
-  assign owed_lowest = owed & ~(owed - 64'd1);
+  // every done owed at a decision completed with the frame before, so the walk's ascending index keeps completion order
+  assign queue_push = in_valid & owed_now & ~owed[in_index];
+  assign queue_pop  = issue_start;
 
-  always_comb begin
-    issue_index = 6'd0;
-    for (int i = 0; i < 64; i++) begin
-      if (owed_lowest[i]) begin
-        issue_index = 6'(i);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head  <= 6'd0;
+      queue_tail  <= 6'd0;
+      queue_count <= 7'd0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 6'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 6'd1;
+      end
+      if (queue_push && !queue_pop) begin
+        queue_count <= queue_count + 7'd1;
+      end else if (queue_pop && !queue_push) begin
+        queue_count <= queue_count - 7'd1;
       end
     end
   end
 
-  assign issue_start = (|owed) & ~walk_busy & ~issue_busy & ~done_valid & ~write_claim;
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_index[queue_tail] <= in_index;
+    end
+  end
+
+  // dones leave between walks; the cell's context is read for its RSRP
+  assign issue_index = queue_index[queue_head];
+  assign issue_start = (queue_count != 7'd0) & ~walk_busy & ~issue_busy & ~done_valid & ~write_claim;
   assign issue_load  = issue_data_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -324,5 +348,14 @@ module rssi_gate_decide #(
       cell_hold <= owed | owed_next | done_hold;
     end
   end
+
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_push |-> (queue_count != 7'd64));
+
+  queue_head_owed: assert property (@(posedge clk) disable iff (!rst_n)
+    (queue_count != 7'd0) |-> owed[issue_index]);
+
+  walk_apart_from_issue: assert property (@(posedge clk) disable iff (!rst_n)
+    !(in_valid && issue_load));
 
 endmodule

@@ -9,7 +9,8 @@ module rssi_gate_time (
   output logic        frame_start,
   output logic [3:0][21:0] frame_base,
   output logic        frame_blocked,
-  output logic        history_refilled
+  output logic        history_refilled,
+  output logic        timebase_valid
 );
 
   localparam logic [19:0] CYCLE         = 20'd460800;
@@ -183,5 +184,16 @@ module rssi_gate_time (
   end
 
   assign history_refilled = (refill == HISTORY_STEPS);
+
+  // a sample zero loads the timebase; it is invalid while no lane is enabled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timebase_valid <= 1'b0;
+    end else if (active_q == 4'd0) begin
+      timebase_valid <= 1'b0;
+    end else if (stage[8] && step_sync != 2'd0) begin
+      timebase_valid <= 1'b1;
+    end
+  end
 
 endmodule

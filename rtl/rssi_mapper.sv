@@ -82,6 +82,7 @@ module rssi_mapper #(
   logic [3:0]           read_skip;
   logic                 frame_decided;
   logic                 history_refilled;
+  logic                 timebase_valid;
 
   logic [7:0]           req_valid;
   logic [7:0][1:0]      req_lane;
@@ -283,7 +284,8 @@ module rssi_mapper #(
     .slot_skip         (slot_skip),
     .read_skip         (read_skip),
     .frame_decided     (frame_decided),
-    .history_refilled  (history_refilled)
+    .history_refilled  (history_refilled),
+    .timebase_valid    (timebase_valid)
   );
 
   // accumulate path
@@ -496,6 +498,7 @@ module rssi_mapper #(
     .rst_core_n       (rst_core_sync_n),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
+    .timebase_valid   (timebase_valid),
     .frame_decided    (frame_decided),
     .slot_skip        (slot_skip),
     .read_skip        (read_skip),

@@ -35,7 +35,7 @@ module rssi_xbar #(
   logic [7:0][W-1:0]         transit_tag_valid_q;
   logic [7:0][W-1:0][3:0]    transit_tag_cell_q;
 
-  // E1, wait queue and frame tags of each lane
+  // E1 and frame tags of each lane
   for (genvar l = 0; l < 4; l++) begin : g_lane
     rssi_xbar_lane #(
       .OPEN_WINDOWS (W)

@@ -1,6 +1,5 @@
 module rssi_xbar_lane #(
-  parameter int OPEN_WINDOWS = 4,
-  parameter int WAIT_DEPTH = 2
+  parameter int OPEN_WINDOWS = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -19,34 +18,16 @@ module rssi_xbar_lane #(
 );
 
   localparam int W = OPEN_WINDOWS;
-  localparam int PACE = W + 1;
-  localparam int PTR_BITS = $clog2(WAIT_DEPTH);
 
   logic                         receive_valid_q;
   logic [5:0]                   receive_pair_q;
   logic [43:0]                  receive_power_q;
 
-  logic [WAIT_DEPTH-1:0][5:0]   wait_pair_q;
-  logic [WAIT_DEPTH-1:0][43:0]  wait_power_q;
-  logic [PTR_BITS:0]            wait_count_q;
-  logic [PTR_BITS-1:0]          wait_head_q;
-  logic [PTR_BITS-1:0]          wait_tail_q;
-
   logic                         tags_held_q;
   logic [W-1:0]                 tags_valid_q;
   logic [W-1:0][3:0]            tags_cell_q;
-  logic [2:0]                   pace_q;
 
-  logic                         queued;
-  logic                         head_valid;
-  logic [5:0]                   head_pair;
-  logic [43:0]                  head_power;
-  logic                         head_first;
-  logic                         pace_ok;
-  logic                         release_head;
-  logic                         drop_head;
-  logic                         pop;
-  logic                         push;
+  logic                         first;
 
   // E1: receive register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,57 +43,15 @@ module rssi_xbar_lane #(
     receive_power_q <= upd_power;
   end
 
-  // head of the lane's stream: the wait queue, else the receive register
-  assign queued = wait_count_q != '0;
-  assign head_valid = queued | receive_valid_q;
-  assign head_pair = queued ? wait_pair_q[wait_head_q] : receive_pair_q;
-  assign head_power = queued ? wait_power_q[wait_head_q] : receive_power_q;
-  assign head_first = head_pair == 6'd0;
-  assign pace_ok = pace_q == 3'(PACE);
+  // pair 0 takes the tags as it arrives, since the gate decides a frame long before the lane sends that frame's pair 0;
+  // a pair with no tags of its frame (lane enabled mid-frame) is dropped
+  assign first = receive_pair_q == 6'd0;
 
-  // pair 0 waits for the frame's tags; a pair with no tags of its frame (lane enabled mid-frame) is dropped
-  assign release_head = head_valid & pace_ok & (head_first ? tag_ready : tags_held_q);
-  assign drop_head = head_valid & ~head_first & ~tags_held_q;
-  assign pop = queued & (release_head | drop_head);
-  assign push = receive_valid_q & (queued | ~(release_head | drop_head));
-
-  assign out_valid = release_head;
-  assign out_pair = head_pair;
-  assign out_power = head_power;
-  assign out_tag_valid = head_first ? tag_valid : tags_valid_q;
-  assign out_tag_cell = head_first ? tag_cell : tags_cell_q;
-
-  // wait queue
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wait_count_q <= '0;
-      wait_head_q <= '0;
-      wait_tail_q <= '0;
-    end else if (!enable) begin
-      wait_count_q <= '0;
-      wait_head_q <= '0;
-      wait_tail_q <= '0;
-    end else begin
-      if (pop) begin
-        wait_head_q <= wait_head_q + 1'b1;
-      end
-      if (push) begin
-        wait_tail_q <= wait_tail_q + 1'b1;
-      end
-      if (push & ~pop) begin
-        wait_count_q <= wait_count_q + 1'b1;
-      end else if (pop & ~push) begin
-        wait_count_q <= wait_count_q - 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      wait_pair_q[wait_tail_q] <= receive_pair_q;
-      wait_power_q[wait_tail_q] <= receive_power_q;
-    end
-  end
+  assign out_valid = receive_valid_q & (first | tags_held_q);
+  assign out_pair = receive_pair_q;
+  assign out_power = receive_power_q;
+  assign out_tag_valid = first ? tag_valid : tags_valid_q;
+  assign out_tag_cell = first ? tag_cell : tags_cell_q;
 
   // frame tags, taken with pair 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,30 +59,19 @@ module rssi_xbar_lane #(
       tags_held_q <= 1'b0;
     end else if (!enable) begin
       tags_held_q <= 1'b0;
-    end else if (release_head & head_first) begin
+    end else if (receive_valid_q & first) begin
       tags_held_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_head & head_first) begin
+    if (receive_valid_q & first) begin
       tags_valid_q <= tag_valid;
       tags_cell_q <= tag_cell;
     end
   end
 
-  // release pacing, so that a queued frame keeps the lane's spacing
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pace_q <= 3'(PACE);
-    end else if (release_head) begin
-      pace_q <= 3'd1;
-    end else if (!pace_ok) begin
-      pace_q <= pace_q + 1'b1;
-    end
-  end
-
-  wait_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> (wait_count_q != (PTR_BITS + 1)'(WAIT_DEPTH)) || pop);
+  pair_zero_tags_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    (receive_valid_q & first) |-> tag_ready);
 
 endmodule

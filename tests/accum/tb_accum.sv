@@ -252,14 +252,14 @@ module tb_accum #(
                            input logic [3:0] enable, input int tag_delay, input bit check_latency);
     longint start;
     longint tag_edge;
-    int delay;
     logic [43:0] power;
     int j;
     int bank;
     int address;
     bit counted [64];
 
-    // tags of the frame become ready before pair 0, or tag_delay cycles after it reaches the receive register
+    // tags of the frame become ready before pair 0, or tag_delay cycles after it reaches the receive register,
+    // which the crossbar must flag
     step(1);
     lane_enable = enable;
     tag_valid = valid;
@@ -268,7 +268,6 @@ module tb_accum #(
     step(1);
     start = edge_count;
     tag_edge = start + 1 + tag_delay;
-    delay = (tag_delay > 0) ? tag_delay : 0;
     for (int c = 0; c < 64; c++) begin
       counted[c] = 1'b0;
     end
@@ -288,8 +287,8 @@ module tb_accum #(
               ref_word[16 * l + int'(cells[l][s])][p][31:0] += {10'd0, power[21:0]};
               ref_word[16 * l + int'(cells[l][s])][p][63:32] += {10'd0, power[43:22]};
               counted[16 * l + int'(cells[l][s])] = 1'b1;
-              expect_write[8 * (edge_count - 1 + delay + rmw_latency(j)) + bank] = address;
-              expect_rank[8 * (edge_count - 1 + delay + rmw_latency(j)) + bank] = check_latency ? j : -1;
+              expect_write[8 * (edge_count - 1 + rmw_latency(j)) + bank] = address;
+              expect_rank[8 * (edge_count - 1 + rmw_latency(j)) + bank] = check_latency ? j : -1;
               j++;
             end
           end
@@ -597,6 +596,13 @@ module tb_accum #(
     check(sweep_cycles == 513, $sformatf("sweep took %0d cycles", sweep_cycles));
     step(5);
 
+    // tags that are not ready when pair 0 arrives trip the crossbar's assertion, which run.sh looks for;
+    // the run fails here even when the simulator goes on after the assertion
+    if ($test$plusargs("late_tags")) begin
+      random_frame(W, 4'hf, PACE + 2, 1'b0);
+      $fatal(1, "late-tag frame ran to its end");
+    end
+
     // one open window on every lane: each update finds its bank idle
     for (int f = 0; f < 2; f++) begin
       fixed_valid = '0;
@@ -631,10 +637,10 @@ module tb_accum #(
       random_frame(W, 4'hf, 0, 1'b1);
     end
 
-    // mixed traffic, back pressure, late tags, a lane switched off
+    // mixed traffic, back pressure, a lane switched off
     for (int f = 0; f < 10; f++) begin
       ready_mode = $urandom_range(0, 2);
-      random_frame($urandom_range(1, W), (f == 4) ? 4'b1011 : 4'hf, (f % 3 == 1) ? PACE + 2 : 0, 1'b1);
+      random_frame($urandom_range(1, W), (f == 4) ? 4'b1011 : 4'hf, 0, 1'b1);
       complete_some(40);
     end
 

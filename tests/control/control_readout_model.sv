@@ -5,13 +5,14 @@ module control_readout_model (
   output logic        done_ready,
   input  logic [5:0]  done_index,
   input  logic [63:0] long_clear,
+  input  logic        hold,
   output logic [63:0] clear_busy
 );
 
   int pause;
   int remaining [64];
 
-  // takes a done, then pauses; each clear lasts 200 cycles, or 12000 for the cells in long_clear
+  // takes a done, then pauses; each clear lasts 200 cycles, or 12000 for the cells in long_clear; hold stalls it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pause      <= 0;
@@ -26,6 +27,8 @@ module control_readout_model (
         done_ready <= 1'b0;
       end else if (pause != 0) begin
         pause <= pause - 1;
+      end else if (hold) begin
+        done_ready <= 1'b0;
       end else begin
         done_ready <= 1'b1;
       end

@@ -94,6 +94,7 @@ module control_tb;
   logic [3:0]        read_skip;
   logic              frame_decided;
   logic              history_refilled;
+  logic              timebase_valid;
 
   rssi_csr u_csr (
     .clk_csr          (clk_csr),
@@ -108,6 +109,7 @@ module control_tb;
     .rst_core_n       (rst_core_sync_n),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
+    .timebase_valid   (timebase_valid),
     .frame_decided    (frame_decided),
     .slot_skip        (slot_skip),
     .read_skip        (read_skip),
@@ -187,7 +189,8 @@ module control_tb;
     .slot_skip         (slot_skip),
     .read_skip         (read_skip),
     .frame_decided     (frame_decided),
-    .history_refilled  (history_refilled)
+    .history_refilled  (history_refilled),
+    .timebase_valid    (timebase_valid)
   );
 
   // lane and readout models
@@ -197,6 +200,7 @@ module control_tb;
   logic [1:0] sync_flags = 2'b00;
   int         sync_step = 0;
   logic [63:0] long_clear = 64'd0;
+  logic       hold_dones = 1'b0;
   int         steps_taken [4];
   int         coef_errors [4];
 
@@ -229,6 +233,7 @@ module control_tb;
     .done_ready (done_ready),
     .done_index (done_index),
     .long_clear (long_clear),
+    .hold       (hold_dones),
     .clear_busy (clear_busy)
   );
 
@@ -555,6 +560,7 @@ module control_tb;
 
   task automatic test_steps();
     int steps_before;
+    logic [31:0] value;
     int lane_steps [4];
 
     // lanes 0, 1 and 3 run; lane 2 is off and stalled, which must not hold the steps
@@ -564,6 +570,8 @@ module control_tb;
     check(steps_taken[0] > 200, $sformatf("only %0d steps in 3000 cycles", steps_taken[0]));
     check(steps_taken[2] == 0, "a disabled lane took steps");
     check(lane_active == 4'b1011, "cfg_enable is not run and the lane enables");
+    csr_read_word(12'h004, value);
+    check(value[1] && !value[3] && !value[0], $sformatf("STATUS %h running with no sample zero", value));
 
     // a stalled enabled lane stops every step, and the others drop samples
     @(posedge clk_core);
@@ -673,7 +681,7 @@ module control_tb;
     expect_word(12'h010, 32'd0, "SLOT_SKIP[0]");
     expect_word(12'h02C, 32'd1, "READ_SKIP[3]");
     expect_word(12'h020, 32'd0, "READ_SKIP[0]");
-    expect_word(12'h004, 32'h0000_0006, "STATUS running and refilled");
+    expect_word(12'h004, 32'h0000_000E, "STATUS running, refilled, timebase valid");
     csr_read_word(12'h040, value);
     check(value <= 32'(frame_number) && value + 1 >= 32'(frame_number), $sformatf("FRAMES %0d against %0d decisions", value, frame_number));
 
@@ -684,12 +692,66 @@ module control_tb;
     drop <= 4'b0000;
     wait_core(200);
     expect_word(12'h034, 32'd1, "OVERRUN[1]");
-    expect_word(12'h004, 32'h0000_0002, "STATUS after a drop");
+    expect_word(12'h004, 32'h0000_000A, "STATUS after a drop");
     csr_write_word(12'h014, 32'd0);
     expect_word(12'h014, 32'd0, "SLOT_SKIP[1] after a write");
     for (int lane = 0; lane < 4; lane++) begin
       check(coef_errors[lane] == 0, $sformatf("lane %0d coefficient errors", lane));
     end
+
+    // no enabled lane makes the timebase invalid until the next sample zero
+    csr_write_word(12'h000, 32'h0000_0001);
+    expect_word(12'h004, 32'h0000_0000, "STATUS with no lane enabled");
+    csr_write_word(12'h000, 32'h0000_00F1);
+    wait_core(2000);
+    expect_word(12'h004, 32'h0000_0002, "STATUS enabled again before a sample zero");
+    csr_write_word(12'h000, 32'h0);
+  endtask
+
+  // dones held back by the readout leave in completion order: by frame, then by index
+  task automatic test_order();
+    int offset;
+    int base;
+    int expected_index [5] = '{33, 40, 41, 2, 5};
+    bit expected_discard [5] = '{0, 0, 0, 1, 0};
+
+    core_reset_pulse();
+    wait (!sweep_busy);
+    wait_core(5);
+    frame_number = 0;
+    base = done_count;
+    sync_flags = 2'b10;
+    sync_step = 63;
+    long_clear = 64'd0;
+    hold_dones = 1'b1;
+    offset = 459913;
+
+    // symbol 1 windows end with frame 22, the symbol 3 window with frame 48
+    ctx_send(context_word(40, offset, 0, 'h02, 0, 1, 1, 140));
+    ctx_send(context_word(41, offset, 0, 'h02, 0, 1, 1, 141));
+    ctx_send(context_word(33, offset, 0, 'h02, 0, 1, 1, 133));
+    ctx_send(context_word(5, offset, 0, 'h08, 0, 1, 1, 105));
+    ctx_send(context_word(2, offset, 0, 'h02, 0, 2, 1, 102));
+
+    csr_write_word(12'h000, 32'h0000_00F1);
+    wait (frame_number == 30);
+    ctx_send(context_word(2, offset, 0, 'h02, 0, 2, 0, 102));
+    wait (frame_number == 52);
+    hold_dones = 1'b0;
+    wait_core(2000);
+
+    for (int i = base; i < done_count; i++) begin
+      $display("done %0d: cell %0d discard %0d after decision %0d", i - base, done_seen_index[i], done_seen_discard[i],
+               done_seen_frame[i]);
+    end
+    check(done_count == base + 5, $sformatf("%0d dones, expected 5", done_count - base));
+    for (int i = 0; i < 5; i++) begin
+      check(done_seen_index[base + i] == 6'(expected_index[i]) && done_seen_discard[base + i] == expected_discard[i] &&
+            done_seen_frame[base + i] >= 52, $sformatf("done %0d: cell %0d discard %0d, expected cell %0d discard %0d", i,
+                                                       done_seen_index[base + i], done_seen_discard[base + i],
+                                                       expected_index[i], expected_discard[i]));
+    end
+    csr_write_word(12'h000, 32'h0);
   endtask
 
   string test_name;
@@ -711,6 +773,9 @@ module control_tb;
     end
     if (test_name == "all" || test_name == "windows") begin
       test_windows();
+    end
+    if (test_name == "all" || test_name == "order") begin
+      test_order();
     end
     if (errors == 0) begin
       $display("BENCH PASS");
