@@ -450,8 +450,8 @@ Every register is 0 after a core reset.
    * - 0x004
      - ``STATUS``
      - r
-     - bit 0 clear sweep busy; bit 1 running; bit 2 history refilled; bit 3
-       timebase valid
+     - bit 1 running; bit 2 history refilled; bit 3 timebase valid; bit 0
+       reserved
    * - 0x008
      - ``COEF_ADDR``
      - rw
@@ -485,8 +485,8 @@ write that leaves no lane enabled stops the filter steps and makes the
 timebase invalid until the next sample zero. These rules are in
 "RSSI/RSRQ interference mapper", section Timebase and windows.
 
-``STATUS``. Bit 0 is 1 while the clear sweep runs. Because no request is
-acknowledged during the sweep, a read returns bit 0 as 0. Bit 1 is 1 while at
+``STATUS``. Bit 0 reads 0. No request is acknowledged during the clear
+sweep, so the sweep is seen as a delayed acknowledge. Bit 1 is 1 while at
 least one lane is enabled. Bit 2 is 1 once 512 steps have been taken since the
 last core reset, dropped sample or change of the enabled lanes. Bit 3 is 1
 once a sample zero has loaded the timebase, and returns to 0 when no lane is
@@ -606,16 +606,19 @@ when the buffer holds eight samples after the pop of that edge is dropped.
 
 Enable. While ``cfg_enable`` is low the lane takes no samples, empties its
 input buffer, pops nothing at a step and emits no update for a frame whose
-last step falls in that time. A transform that started before
-``cfg_enable`` fell finishes and emits its updates.
+last step falls in that time. A transform in progress when ``cfg_enable``
+falls is abandoned with its queued updates, since the gate ends that
+carrier's windows with the frame before.
 
 Updates. For each frame that ends while the lane is enabled, the lane emits
 64 pair updates in ascending ``p``, each with ``upd_valid`` high for one
 cycle. Pair ``p`` carries bins ``2k`` and ``2k + 1`` with ``k = floor(p / 8)
 + 8 (p mod 8)``. Consecutive updates are at least ``cfg_pace + 1`` cycles
-apart. Pair 0 leaves at least 16 and at most 155 cycles after the edge of the
-step with ``q = 63``, and pair 63 at most 600 cycles after it for every
-``cfg_pace`` from 2 to 6. The timing of the updates depends only on the step
+apart. Pair 0 leaves about 240 cycles after the edge of the step with ``q =
+63``, and pair 63 at most 600 cycles after it for ``cfg_pace`` up to 4 (555
+cycles measured at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 680
+cycles after that step, beyond the frame budget, so ``OPEN_WINDOWS`` above 4
+does not meet the specification. The timing of the updates depends only on the step
 edges and ``cfg_pace``, not on the samples, the data or ``cfg_enable``, so
 every lane emits pair ``p`` of a frame in the same cycle. There is no
 backpressure.

@@ -319,34 +319,48 @@ of 85% (1,108 slots), and each port is busy 320 of 652 cycles. The fill takes
 its slots at fixed times after each step, and the transform uses the rest, so
 the schedule depends only on the step times.
 
+The filter step takes fixed phases after the cycle with ``coef_step`` high
+(phase ``p`` is ``p + 1`` cycles later). The history reads of taps 1 to 7
+take phases 1 to 7 and the write of the new word phase 8. The branch outputs
+are captured at phase 9. For ``q < 32`` port B writes ``v_2q`` and ``v_2q+1``
+at phases 13 and 14. For ``q >= 32`` port A reads back words ``n`` and ``n +
+1`` (``n = 2q - 64``) at phases 10 and 11, port B writes ``A_n`` and ``A_n+1``
+at phases 13 and 14 and ``B_n`` and ``B_n+1`` at phases 16 and 17, and the
+shared complex multiplier is loaded at phases 13 and 14.
+
+The transform of frame ``m`` starts at phase 19 of its step with ``q = 63``.
+The first pass forms the eight outputs of a group in one burst of eight
+cycles, which starts only when no step is in phases 0 to 8 (and no step with
+``q >= 32`` in phases 8 to 10) and no step arrives in that cycle, so its
+writes and multiplier loads never meet those of the fill. The last pass
+starts after the 128th first-pass write, reads ``u = 0`` to 7, half 0 then
+half 1, and forms the bin power on the same multiplier as ``Y conj(Y)``. A
+last-pass load waits while an upper-half fill load is due. The pairs leave
+through an eight-entry queue at most once every ``cfg_pace + 1`` cycles.
+
 The cycle budget counts from the edge of the step with ``q = 63`` of frame
-``m``:
+``m``. The figures below were measured by the lane unit testbench.
 
 .. list-table::
    :header-rows: 1
 
    * - event
-     - cycle, at most
-   * - last filter output of the frame, radix 2 written
-     - 16
-   * - first radix-8 pass written
-     - 147
-   * - pair 0 leaves the lane (last pass for ``u = 0``, power)
-     - 155
-   * - pair 63 leaves the lane, ``155 + 63 (W + 1)``
-     - 470 at W = 4, 596 at W = 6
+     - cycle
+   * - transform starts
+     - 20
+   * - pair 0 leaves the lane
+     - about 240
+   * - pair 63 leaves the lane at W = 4
+     - 555
+   * - pair 63 leaves the lane at W = 5 and W = 6
+     - 618 and 680
 
-The first radix-8 pass cannot wait for the fill to end. During the pass the
-next frame's fill takes two of every ten write slots, so its 128 writes need
-about 160 cycles, and a pass started at cycle 16 would put pair 63 beyond 600
-cycles at W = 6. Group ``r`` of both halves reads only words that are final
-after step ``60 + floor(r / 2)``, so groups 0 and 1 start after step 60 and
-the pass overlaps the last three steps of the fill. The last pass for ``u``
-needs output ``u`` of all 16 groups, so each group writes its ``u = 0``
-output first.
+At W = 5 and W = 6 the transform misses the 600-cycle budget, because the
+first pass does not overlap the end of the fill and the last pass is paced.
+Only W = 4 meets the specification, and the top is built with W = 4.
 
-The transform of every frame, including its paced output, ends within 600
-cycles of the step with ``q = 63``. The gate relies on this, because it
+At W = 4 the transform of every frame, including its paced output, ends
+within 600 cycles of the step with ``q = 63``. The gate relies on this, because it
 issues the done of a measurement that ends with frame ``m`` when it decides
 frame ``m + 1``, at least 640 cycles after that step. By then pair 63 has
 left the lane and its last queued write (latency 15 at W = 6) has reached the
@@ -460,9 +474,13 @@ step advances the timebase by 2 plus the largest number of samples that any
 enabled lane dropped since the previous step, so that a stalled lane does not
 shift the windows of the others.
 
-The timebase is invalid after a core reset and whenever no lane is enabled,
-and becomes valid at the next load. A load that changes the value of a valid
-timebase ends every open window with the last frame decided before the load.
+After a core reset the timebase is 0 at the first step and counts from
+there. It is reported as not valid (``STATUS`` bit 3) until a sample zero
+loads it, and again whenever no lane is enabled, so the host waits for bit 3
+before it writes contexts. Windows follow the timebase whether or not it is
+valid. A load that moves the timebase while windows are open leaves the
+windows of the frames around the load undefined, so the front end raises
+``lane_sync`` only while no window is open.
 
 Frames
 ~~~~~~
@@ -512,7 +530,6 @@ window total.
 No window opens in these cases, and an open window goes on through them
 unless stated:
 
-* the timebase is invalid;
 * the carrier's lane is disabled when the frame is decided (an open window
   of that carrier ends with the frame before);
 * the frame's 1024 samples include a sample taken before the last
@@ -583,10 +600,11 @@ Top unit interfaces
 The gate decides frame ``m`` once the step with ``q = 63`` of frame ``m`` has
 been issued, and presents its tags from then until it decides the next frame.
 The crossbar captures the tags with the pair 0 update of each frame and keeps
-them for that frame's 64 pairs. A lane's pair 0 of frame ``m`` leaves the lane
-at least 16 cycles after that step, and the gate needs at most 80 cycles to
-decide a frame, so the crossbar waits for ``tag_ready``, which is high from
-the decision until the next decision starts.
+them for that frame's 64 pairs. The gate decides a frame within 80 cycles
+of that step, and a lane's pair 0 leaves about 240 cycles after it, so the
+tags are always ready when pair 0 reaches the crossbar. The crossbar does
+not wait for ``tag_ready``. An assertion checks that ``tag_ready`` is high
+whenever an enabled lane's pair 0 reaches E1.
 
 .. list-table::
    :header-rows: 1
