@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# a first placement, when the pins were placed before it and the flow skipped its own
+set placed 0
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    incr placed
+  }
+}
+if {$placed == 0} {
+  global_placement -skip_io -density $::env(PLACE_DENSITY)
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[[$iterm getInst] getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# scan flops by the clock port that reaches them
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  dict lappend flops $clock [list $x $y $inst]
+}
+
+# chains in vertical strips of equal count, each a serpentine from the north edge down;
+# a level whose lower scan ports belong to its partitions starts further up
+set chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
+  set chain $::env(SCAN_FIRST_CHAIN)
+}
+set band [expr {round(15.12 * $dbu)}]
+foreach {clock count} $::env(SCAN_CHAINS) {
+  if {![dict exists $flops $clock]} {
+    error "scan stitch: no scan flop on $clock"
+  }
+  set members [lsort -integer -index 0 [dict get $flops $clock]]
+  set total [llength $members]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    set strip {}
+    foreach member [lrange $members $first $last] {
+      lassign $member x y inst
+      set row [expr {-($y / $band)}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend strip [list $row $key $inst]
+    }
+    set strip [lsort -integer -index 0 [lsort -integer -index 1 $strip]]
+
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach member $strip {
+      set inst [lindex $member 2]
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $block [$inst findITerm Q]]
+    }
+
+    # the RTL ties the scan output low; the chain's end takes it over through a buffer
+    set out [port_net $block "scan_out\[$chain\]"]
+    foreach iterm [$out getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$tie getITerms] {
+          if {[$other getNet] ne "NULL" && ![$other isSpecial]} {
+            incr used
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $tie
+        }
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out
+    lassign [[lindex $strip end 2] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "scan stitch: chain $chain on $clock, [llength $strip] flops"
+    incr chain
+  }
+}
+
+# the new buffers join the supplies by the grid's rules
+global_connect

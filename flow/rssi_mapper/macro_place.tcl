@@ -1,0 +1,36 @@
+# memories and lanes are found by master name and by the index in their
+# instance name, so a changed hierarchy shows up as an error here
+proc macro_by_index { master pattern {index ""} } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne $master } {
+      continue
+    }
+    if { ![regexp $pattern [$inst getName] -> number] } {
+      continue
+    }
+    if { $index eq "" || $number == $index } {
+      lappend found [$inst getName]
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "macro_by_index $master $pattern $index: found [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# a hard placement blockage
+proc add_keepout { x1 y1 x2 y2 } {
+  odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+}
+
+source $::env(TOP_FLOORPLAN_DIR)/floorplan.tcl
+
+# every block instance must have a slot
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" && ![$inst isPlaced] } {
+    error "macro [$inst getName] ([[$inst getMaster] getName]) has no slot in the floorplan"
+  }
+}

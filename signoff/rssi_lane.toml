@@ -1,0 +1,74 @@
+include = "signoff/rssi_lane.limits.toml"
+design = "designs/rssi_lane.json"
+
+[files]
+synth = "build/synth/rssi_lane/synth.v"
+def = "build/rssi_lane/6_final.def"
+gds = "build/rssi_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rssi_lane.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rssi_lane.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# port budgets, derived from the top's: see constraints/rssi_lane.sdc
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "coef_*"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = "upd_*"
+output_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.404]
+output_ns = [0.0, 3.404]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 3.404]
+
+# every port, the clock included
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the four chains are stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's reset arrives synchronized from the top, so the lane has no use for test mode; the port keeps the test interface alike at both levels"
