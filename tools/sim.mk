@@ -1,0 +1,7 @@
+SIM_EXE := poppy
+
+# gate level: the kit's cell models start from X, with their paths and timing checks off
+SIM_GATES = $(SIM_EXE) sim -nospecify +define+FUNCTIONAL
+
+# RTL, with the memories' functional models and the kit's cells that the wrappers hold
+SIM_RTL = $(SIM_EXE) sim +define+FUNCTIONAL
