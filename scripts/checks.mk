@@ -1,0 +1,102 @@
+# the simulator's command lines
+include tools/sim.mk
+
+.PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing ir-sum
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_TIMEOUT := 1800
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v
+ALL_MACROS := $(sort $(rssi_lane_MACROS) $(rssi_mapper_MACROS))
+MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
+
+checks: scan xcheck flat-timing ir-sum
+
+# scan shift through every chain, on the netlist of each level's latest layout
+latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
+SCAN_rssi_lane_DEF ?= $(call latest_layout,rssi_lane)
+SCAN_rssi_mapper_DEF ?= $(call latest_layout,rssi_mapper)
+SCAN_rssi_lane_LEFS = $(call lefs,rssi_lane)
+SCAN_rssi_mapper_LEFS = $(call lefs,rssi_mapper) $(LANE_LEF)
+SCAN_rssi_lane_NETLISTS = $(CHECKS_DIR)/scan/rssi_lane/rssi_lane.v
+SCAN_rssi_mapper_NETLISTS = $(CHECKS_DIR)/scan/rssi_mapper/rssi_mapper.v $(CHECKS_DIR)/scan/rssi_lane/rssi_lane.v
+
+# top chain 4 L + i is chain i of lane L
+SCAN_rssi_mapper_TRACE = --partition-chains u_lane:4
+
+scan: scan-lane scan-top
+scan-lane: $(CHECKS_DIR)/scan/rssi_lane/passed
+scan-top: $(CHECKS_DIR)/scan/rssi_mapper/passed
+
+$(CHECKS_DIR)/scan/%/netlist: FORCE
+	@test -n "$(SCAN_$*_DEF)" || { echo "scan: no layout of $* under $(BUILD)/$*"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "scan: $* from $(SCAN_$*_DEF)"
+	NETLIST_LEFS="$(SCAN_$*_LEFS)" NETLIST_DEF=$(SCAN_$*_DEF) NETLIST_OUT=$(@D)/$*.v \
+	  $(OPENROAD) -exit -no_init scripts/def_to_verilog.tcl > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+
+$(CHECKS_DIR)/scan/rssi_mapper/passed: $(CHECKS_DIR)/scan/rssi_lane/netlist
+$(CHECKS_DIR)/scan/%/passed: $(CHECKS_DIR)/scan/%/netlist
+	rm -f $@
+	$(PYTHON) scripts/scan_chains.py trace --top $* --netlist $(SCAN_$*_NETLISTS) $(SCAN_$*_TRACE) \
+	  --cells $(CELL_MODELS) $(MEMORY_MODELS) --out $(@D)
+	status=0; timeout $(CHECKS_TIMEOUT) $(SIM_GATES) $(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_$*_NETLISTS) \
+	  tests/scan/scan_shifter.sv tests/scan/$*_scan_tb.sv --top $*_scan_tb +lengths=$(@D)/lengths.txt \
+	  > $(@D)/shift.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/scan_chains.py check --chains $(@D)/chains.json --log $(@D)/shift.log --status $$status
+	touch $@
+
+# no control output unknown once each domain's reset is released, on the RTL, the synthesized
+# netlists and those of the latest layouts
+XCHECK_rtl_FILES = $(call design_files,rssi_mapper,)
+XCHECK_synth_FILES = $(BUILD)/synth/rssi_mapper/synth.v $(BUILD)/synth/rssi_lane/synth.v
+XCHECK_layout_FILES = $(SCAN_rssi_mapper_NETLISTS)
+XCHECK_rtl_SIM = $(SIM_RTL)
+XCHECK_synth_SIM = $(SIM_GATES)
+XCHECK_layout_SIM = $(SIM_GATES)
+
+xcheck: xcheck-rtl xcheck-synth xcheck-layout
+xcheck-layout: $(CHECKS_DIR)/scan/rssi_mapper/netlist $(CHECKS_DIR)/scan/rssi_lane/netlist
+xcheck-rtl xcheck-synth xcheck-layout: xcheck-%:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@test -n "$(XCHECK_$*_FILES)" || { echo "xcheck: no sources"; exit 1; }
+	@ls $(XCHECK_$*_FILES) > /dev/null
+	status=0; timeout $(CHECKS_TIMEOUT) $(XCHECK_$*_SIM) $(CELL_MODELS) $(MEMORY_MODELS) $(XCHECK_$*_FILES) \
+	  tests/xcheck/rssi_mapper_xcheck_tb.sv --top rssi_mapper_xcheck_tb > $(CHECKS_DIR)/xcheck/$*.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/sim_log.py --log $(CHECKS_DIR)/xcheck/$*.log --status $$status --pass-line "XCHECK PASS" \
+	  --allow "xcheck \d+ core cycles and \d+ register port cycles watched$$" --show "^xcheck"
+
+# flat timing of the top with each lane's netlist and parasitics, in both modes at the slow and fast corners
+FLAT_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_SIGNOFF := $(BUILD)/signoff
+FLAT_LANE_NETLIST ?= $(FLAT_SIGNOFF)/rssi_lane/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/rssi_mapper/layout/final.v
+FLAT_LANE_SPEF ?= $(FLAT_SIGNOFF)/rssi_lane/parasitics/$(1).spef
+FLAT_TOP_SPEF ?= $(FLAT_SIGNOFF)/rssi_mapper/parasitics/$(1).spef
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+
+# the memories' fast corner is at -55 C, the cells' at -40 C
+flat_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/lib/$(macro)_$(subst m40C,m55C,$(1)).lib)
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat
+	rm -f $(CHECKS_DIR)/flat/*.log
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  SDC_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=rssi_mapper FLAT_SDC=constraints/rssi_mapper.sdc \
+	  FLAT_LIBS="$(call flat_libs,$(corner))" FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" \
+	  FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF,$(corner)) \
+	  FLAT_BLOCK_SPEFS="$(foreach lane,$(FLAT_LANES),$(lane) $(call FLAT_LANE_SPEF,$(corner)))" \
+	  timeout $(CHECKS_TIMEOUT) $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$(mode)_$(corner).log 2>&1;)) true
+	$(PYTHON) scripts/flat_summary.py $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
+
+# a lane's static drop adds to the top's at its supply pins
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --block $(BUILD)/signoff/rssi_lane/report.json --top $(BUILD)/signoff/rssi_mapper/report.json
+
+FORCE:
