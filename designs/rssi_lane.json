@@ -68,7 +68,9 @@
       "+test=lanes",
       "+test=backpressure",
       "+test=registers",
-      "+test=sample_zero"
+      "+test=sample_zero",
+      "+test=waiting",
+      "+test=timebase"
     ],
     "instance": "dut.u_lane0"
   },

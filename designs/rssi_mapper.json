@@ -80,7 +80,9 @@
       "+test=lanes",
       "+test=backpressure",
       "+test=registers",
-      "+test=sample_zero"
+      "+test=sample_zero",
+      "+test=waiting",
+      "+test=timebase"
     ]
   },
   "spec": "doc/plan.rst",

@@ -51,6 +51,7 @@ module rssi_mapper_host (
   localparam logic [7:0] OP_CSR_RESET = 8'h10;
   localparam logic [7:0] OP_FIGURES = 8'h11;
   localparam logic [7:0] OP_CSR_RANGE = 8'h12;
+  localparam logic [7:0] OP_PACE = 8'h13;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -102,6 +103,7 @@ module rssi_mapper_host (
   logic [31:0] prng [4];
   logic [5:0]  level [4];
   logic [3:0]  present;
+  int          frame_cycles;
   longint      stream_index;
   longint      stream_limit;
   longint      stream_base_index;
@@ -146,6 +148,7 @@ module rssi_mapper_host (
 
   initial begin
     streaming = 1'b0;
+    frame_cycles = FRAME_CYCLES;
     stream_index = 0;
     stream_limit = 0;
     sync_index = -1;
@@ -161,7 +164,7 @@ module rssi_mapper_host (
   always @(posedge clk_core) begin
     gen_valid <= '0;
     gen_sync <= 1'b0;
-    if (streaming && cycle >= stream_base_cycle + ((stream_index - stream_base_index) * FRAME_CYCLES) / FRAME_SAMPLES) begin
+    if (streaming && cycle >= stream_base_cycle + ((stream_index - stream_base_index) * frame_cycles) / FRAME_SAMPLES) begin
       for (int lane = 0; lane < 4; lane++) begin
         logic [31:0] next;
         next = xorshift(prng[lane]);
@@ -206,6 +209,8 @@ module rssi_mapper_host (
   int expected_total;
   int ready_mode;
   int ready_count;
+  longint ready_release;
+  int ready_beats;
   logic [31:0] ready_prng;
   logic held_valid;
   logic [64:0] held_beat;
@@ -245,8 +250,23 @@ module rssi_mapper_host (
     held_valid <= rst_core_n && res_valid && !res_ready;
     held_beat <= {res_last, res_data};
 
+    // ready modes: 0 always, 1 random stalls, 2 stalled up to a sample index, 3 stalled from a beat count on
     case (ready_mode)
       0: res_ready <= 1'b1;
+      2: begin
+        res_ready <= 1'b0;
+        if (stream_index >= ready_release) begin
+          res_ready <= 1'b1;
+          ready_mode = 0;
+        end
+      end
+      3: begin
+        res_ready <= 1'b1;
+        if (received_beats >= ready_beats) begin
+          res_ready <= 1'b0;
+          ready_mode = 2;
+        end
+      end
       default: begin
         if (ready_count == 0) begin
           ready_prng = xorshift(ready_prng);
@@ -261,12 +281,74 @@ module rssi_mapper_host (
 
   // no transfer while the core is in reset
   logic core_reset_seen;
+  logic res_data_reported;
+
+  initial core_reset_seen = 1'b0;
 
   always @(posedge clk_core) begin
     core_reset_seen <= !rst_core_n;
     if (core_reset_seen && !rst_core_n) begin
       if (ctx_ready) fail("ctx_ready high during core reset");
       if (res_valid) fail("res_valid high during core reset");
+      if (res_last) fail("res_last high during core reset");
+      if (res_data !== 64'd0 && !res_data_reported)
+        fail($sformatf("res_data %h during core reset, expected its reset value 0", res_data));
+      res_data_reported = res_data !== 64'd0;
+    end else begin
+      res_data_reported = 1'b0;
+    end
+  end
+
+  // the core has left reset and its clear sweep
+  longint core_release_cycle;
+  logic   core_settled;
+
+  initial core_release_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) core_release_cycle <= cycle + 1;
+  end
+
+  assign core_settled = rst_core_n && (cycle > core_release_cycle + SWEEP_CYCLES + 8);
+
+  // csr_ack rises only for a request, within six clk_csr cycles of it once the core is settled, and
+  // falls within six of the request's end; csr_ack and csr_rdata are 0 while the port is in reset
+  logic csr_ack_last;
+  logic request_undisturbed;
+  int   request_edges;
+  int   release_edges;
+  int   csr_reset_edges;
+
+  initial csr_reset_edges = 0;
+
+  // the port's reset acts at the first edge, through its synchronizer
+  always @(posedge clk_csr) begin
+    csr_ack_last <= csr_ack;
+    if (!rst_csr_n) begin
+      csr_reset_edges++;
+      if (csr_reset_edges > 1 && (csr_ack !== 1'b0 || csr_rdata !== 32'd0))
+        fail($sformatf("register port in reset shows csr_ack %b csr_rdata %h", csr_ack, csr_rdata));
+      request_edges = 0;
+      release_edges = 0;
+      request_undisturbed = 1'b0;
+    end else begin
+      csr_reset_edges = 0;
+      if (csr_ack && !csr_ack_last && !csr_req) fail("csr_ack rose with no request");
+      if (csr_req && !csr_ack) begin
+        if (request_edges == 0) request_undisturbed = core_settled;
+        request_edges++;
+        if (!core_settled) request_undisturbed = 1'b0;
+        if (request_undisturbed && request_edges > 7)
+          fail($sformatf("csr_ack not raised within 6 clk_csr cycles of the request to %h", csr_addr));
+      end else begin
+        request_edges = 0;
+      end
+      if (!csr_req && csr_ack) begin
+        release_edges++;
+        if (release_edges > 7) fail("csr_ack not lowered within 6 clk_csr cycles of the request's end");
+      end else begin
+        release_edges = 0;
+      end
     end
   end
 
@@ -525,6 +607,7 @@ module rssi_mapper_host (
         OP_LEVEL: level[argument[1:0]] = data[5:0];
         OP_PRESENT: present[argument[1:0]] = data[0];
         OP_SYNC: sync_index = data;
+        OP_PACE: frame_cycles = int'(data);
         OP_STREAM: begin
           stream_limit = data;
           if (!streaming && stream_index < stream_limit) begin
@@ -566,10 +649,17 @@ module rssi_mapper_host (
             fail($sformatf("%0d result beats after waiting, expected %0d", received_beats, data));
         end
         OP_CHECK_BEATS: begin
-          if (received_beats != int'(data))
-            fail($sformatf("%0d result beats, expected %0d at this point", received_beats, data));
+          if (data[63:32] == 32'd0 && received_beats != int'(data[31:0]))
+            fail($sformatf("%0d result beats, expected %0d at this point", received_beats, data[31:0]));
+          if (data[63:32] != 32'd0 && (received_beats < int'(data[31:0]) || received_beats > int'(data[63:32])))
+            fail($sformatf("%0d result beats, expected %0d to %0d at this point", received_beats,
+                           data[31:0], data[63:32]));
         end
-        OP_READY: ready_mode = int'(data);
+        OP_READY: begin
+          ready_release = longint'(data[63:32]);
+          ready_beats = int'(argument);
+          ready_mode = int'(data[7:0]);
+        end
         OP_CORE_RESET: core_reset(int'(argument[15:0]), argument[16], data, argument[17]);
         OP_CSR_RESET: csr_reset_in_phase(int'(argument[2:0]), argument[4], data[31:0]);
         OP_FIGURES: begin

@@ -61,8 +61,9 @@ module rssi_mapper_tb;
     .scan_out    (scan_out)
   );
 
+  // an edge, not a level, because the simulator may start finished at 1 before the host clears it
   initial begin
-    wait (finished);
+    @(posedge finished);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

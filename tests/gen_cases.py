@@ -32,6 +32,7 @@ OP_CORE_RESET = 0x0F
 OP_CSR_RESET = 0x10
 OP_FIGURES = 0x11
 OP_CSR_RANGE = 0x12
+OP_PACE = 0x13
 OP_END = 0xFF
 
 CTRL = 0x000
@@ -89,6 +90,28 @@ def symbols(*numbers):
     return mask
 
 
+class Mapper(model.Mapper):
+    """The reference model, with no window before a sample zero has loaded the timebase."""
+
+    def __init__(self, **arguments):
+        super().__init__(**arguments)
+        self.timebase_valid = False
+
+    def _step(self, popped):
+        if popped[min(popped)][1]:
+            self.timebase_valid = True
+        super()._step(popped)
+
+    def _decide(self, frame, powers):
+        if self.timebase_valid:
+            super()._decide(frame, powers)
+            return
+        fresh = self.fresh_steps
+        self.fresh_steps = 0
+        super()._decide(frame, powers)
+        self.fresh_steps = fresh
+
+
 class Case:
     """Program of one bench run, and the sample-level record the model is run on."""
 
@@ -127,6 +150,9 @@ class Case:
         self.event(at, OP_SYNC, 0, index)
         self.syncs.add(index)
 
+    def pace(self, at, cycles):
+        self.event(at, OP_PACE, 0, cycles)
+
     def stream(self, at, limit):
         self.event(at, OP_STREAM, 0, limit)
         self.limit = limit
@@ -163,14 +189,17 @@ class Case:
     def csr_reset(self, at, phase, data_write, value=0):
         self.event(at, OP_CSR_RESET, phase | (0x10 if data_write else 0), value)
 
-    def ready(self, at, mode):
-        self.event(at, OP_READY, 0, mode)
+    def ready(self, at, mode, release=0, beats=0):
+        self.event(at, OP_READY, beats, release << 32 | mode)
 
     def wait_results(self, beats, thousands=400):
         self.event(0, OP_WAIT_RESULTS, thousands, beats)
 
-    def check_beats(self, at, beats):
-        self.event(at, OP_CHECK_BEATS, 0, beats)
+    def check_beats(self, at, beats, most=None):
+        if most is None:
+            self.event(at, OP_CHECK_BEATS, 0, beats)
+        else:
+            self.event(at, OP_CHECK_BEATS, 0, most << 32 | beats)
 
     def figures(self, frames):
         self.event(0, OP_FIGURES, 0, frames)
@@ -215,7 +244,7 @@ class Case:
         records = []
         mappers = []
         for start, stop in self.epochs():
-            mapper = model.Mapper(coefficients=coefficients)
+            mapper = Mapper(coefficients=coefficients)
             mapper.overruns_expected = [0] * 4
             controls = sorted((at, order, value) for order, (at, value) in enumerate(self.controls)
                               if start <= at < stop)
@@ -363,9 +392,11 @@ def resets(case):
     case.write(resume, CTRL, 0xF1)
     case.sync(resume, resume)
     case.stream(resume, resume + frames_to(60))
+    case.ctx(resume, context(0, 0, 0, 1, symbols(1, 3, 5, 7, 9, 11), 1))
     case.check_beats(resume + frames_to(30) + 100,
                      lambda records, mappers: first_epoch(records, mappers)
-                     + sum(1 for record in mappers[1].records if record.index == 48 and record.frame < 30) * BEATS)
+                     + sum(1 for record in mappers[1].records
+                           if record.index in (0, 48) and record.frame < 30) * BEATS)
     case.ctx(resume + frames_to(30) + 110, context(1, 0, 0, 1, symbols(1, 3, 5, 7, 9, 11), 1))
     case.wait_stream()
     finish(case)
@@ -380,15 +411,25 @@ def slots(case):
         case.ctx(0, context(1, cell, 0, 1, symbols(1), 1))
     case.ctx(0, context(1, 4, 256, 1, symbols(1), 1))
     case.ctx(0, context(1, 5, 900, 1, symbols(1), 1))
+
+    # on carriers 2 and 3 the fourth window opens last and is the only one left open for four frames
+    for carrier in (2, 3):
+        for cell in range(3):
+            case.ctx(0, context(carrier, cell, 0, 1, symbols(2), 1))
+        case.ctx(0, context(carrier, 3, 500, 1, symbols(2), 1))
     case.write(0, CTRL, 0xF1)
     case.sync(0, 0)
+
+    # the host stops near the end of the second record, so the readout takes the third done
+    # with its output buffer full
+    case.ready(0, 3, frames_to(21), 2 * BEATS - 5)
     case.stream(0, frames_to(32))
     case.wait_stream()
     finish(case)
     case.write(case.limit, slot_skip(0), 0)
     case.read(case.limit, slot_skip(0), 0)
     case.read(case.limit, slot_skip(1), last("slot_skips", 1))
-    return 9
+    return 17
 
 
 def rewrite(case):
@@ -414,14 +455,23 @@ def rewrite(case):
 
 
 def adjacent(case):
+    # full-scale square waves and noise saturate the filter and the transform, and samples come
+    # every 5 cycles, so that steps are 10 cycles apart
+    for lane, level in enumerate((0x20, 0, 0x20, 0)):
+        case.level(0, lane, level)
+    case.pace(0, 640)
     case.coefficients()
     for cell in range(4):
         case.ctx(0, context(0, cell, 0, 1, symbols(1, 2, 3, 4, 6, 7, 8, 9), 4))
     case.ctx(0, context(1, 0, 900, 0, symbols(0, 1, 4), 1))
     case.ctx(0, context(1, 1, 900, 0, symbols(0, 1, 4), 2))
+
+    # every symbol of the slot, so that measurements run to the end of one slot and of two
+    case.ctx(0, context(2, 0, 0, 1, 0x3FFF, 15))
+    case.ctx(0, context(3, 0, 0, 1, 0x3FFF, 1))
     case.write(0, CTRL, 0xF1)
     case.sync(0, 0)
-    case.stream(0, frames_to(77))
+    case.stream(0, frames_to(190))
     case.wait_stream()
     finish(case)
     return None
@@ -434,6 +484,10 @@ def one_symbol(case):
     for cell, symbol in enumerate((2, 3, 4)):
         case.ctx(0, context(1, cell, 0, 1, symbols(symbol), 1))
     case.ctx(0, context(0, 0, 0, 1, symbols(3), 1))
+
+    # the lowest and highest RSRP, so that RSRQ saturates at both ends
+    case.ctx(0, context(1, 3, 0, 1, symbols(3), 1, rsrp=-1024))
+    case.ctx(0, context(1, 4, 0, 1, symbols(3), 1, rsrp=1023))
     case.write(0, CTRL, 0xF1)
     case.sync(0, 0)
 
@@ -443,7 +497,7 @@ def one_symbol(case):
     case.level(3300, 1, 16)
     case.wait_stream()
     finish(case)
-    return 4
+    return 6
 
 
 def lanes(case):
@@ -453,6 +507,12 @@ def lanes(case):
     case.ctx(0, context(2, 0, 0, 1, symbols(4), 1))
     case.ctx(0, context(1, 1, 0, 1, symbols(8), 1))
     case.ctx(0, context(2, 1, 0, 1, symbols(8), 1))
+
+    # open when lane 3 is switched off, its offset below sample zero
+    case.ctx(0, context(3, 0, 460600, 1, symbols(2), 1))
+
+    # open through frames 33 to 35 when lane 0 stalls in frame 36
+    case.ctx(0, context(1, 2, 450, 1, symbols(4), 1))
     case.write(0, CTRL, 0xF1)
     case.sync(0, 0)
     case.stream(0, frames_to(63))
@@ -471,7 +531,7 @@ def lanes(case):
         case.present(resume + 6, lane, True)
     case.wait_stream()
     finish(case)
-    return 5
+    return 7
 
 
 def backpressure(case):
@@ -552,15 +612,87 @@ def registers(case):
 
 def sample_zero(case):
     case.coefficients()
-    for carrier in range(1, 4):
+    for carrier in range(4):
         case.ctx(0, context(carrier, 0, 0, 1, symbols(1), 1))
         case.ctx(0, context(carrier, 1, 300, 1, symbols(2), 1))
+
+        # short measurements, so that more than 40 dones pass through the gate's queue
+        for cell in range(2, 5):
+            case.ctx(0, context(carrier, cell, 0, 1, symbols(1, 3, 5, 7, 9), 1))
     case.write(0, CTRL, 0xE1)
     case.sync(0, 384)
-    case.stream(0, frames_to(30))
+    case.stream(0, frames_to(70))
     case.wait_stream()
     finish(case)
-    return 6
+    return None
+
+
+def waiting(case):
+    case.coefficients()
+
+    # symbol 13 ends the slot, so the window of symbol 0 in the next slot meets the read and clear;
+    # the three offsets, one below sample zero and two beyond one timebase period, all put the
+    # slot start 8520 samples before sample zero
+    pattern = symbols(0, 13)
+    case.ctx(0, context(1, 0, 452280, 1, pattern, 1))
+    case.ctx(0, context(3, 0, 913080, 1, pattern, 1))
+    case.ctx(0, context(3, 1, 1028280, 1, pattern, 1))
+    case.write(0, CTRL, 0xF1)
+    case.sync(0, 0)
+    case.stream(0, frames_to(40))
+
+    # the host stops taking results from frame 24 to 33; a write to cell 16 while it waits is held,
+    # and the next write waits behind it until cell 16's record has left
+    case.ready(frames_to(24), 2, frames_to(33))
+    case.ctx(frames_to(29), context(1, 0, 452280, 1, symbols(5), 1))
+    case.ctx(frames_to(29), context(1, 5, 0, 1, symbols(1), 1, enable=0))
+    case.check_beats(frames_to(29), BEATS, 3 * BEATS)
+    case.wait_stream()
+    finish(case)
+
+    # write-clear of one counter only
+    case.write(case.limit, read_skip(3), 0x5A5A5A5A)
+    case.read(case.limit, read_skip(3), 0)
+    case.read(case.limit, read_skip(1), last("read_skips", 1))
+    return 3
+
+
+def timebase(case):
+    case.coefficients()
+
+    # lanes 0 and 3 stay off, so carriers 0 and 3 open nothing
+    for carrier in range(4):
+        case.ctx(0, context(carrier, 0, 0, 1, symbols(1), 1))
+        case.ctx(0, context(carrier, 1, 0, 1, symbols(2), 1))
+        case.ctx(0, context(carrier, 2, 0, 1, symbols(4), 1))
+    case.write(0, CTRL, 0x61)
+    case.stream(0, frames_to(100))
+
+    # no sample zero yet, so no window opens although the history is refilled
+    case.read(frames_to(16), STATUS, 0x6, 0xF)
+    case.check_beats(frames_to(20), 0)
+
+    # sample zero as the second sample of a step
+    first = frames_to(20) + 1
+    case.sync(first - 200, first)
+    case.read(frames_to(22), STATUS, 0xE, 0xF)
+
+    # a second sample zero, 3881 samples after the first
+    second = frames_to(50) + 42
+    case.sync(frames_to(48), second)
+
+    # lane 2 stalls for 12 samples, so lane 1 drops the third sample zero and keeps the timebase
+    # of the second, while lane 2 takes it; lane 1 then skips four samples, so that none reaches
+    # its full buffer while the first step after the stall is pending
+    third = frames_to(70) + 12
+    case.sync(frames_to(68), third)
+    case.present(third - 12, 2, False)
+    case.present(third, 2, True)
+    case.present(third + 1, 1, False)
+    case.present(third + 5, 1, True)
+    case.wait_stream()
+    finish(case)
+    return None
 
 
 def latency_single(case):
@@ -587,6 +719,8 @@ CASES = {
     "registers": registers,
     "sample_zero": sample_zero,
     "latency_single": latency_single,
+    "waiting": waiting,
+    "timebase": timebase,
 }
 
 
