@@ -606,9 +606,10 @@ when the buffer holds eight samples after the pop of that edge is dropped.
 
 Enable. While ``cfg_enable`` is low the lane takes no samples, empties its
 input buffer, pops nothing at a step and emits no update for a frame whose
-last step falls in that time. A transform in progress when ``cfg_enable``
-falls is abandoned with its queued updates, since the gate ends that
-carrier's windows with the frame before.
+last step falls in that time. A frame whose last step came while the lane
+was enabled is transformed and sent whole, with all 64 pair updates, even
+when ``cfg_enable`` falls during its transform, because the gate has already
+decided it.
 
 Updates. For each frame that ends while the lane is enabled, the lane emits
 64 pair updates in ascending ``p``, each with ``upd_valid`` high for one

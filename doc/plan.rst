@@ -475,12 +475,13 @@ enabled lane dropped since the previous step, so that a stalled lane does not
 shift the windows of the others.
 
 After a core reset the timebase is 0 at the first step and counts from
-there. It is reported as not valid (``STATUS`` bit 3) until a sample zero
-loads it, and again whenever no lane is enabled, so the host waits for bit 3
-before it writes contexts. Windows follow the timebase whether or not it is
-valid. A load that moves the timebase while windows are open leaves the
-windows of the frames around the load undefined, so the front end raises
-``lane_sync`` only while no window is open.
+there, but it is not valid (``STATUS`` bit 3 low) until a sample zero loads
+it, and it is not valid again whenever no lane is enabled. No window opens
+while the timebase is not valid, so a cell is measured only against the
+sample zero that cell search shares. A load that moves a valid timebase
+while windows are open leaves the windows of the frames around the load
+undefined, so the front end raises ``lane_sync`` again only while no window
+is open.
 
 Frames
 ~~~~~~
@@ -530,6 +531,7 @@ window total.
 No window opens in these cases, and an open window goes on through them
 unless stated:
 
+* the timebase is not valid;
 * the carrier's lane is disabled when the frame is decided (an open window
   of that carrier ends with the frame before);
 * the frame's 1024 samples include a sample taken before the last
@@ -543,15 +545,18 @@ Measurements, readout and clearing
 
 A cell's window total counts its windows that took a slot since its
 measurement began, and ``F`` counts their frames. When a window of the cell
-ends with frame ``m``, the gate tests the measurement as it decides frame
-``m + 1``. The measurement completes with frame ``m`` when the total is at
-least the context's count and frame ``m + 1`` does not continue the cell into
-a window in the next symbol of the same slot. Otherwise it goes on.
-A measurement therefore completes only at the last of a run of adjacent
-reference symbols. A run ends at the end of a slot, and it ends early when the
-adjacent window is skipped or cannot open. The test is made only at the end
-of a window, so a context write that lowers the count has its effect at the
-end of the cell's next window and never completes a measurement at once.
+ends with frame ``m``, whether it took a slot or was skipped, the gate tests
+the measurement as it decides frame ``m + 1``. The measurement completes with
+frame ``m`` when it is in progress, its total is at least the context's
+count, and the cell's mask does not mark the next symbol of the same slot.
+Otherwise it goes on. A measurement therefore completes only at the last of a
+run of adjacent reference symbols, and a run ends at the end of a slot. A
+window cut short by a dropped sample or a disabled lane does not end the run
+when the mask marks the next symbol. A cell that waits for its read and clear
+has no measurement in progress, so the end of a window skipped for the
+readout completes nothing. The test is made only at the end of a window, so
+a context write that lowers the count has its effect at the end of the
+cell's next window and never completes a measurement at once.
 
 The gate issues the done of the completed measurement as it decides frame
 ``m + 1``, with the context's RSRP (section Top unit interfaces). The readout

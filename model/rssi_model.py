@@ -383,6 +383,7 @@ class Mapper:
         self.slots = [[None] * open_windows for _ in range(4)]
         self.enables = 0xF
         self.timebase = 0
+        self.timebase_valid = False
         self.steps = 0
         self.fresh_steps = 0
         self.frames_processed = 0
@@ -418,6 +419,8 @@ class Mapper:
                 if value != self.enables:
                     self.fresh_steps = 0
                 self.enables = value
+                if not value:
+                    self.timebase_valid = False
             else:
                 self._context_write(Context.decode(value))
 
@@ -451,6 +454,8 @@ class Mapper:
             self.timebase = 0
         elif sync & 2:
             self.timebase = CYCLE - 1
+        if sync:
+            self.timebase_valid = True
         self.fresh_steps = 1 if dropped else self.fresh_steps + 1
 
         powers = {}
@@ -467,7 +472,8 @@ class Mapper:
         self.frames_processed = (self.frames_processed + 1) % 2 ** 32
         # 510 = 126 + 384, so c_m = 128 m - 384 when sample zero opens a frame
         centre = (self.timebase - 510) % CYCLE
-        refilled = self.fresh_steps >= HISTORY_STEPS
+        # no window opens before a sample zero has loaded the timebase
+        refilled = self.fresh_steps >= HISTORY_STEPS and self.timebase_valid
         symbols = []
         for index, cell in enumerate(self.cells):
             carrier = index >> 4

@@ -90,28 +90,6 @@ def symbols(*numbers):
     return mask
 
 
-class Mapper(model.Mapper):
-    """The reference model, with no window before a sample zero has loaded the timebase."""
-
-    def __init__(self, **arguments):
-        super().__init__(**arguments)
-        self.timebase_valid = False
-
-    def _step(self, popped):
-        if popped[min(popped)][1]:
-            self.timebase_valid = True
-        super()._step(popped)
-
-    def _decide(self, frame, powers):
-        if self.timebase_valid:
-            super()._decide(frame, powers)
-            return
-        fresh = self.fresh_steps
-        self.fresh_steps = 0
-        super()._decide(frame, powers)
-        self.fresh_steps = fresh
-
-
 class Case:
     """Program of one bench run, and the sample-level record the model is run on."""
 
@@ -244,7 +222,7 @@ class Case:
         records = []
         mappers = []
         for start, stop in self.epochs():
-            mapper = Mapper(coefficients=coefficients)
+            mapper = model.Mapper(coefficients=coefficients)
             mapper.overruns_expected = [0] * 4
             controls = sorted((at, order, value) for order, (at, value) in enumerate(self.controls)
                               if start <= at < stop)

@@ -261,3 +261,16 @@ def test_mask_bits_above_the_slot_are_ignored_for_15_khz():
     assert [(r.windows, r.frames, r.frame) for r in plain_records] == \
         [(r.windows, r.frames, r.frame) for r in extended_records]
     assert len(plain_records) == 3
+
+
+def test_no_window_before_sample_zero():
+    contexts = [model.context_word(0, 0, LTE, 0b10, 0, 1)]
+    mapper = model.Mapper()
+    mapper.enable_lanes(0x1)
+    for word in contexts:
+        mapper.write_context(word)
+    streams = [tone_stream(10 + 20 * lane, 8000, 128 * 40, sync=False) for lane in range(4)]
+    assert mapper.run(streams) == []
+    assert not mapper.timebase_valid
+    _, records = run(contexts, 40)
+    assert len(records) == 1
