@@ -38,6 +38,7 @@ lefs = $(TECH_LEFS) $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 DEF_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place
 EQUIV_STAGE := 3_place
 VIEW_STAGE := 4_cts
+VIEW_PARASITICS := placement
 EQUIV_BUDGET := 1800
 
 include tools/tools.mk
@@ -46,6 +47,7 @@ include tools/tools.mk
 -include flow/rssi_mapper/rules.mk
 
 .PHONY: synth-lane synth-top place-lane cts-lane views-lane checks-lane image-lane early-lane early-top ci-lane ci
+.PHONY: route-lane final-lane gds-lane routed-views-lane routed-image-lane signoff-lane
 
 synth-lane: $(BUILD)/synth/rssi_lane/synth.v
 synth-top: $(BUILD)/synth/rssi_mapper/synth.v
@@ -86,9 +88,9 @@ image-lane:
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/rssi_lane/3_place.def IMAGE=$(BUILD)/rssi_lane/3_place.png \
 	  LEFS="$(call lefs,rssi_lane)" $(OPENROAD) -exit -no_init flow/common/image.tcl > $(BUILD)/rssi_lane/image.log 2>&1
 
-# timing views and abstract of the lane for the top, one corner a session; until the lane is
-# routed they come from the clock tree stage, with estimated wires. The memories' fast
-# corner is at -55 C, the cells' at -40 C.
+# timing views and abstract of the lane for the top, one corner a session; from the clock
+# tree stage with estimated wires, or from the routed lane by routed-views-lane. The
+# memories' fast corner is at -55 C, the cells' at -40 C.
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_VIEWS := $(BUILD)/rssi_lane/views
 views-lane:
@@ -97,14 +99,70 @@ views-lane:
 	  memories=$$(echo $$corner | sed 's/m40C/m55C/'); \
 	  LEVEL_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach macro,$(rssi_lane_MACROS),$(SRAM_DIR)/lib/$(macro)_$$memories.lib)" \
 	  STAGE_ODB=$(call FLOW_RESULTS,rssi_lane)/$(VIEW_STAGE).odb LEVEL_SDC=$(PROJECT_DIR)/constraints/rssi_lane.sdc \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) PARASITICS=$(VIEW_PARASITICS) PARASITICS_DIR=$(BUILD)/rssi_lane/parasitics/views_$$corner \
 	  $(call run_script,flow/common/write_views.tcl) > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 	ls $(LANE_VIEWS)/rssi_lane.lef $(LANE_VIEWS)/rssi_lane_*.lib
 
 $(LANE_VIEWS)/rssi_lane.lef:
 	$(MAKE) cts-lane
-	$(MAKE) views-lane
+	$(MAKE) route-lane
+	$(MAKE) final-lane
+	$(MAKE) routed-views-lane
+
+# the lane routed: global routing with repair and antenna diodes, judged there for
+# overflow and slack, then detailed routing and fill cells, with a DEF of each stage
+LANE_RESULTS = $(call FLOW_RESULTS,rssi_lane)
+LANE_REPORTS = $(BUILD)/rssi_lane/reports/ihp-sg13g2/rssi_lane/base
+LANE_LOGS = $(BUILD)/rssi_lane/logs/ihp-sg13g2/rssi_lane/base
+route-lane: $(BUILD)/rssi_lane/floorplan.mk
+	$(MAKE) flow-grt-rssi_lane
+	$(MAKE) def-rssi_lane DEF_STAGES=5_1_grt
+	grep "GRT-9038\|^Total" $(LANE_LOGS)/5_1_grt.log | tail -2
+	grep "^worst slack\|violation count\|slack (" $(LANE_REPORTS)/5_global_route.rpt
+	$(MAKE) flow-route-rssi_lane
+	$(MAKE) def-rssi_lane DEF_STAGES="5_2_route 5_3_fillcell"
+	grep "Number of violations\|ANT-0002\|Design area" $(LANE_LOGS)/5_2_route.log $(LANE_LOGS)/5_3_fillcell.log | tail -4
+
+# the final database and its DEF, the one that sign-off and the GDS read, and
+# the routed timing in each corner from extracted wires
+final-lane:
+	$(call flow_make,rssi_lane) ./logs/ihp-sg13g2/rssi_lane/base/6_report.log ./results/ihp-sg13g2/rssi_lane/base/6_final.sdc
+	cp $(LANE_RESULTS)/6_final.def $(BUILD)/rssi_lane/6_final.def
+	for corner in $(VIEW_CORNERS); do \
+	  memories=$$(echo $$corner | sed 's/m40C/m55C/'); \
+	  LEVEL_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach macro,$(rssi_lane_MACROS),$(SRAM_DIR)/lib/$(macro)_$$memories.lib)" \
+	  STAGE_ODB=$(LANE_RESULTS)/6_final.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/rssi_lane.sdc CLOCK_TREE_BUILT=1 \
+	  PARASITICS=extracted PARASITICS_DIR=$(BUILD)/rssi_lane/parasitics/final_$$corner REPORT_DIR=$(BUILD)/rssi_lane/reports/6_final_$$corner \
+	  $(call run_script,flow/common/report_timing.tcl) > $(BUILD)/rssi_lane/timing_final_$$corner.log 2>&1 || exit 1; \
+	  echo $$corner; grep "^worst slack\|^tns" $(BUILD)/rssi_lane/timing_final_$$corner.log; \
+	done
+
+# the GDS, merged by KLayout from the final DEF with the kit's cells and the
+# memories' layouts; the technology file finds its LEFs relative to the DEF's
+# folder, so the stream is made beside the flow's DEF and copied, and its vias counted
+gds-lane:
+	$(call flow_make,rssi_lane) gds
+	cp $(LANE_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.gds $(BUILD)/rssi_lane/
+	$(PYTHON) flow/common/gds_vias.py --gds $(BUILD)/rssi_lane/6_final.gds --def $(BUILD)/rssi_lane/6_final.def
+
+# the lane's abstract and timing views from the routed database, extracted wires,
+# one corner a session, for the top
+routed-views-lane:
+	$(MAKE) views-lane VIEW_STAGE=6_final VIEW_PARASITICS=extracted
+
+# a picture of the routed lane for the documents, in 64 colours to stay small
+ROUTED_IMAGE := doc/images/rssi_lane.png
+routed-image-lane:
+	mkdir -p $(dir $(ROUTED_IMAGE))
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/rssi_lane/6_final.def IMAGE=$(BUILD)/rssi_lane/6_final.png \
+	  LEFS="$(call lefs,rssi_lane)" IMAGE_WIDTH=900 $(OPENROAD) -exit -no_init flow/common/image.tcl > $(BUILD)/rssi_lane/image_final.log 2>&1
+	magick $(BUILD)/rssi_lane/6_final.png -colors 64 PNG8:$(ROUTED_IMAGE)
+	$(PYTHON) -c 'import os,sys; size=os.path.getsize(sys.argv[1]); print(sys.argv[1], size, "bytes"); sys.exit(size >= 300000)' $(ROUTED_IMAGE)
+
+# the whole sign-off of the routed lane, one whole run on the machine at a time
+signoff-lane:
+	flock /tmp/signoff.lock signoff run signoff/rssi_lane.toml -j $(THREADS)
 
 early-lane:
 	signoff run signoff/rssi_lane.toml --early $(BUILD)/rssi_lane/3_place.def
@@ -120,3 +178,4 @@ ci-lane:
 	$(MAKE) early-lane
 
 ci: ci-lane early-top
+include scripts/checks.mk

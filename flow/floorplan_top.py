@@ -16,6 +16,9 @@ CROSSBAR_CHANNEL_MIN = 120.0
 MEMORY_GAP = 10.0
 PIN_KEEPOUT = 4.0
 SPLIT_GROWTH = 1.15
+RECEIVE_REGION_WIDTH = 300.0
+RECEIVE_REGION_HEIGHT = 60.0
+RECEIVE_CHANNEL_DENSITY = 35
 PIN_LAYER_VERTICAL = "Metal2"
 PIN_LAYER_HORIZONTAL = "Metal3"
 
@@ -47,7 +50,7 @@ def read_lef(path, macros, sites):
         pins = {}
         for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
             use = re.search(r"USE (\w+)", pin.group(2))
-            rects = [tuple(map(float, r)) for r in re.findall(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))]
+            rects = [tuple(map(float, r)) for r in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2))]
             pins[pin.group(1)] = {"use": use.group(1) if use else "SIGNAL", "rects": rects}
         macros[name] = {
             "width": float(size.group(1)),
@@ -276,10 +279,39 @@ def main():
         blockages.append((slot["x"], pin_y, slot["x"] + bank["width"], pin_y + PIN_KEEPOUT))
     blockages.append((coef_slot["x"], coef_slot["y"] - PIN_KEEPOUT, coef_slot["x"] + coef["width"], coef_slot["y"]))
 
+    # the lane channels carry supply straps and routes only; cells that spill
+    # into them from the receive channel choke the channel's routes
+    for left, right in zip(lanes, lanes[1:]):
+        blockages.append((left["x"] + lane["width"], south_band, right["x"], lane_top))
+
     # the strips beside the outer lanes are too narrow for a supply strap
     blockages.append((0.0, south_band, lanes[0]["x"], lane_top))
     blockages.append((lanes[-1]["x"] + lane["width"], south_band, width, lane_top))
     blockages.append((context_slot["x"], context_slot["y"] - PIN_KEEPOUT, context_slot["x"] + context["width"], context_slot["y"]))
+
+    # placement regions: each lane's E1 receive registers sit at the south edge
+    # of the crossbar channel above its update pins, since their outputs fan out
+    # to all eight banks' transit registers and would otherwise cross the south
+    # bank row once a bank
+    regions = []
+    receive_y = south_row_y + bank["height"] + PIN_KEEPOUT
+    for slot in lanes:
+        left = snap_down(slot["update_column"] - RECEIVE_REGION_WIDTH / 2, site_width)
+        regions.append((f"receive_lane{slot['index']}",
+                        (left, receive_y, snap_up(left + RECEIVE_REGION_WIDTH, site_width), receive_y + RECEIVE_REGION_HEIGHT),
+                        rf"^u_xbar\.g_lane\\?\[{slot['index']}\\?\]\.u_lane\."))
+
+    # the receive channel under the banks of the south row takes only what the
+    # lanes need; logic that spills into it from the crossbar channel has to
+    # cross the row again to reach its bank. The coefficient store's pins face
+    # the lanes, so the channel under it stays open for its logic.
+    open_spans = [(coef_x - MEMORY_GAP, coef_x + coef["width"] + MEMORY_GAP)]
+    partial_blockages = []
+    left = row_x
+    for start, end in open_spans + [(row_x + row_width, row_x + row_width)]:
+        if start > left:
+            partial_blockages.append(((left, lane_top, min(start, row_x + row_width), south_row_y), RECEIVE_CHANNEL_DENSITY))
+        left = max(left, end)
 
     # pin segments: ctx between the context store and the first north bank,
     # clock and reset over the gap above the coefficient store
@@ -319,6 +351,14 @@ def main():
     lines.append("# memory gaps and pin fronts")
     for box in blockages:
         lines.append("add_keepout " + " ".join(f"{v:.3f}" for v in box))
+    lines.append("")
+    lines.append("# receive channel density")
+    for box, density in partial_blockages:
+        lines.append("add_partial_keepout " + " ".join(f"{v:.3f}" for v in box) + f" {density}")
+    lines.append("")
+    lines.append("# placement regions")
+    for name, box, pattern in regions:
+        lines.append(f"add_region {name} {{{' '.join(f'{v:.3f}' for v in box)}}} {{{pattern}}}")
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
     pins = []
@@ -338,6 +378,7 @@ def main():
         "outline_um": [width, height],
         "aspect_ratio": round(width / height, 2),
         "lane_outline_um": [lane["width"], lane["height"]],
+        "bank_outline_um": [bank["width"], bank["height"]],
         "south_band_um": south_band,
         "lane_channels_um": channels,
         "receive_channel_um": round(south_row_y - lane_top, 3),
@@ -357,6 +398,7 @@ def main():
         "context": context_slot,
         "memory_pin_edge_in_R0": {m: pin_edge(macros[m], signal_pins(macros[m])) for m in (BANK_MASTER, COEF_MASTER, CONTEXT_MASTER)},
         "pin_segments_um": pin_segments,
+        "regions": {name: [round(v, 3) for v in box] for name, box, _ in regions},
         "distances": distances,
     }
     (out / "floorplan.json").write_text(json.dumps(report, indent=2) + "\n")

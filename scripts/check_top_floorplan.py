@@ -93,7 +93,8 @@ def main():
     lanes = sorted((c for c in components if c["master"] == "rssi_lane"), key=lambda c: index_of(c["name"], "u_lane"))
     memories = [c for c in components if c["master"].startswith("RM_IHPSG13_")]
     blocks = lanes + memories
-    cells = [c for c in components if sizes[c["master"]][2] == "CORE"]
+    # fill and decap cells of a routed layout are not placed logic
+    cells = [c for c in components if sizes[c["master"]][2] == "CORE" and not re.match(r"sg13g2_(fill|decap)_", c["master"])]
 
     # lanes along the south edge
     check(len(lanes) == 4, f"{len(lanes)} lanes placed, 4 expected")

@@ -12,6 +12,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's memories, which the bench needs, since it runs the lane inside the top
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rssi_lane.sdc"]

@@ -75,10 +75,15 @@ driver = "sg13g2_buf_4"
 load_ff = 15.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and the top's chains are stitched after the first placement; the RTL ties the lanes' scan inputs low, and the layout wires them to scan_in 0 to 15, which the lanes' own scan muxes ignore while scan_en is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits at byte addresses, and the register port ignores the two low address bits"
 
 [[crossing]]
 scheme = "reset"

@@ -2,15 +2,14 @@ foreach lib $::env(LEVEL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
 
-# slow corner, functional mode; clocks are ideal until the tree is built
+# one corner, functional mode; clocks are ideal until the tree is built
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
 set ::env(SDC_MODE) func
 read_sdc $::env(LEVEL_SDC)
+source [file join [file dirname [info script]] parasitics.tcl]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

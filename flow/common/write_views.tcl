@@ -2,8 +2,6 @@ foreach lib $::env(LEVEL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
 
 # one corner a session, functional mode, propagated clocks without source latency
 set ::clock_tree_built 1
@@ -12,6 +10,7 @@ set ::env(SDC_VIEW) 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib

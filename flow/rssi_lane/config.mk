@@ -31,9 +31,13 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/rssi_lane/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
-# signals on Metal2 to Metal5, grid on Metal5 and TopMetal1
+# signals on Metal2 to Metal5, grid on Metal5 and TopMetal1; tracks on the
+# cells' grid, and 30% of each routing layer held back in global routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/rssi_lane/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/rssi_lane/fastroute.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.3
 export PDN_TCL = $(PROJECT_DIR)/flow/common/pdn_partition.tcl
 
 # scan: plain flops swap to their scan twins after the floorplan, and four
@@ -56,6 +60,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 export MEMORY_CLOCK_LEAD = 0.4
 export HOLD_SLACK_MARGIN = 0.1
+
+# routing: antenna repair after global and detailed routing, then fill cells
+# alone, since the decap cells break Metal1 spacing (M1.b) beside some cells
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export NUM_CORES = 4

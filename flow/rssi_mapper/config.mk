@@ -1,4 +1,4 @@
-TOP_FLOW_DIR = $(PROJECT_DIR)/flow/rssi_mapper
+export TOP_FLOW_DIR = $(PROJECT_DIR)/flow/rssi_mapper
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = rssi_mapper
@@ -18,11 +18,14 @@ LANE_LEF ?= $(LANE_VIEWS)/rssi_lane.lef
 LANE_SLOW_LIB ?= $(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib
 LANE_FAST_LIB ?= $(LANE_VIEWS)/rssi_lane_fast_1p32V_m40C.lib
 LANE_TYP_LIB ?= $(LANE_VIEWS)/rssi_lane_typ_1p20V_25C.lib
+LANE_GDS ?= $(PROJECT_DIR)/build/rssi_lane/6_final.gds
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_MEMORIES),$(SRAM_DIR)/lef/$(m).lef) $(LANE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(LANE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(LANE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(LANE_TYP_LIB)
+export ADDITIONAL_GDS = $(foreach m,$(TOP_MEMORIES),$(SRAM_DIR)/gds/$(m).gds) $(wildcard $(LANE_GDS))
 export CORNERS = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # outline, slots and ports from flow/floorplan_top.py
 include $(LEVEL_FLOORPLAN)
@@ -41,11 +44,38 @@ export MACRO_PLACE_HALO = 0 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# scan: the top's flops swap to their scan twins after the floorplan and the
+# lanes' chains are wired to ports 0 to 15; the top's own five chains (four on
+# clk_core, one on clk_csr) are stitched by location after the first placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = clk_core 4 clk_csr 1
+export SCAN_FIRST_CHAIN = 16
+
 # placement
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_padding.tcl
+export GATE_PAD_DEPTH = 6
+export GATE_PAD_SITES = 2
 
-# lane antenna diodes, ahead of global routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/lane_antenna.tcl
+# clock tree: the lanes' clock pins are balanced against the insertion delay in
+# their views, the SDC is read again once the tree is built, and each memory's
+# clock pin is set about 0.4 ns ahead of the registers before timing repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export MEMORY_CLOCK_LEAD = 0.4
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route: layer reserves, then the lane antenna diodes
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.35
+export ROUTE_ADJUST_UPPER = 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
 
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export NUM_CORES = 4

@@ -26,6 +26,33 @@ proc add_keepout { x1 y1 x2 y2 } {
     [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
 }
 
+# a partial placement blockage, density in percent
+proc add_partial_keepout { x1 y1 x2 y2 density } {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+}
+
+# an inclusive region: the instances that match stay inside, others may join them
+proc add_region { name box pattern } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [$inst getName]] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if { !$members } {
+    error "add_region $name: no instance matches $pattern"
+  }
+  puts "region $name: $members instances"
+}
+
 source $::env(TOP_FLOORPLAN_DIR)/floorplan.tcl
 
 # every block instance must have a slot

@@ -22,7 +22,7 @@ set memory_masters [lsort -unique $memory_masters]
 set lane_masters [lsort -unique $lane_masters]
 
 # cell rows and the top mesh; TopMetal2 is the top's supply layer and
-# TopMetal1 is shared with signals
+# TopMetal1 also carries signals
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6

@@ -1,0 +1,105 @@
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+proc ::slow_arrival { pin } {
+  with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+  if { ![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late] } {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr { ($early + $late) / 2 }]
+}
+
+proc ::iterm_pin { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The memories are spread along both bank rows, so each one is set on its own:
+# its clock pin climbs the tree one buffer at a time while it arrives later
+# than the lead asks, and a buffer or two next to the pin take up what the
+# last step overshot. The tree builder's leaf buffers left without a load go.
+proc ::lead_memory { block iterm target } {
+  set pin [::iterm_pin $iterm]
+  set climbed 0
+  while { [::slow_arrival $pin] > $target + 0.05 && $climbed < 6 } {
+    set leaf [$iterm getNet]
+    set driver [$leaf getFirstOutput]
+    if { $driver eq "NULL" || [llength [$leaf getBTerms]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    if { ![string match sg13g2_buf* [[$buffer getMaster] getName]] } {
+      break
+    }
+    set parent [[$buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+    set loads 0
+    foreach sink [$leaf getITerms] {
+      if { [$sink isInputSignal] } {
+        incr loads
+      }
+    }
+    if { !$loads } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf
+    }
+    estimate_parasitics -placement
+    incr climbed
+  }
+
+  # the delay buffers start at the clock pin; legalization moves them out of the memory
+  set delays 0
+  set pin_box [$iterm getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
+  while { [::slow_arrival $pin] < $target - 0.1 && $delays < 4 } {
+    set feed [$iterm getNet]
+    set name "[[$iterm getInst] getName]_clock_lead_$delays"
+    regsub -all {[./]} $name _ name
+    set delayed [odb::dbNet_create $block $name]
+    $delayed setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $delayed
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_buffer"]
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $delayed
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    incr delays
+  }
+  return [list $climbed $delays]
+}
+
+set block [ord::get_db_block]
+set mean [mean_clock_arrival clk_core slow]
+set target [expr { $mean - $::env(MEMORY_CLOCK_LEAD) }]
+set memories {}
+foreach inst [$block getInsts] {
+  if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    lappend memories $inst
+  }
+}
+foreach inst $memories {
+  set iterm [$inst findITerm A_CLK]
+  lassign [::lead_memory $block $iterm $target] climbed delays
+  puts [format "memory clock: %s %.3f ns, %d levels up, %d buffers" [$inst getName] \
+    [::slow_arrival [::iterm_pin $iterm]] $climbed $delays]
+}
+puts [format "memory clock: target %.3f ns against a register mean of %.3f ns" $target $mean]
+
+# the lanes' clock pins, for the balance against the lanes' own insertion delay
+foreach inst [$block getInsts] {
+  if { [regexp {^u_lane\d+$} [$inst getName]] } {
+    puts [format "lane clock: %s pin %.3f ns, register mean %.3f ns" [$inst getName] \
+      [::slow_arrival [get_pins [$inst getName]/clk_core]] $mean]
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

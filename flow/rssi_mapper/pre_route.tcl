@@ -1,0 +1,8 @@
+# Metal2 and Metal3 carry the cells' pin access and most local wires, so the
+# global router keeps more of them in hand there than on the long layers above
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+
+source $::env(TOP_FLOW_DIR)/lane_antenna.tcl

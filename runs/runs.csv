@@ -1,0 +1,22 @@
+level,run,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2
+rssi_lane,lane_a,3_place,-0.313,-2.252,-0.638,0,,643382
+rssi_lane,lane_a,4_cts,1.094,0.000,0.214,,,657300
+rssi_lane,lane_b,3_place,-0.321,-2.334,-0.628,0,,643245
+rssi_lane,lane_b,4_cts,0.918,0.000,0.236,,,654553
+rssi_lane,lane_b,5_1_grt,1.11,0.00,0.10,0,,653979
+rssi_lane,lane_b,5_2_route,,,,0,0,654056
+rssi_lane,lane_b,6_final,1.115,0.000,0.072,0,0,654056
+rssi_lane,lane_b_signoff1,signoff,1.040,0.000,0.080,0,0,654056
+rssi_mapper,top_1,3_place,-6.810,-6561.714,-0.619,7056,,
+rssi_mapper,top_2,3_place,0.678,0.000,-0.379,167426,,
+rssi_mapper,top_3,3_place,0.631,0.000,-0.565,3999,,
+rssi_mapper,top_4,3_place,0.308,0.000,-0.602,4858,,
+rssi_mapper,top_5,3_place,0.568,0.000,-0.618,2124,,
+rssi_mapper,top_6,3_place,0.599,0.000,-0.583,4973,,
+rssi_mapper,top_7,3_place,0.464,0.000,-0.583,4782,,
+rssi_mapper,top_8,3_place,0.568,0.000,-0.618,443,,2090723
+rssi_mapper,top_8,4_cts,0.502,0.000,0.199,,,2108091
+rssi_mapper,top_8,5_1_grt,0.391,0.000,0.085,511,,2133048
+rssi_mapper,top_8,5_2_route,,,,511,0,2133173
+rssi_mapper,top_8,6_final,0.083,0.000,0.060,511,0,2133173
+rssi_lane,lane_b_signoff2,signoff,1.040,0.000,0.080,0,0,654056

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+
+def regions(plan):
+    """Horizontal bands of the strip, south to north, from the floorplan report."""
+    width, height = plan["outline_um"]
+    lane_top = plan["lanes"][0]["y"] + plan["lane_outline_um"][1]
+    south_row = min(bank["y"] for bank in plan["banks"])
+    north_row = max(bank["y"] for bank in plan["banks"])
+    bank_width, bank_height = plan["bank_outline_um"]
+    bands = [
+        ("south band", 0.0, plan["lanes"][0]["y"]),
+        ("lanes", plan["lanes"][0]["y"], lane_top),
+        ("receive channel", lane_top, south_row),
+        ("south bank row", south_row, south_row + bank_height),
+        ("crossbar channel", south_row + bank_height, north_row),
+        ("north bank row", north_row, height),
+    ]
+    row_left = min(bank["x"] for bank in plan["banks"])
+    row_right = max(bank["x"] for bank in plan["banks"]) + bank_width
+    return bands, row_left, row_right
+
+
+def region_of(x, y, bands, row_left, row_right):
+    for name, low, high in bands:
+        if low <= y < high:
+            if name in ("south bank row", "north bank row", "crossbar channel"):
+                if x < row_left:
+                    return f"{name}, west end"
+                if x >= row_right:
+                    return f"{name}, east end"
+            return name
+    return "outside"
+
+
+def unit(net):
+    net = net.replace("\\", "")
+    return net.split(".")[0] if "." in net else "(unnamed)"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Global-route overflow of the top by floorplan region and by unit.")
+    parser.add_argument("--report", required=True, help="congestion report of the global router")
+    parser.add_argument("--log", required=True, help="global route log, for the final overflow")
+    parser.add_argument("--floorplan", required=True, help="floorplan.json from flow/floorplan_top.py")
+    parser.add_argument("--max-overflow", type=int, default=0, help="tracks of overflow allowed")
+    args = parser.parse_args()
+
+    plan = json.loads(Path(args.floorplan).read_text())
+    bands, row_left, row_right = regions(plan)
+
+    log = Path(args.log).read_text()
+    totals = re.findall(r"^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", log, re.M)
+    if not totals:
+        sys.exit(f"check_top_congestion: no final congestion table in {args.log}")
+    overflow = int(totals[-1][5])
+    tightest = re.findall(r"GRT-9011\] (.*)", log)
+
+    cells = defaultdict(lambda: [0, 0, Counter()])
+    text = Path(args.report).read_text() if Path(args.report).exists() else ""
+    for entry in re.finditer(r"violation type: (\w+) congestion\s+srcs: (.*?)\n\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s+"
+                             r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+        direction, sources, capacity, usage, excess = entry.group(1), entry.group(2), *map(int, entry.group(3, 4, 5))
+        x = (float(entry.group(6)) + float(entry.group(8))) / 2
+        y = (float(entry.group(7)) + float(entry.group(9))) / 2
+        name = region_of(x, y, bands, row_left, row_right)
+        cells[name][0] += 1
+        cells[name][1] += excess
+        cells[name][2].update(unit(n[4:]) for n in sources.split() if n.startswith("net:"))
+
+    print(f"overflow: {overflow} tracks (limit {args.max_overflow})")
+    for line in tightest:
+        print(f"tightest: {line}")
+    print(f"{'region':32s} {'gcells':>7s} {'tracks':>7s}  units on the overflowing edges")
+    for name, (count, excess, units) in sorted(cells.items(), key=lambda item: -item[1][1]):
+        top = ", ".join(f"{u} {n}" for u, n in units.most_common(4))
+        print(f"{name:32s} {count:7d} {excess:7d}  {top}")
+    if overflow > args.max_overflow:
+        sys.exit(f"check_top_congestion: {overflow} tracks of overflow, limit {args.max_overflow}")
+
+
+if __name__ == "__main__":
+    main()
