@@ -89,6 +89,7 @@ module rssi_gate_decide #(
   logic         open_kept;
   logic         ended_early;
   logic         complete_early;
+  logic         waiting;
   logic         owed_now;
   logic         start;
   logic         read_blocked;
@@ -124,14 +125,17 @@ module rssi_gate_decide #(
   assign frames_kept  = rewrite ? 10'd0 : frames[in_index];
   assign windows_kept = rewrite ? 6'd0 : windows[in_index];
 
+  // a cell that waits for its read and clear has no measurement in progress
+  assign waiting = owed[in_index] | owed_next[in_index] | done_hold[in_index] | clear_busy_q[in_index];
+
   // a window cut short by a blocked frame, a disabled lane or a timebase jump; its updates have drained
   assign ended_early    = open_kept & ~in_in_ref;
-  assign complete_early = ended_early & ~open_adjacent[in_index] & (in_count != 5'd0) & (windows_kept >= {1'b0, in_count});
+  assign complete_early = ended_early & ~waiting & ~open_adjacent[in_index] & (in_count != 5'd0) & (windows_kept >= {1'b0, in_count});
   assign owed_now       = owed[in_index] | owed_next[in_index] | discard_owed | complete_early;
 
   // windows that open with this frame
   assign start        = in_in_ref & ~open_kept;
-  assign read_blocked = clear_busy_q[in_index] | owed_now | done_hold[in_index];
+  assign read_blocked = waiting | owed_now;
   assign take         = start & ~read_blocked & free_any;
   assign skip_slot    = start & ~read_blocked & ~free_any;
   assign skip_read    = start & read_blocked;
@@ -151,7 +155,7 @@ module rssi_gate_decide #(
   // a window completes its measurement at its last frame unless the next symbol is a reference symbol;
   // the done waits for the next decision, when the frame's updates have drained
   assign window_end   = in_in_ref & in_last;
-  assign complete_end = window_end & ~in_adjacent & (in_count != 5'd0) & (windows_next >= {1'b0, in_count});
+  assign complete_end = window_end & ~waiting & ~in_adjacent & (in_count != 5'd0) & (windows_next >= {1'b0, in_count});
 
   // cell state update
   always_ff @(posedge clk or negedge rst_n) begin

@@ -38,6 +38,7 @@ module rssi_gate_time (
   logic [18:0]      centre_plain;
   logic [18:0]      centre_synced;
   logic [9:0]       refill;
+  logic             timebase_next;
 
   // step notice and lane status, registered where they arrive
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,10 +173,10 @@ module rssi_gate_time (
       frame_base    <= '0;
     end else begin
       if (stage[4] && last_q) begin
-        centre_plain  <= centre[18:0];
-        frame_blocked <= (refill != HISTORY_STEPS);
+        centre_plain <= centre[18:0];
       end
       if (stage[8] && last_q) begin
+        frame_blocked <= (refill != HISTORY_STEPS) | ~timebase_next;
         for (int k = 0; k < 4; k++) begin
           frame_base[k] <= {3'd0, centre_synced} + 22'(k * 460800);
         end
@@ -186,13 +187,20 @@ module rssi_gate_time (
   assign history_refilled = (refill == HISTORY_STEPS);
 
   // a sample zero loads the timebase; it is invalid while no lane is enabled
+  always_comb begin
+    timebase_next = timebase_valid;
+    if (active_q == 4'd0) begin
+      timebase_next = 1'b0;
+    end else if (stage[8] && step_sync != 2'd0) begin
+      timebase_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timebase_valid <= 1'b0;
-    end else if (active_q == 4'd0) begin
-      timebase_valid <= 1'b0;
-    end else if (stage[8] && step_sync != 2'd0) begin
-      timebase_valid <= 1'b1;
+    end else begin
+      timebase_valid <= timebase_next;
     end
   end
 

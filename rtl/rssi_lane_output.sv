@@ -2,7 +2,6 @@ module rssi_lane_output (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        enable,
   input  logic [2:0]  pace,
   input  logic        push,
   input  logic [43:0] power,
@@ -42,13 +41,6 @@ module rssi_lane_output (
   // pairs leave at most once every pace + 1 cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= 3'd0;
-      read_index <= 3'd0;
-      count <= 4'd0;
-      wait_count <= 3'd0;
-      upd_valid <= 1'b0;
-      upd_pair <= 6'd0;
-    end else if (!enable) begin
       write_index <= 3'd0;
       read_index <= 3'd0;
       count <= 4'd0;

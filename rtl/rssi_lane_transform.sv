@@ -2,7 +2,6 @@ module rssi_lane_transform (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        enable,
   input  logic        step_next,
   input  logic [17:0] phase_active,
   input  logic [17:0] phase_upper,
@@ -117,7 +116,7 @@ module rssi_lane_transform (
       end
       tag_pass <= 3'd0;
     end else begin
-      tag_valid <= {tag_valid[2:1], issue & enable};
+      tag_valid <= {tag_valid[2:1], issue};
       tag_word[1] <= read_word;
       tag_group[1] <= read_group;
       tag_pass[1] <= read_pass;
@@ -141,9 +140,6 @@ module rssi_lane_transform (
       read_pass <= 1'b0;
       read_group <= 4'd0;
       read_word <= 3'd0;
-    end else if (!enable) begin
-      busy <= 1'b0;
-      read_active <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
       half <= start_half;
@@ -174,10 +170,6 @@ module rssi_lane_transform (
       held_full <= 1'b0;
       held_pass <= 1'b0;
       held_group <= 4'd0;
-      emit_count <= 3'd0;
-      credit <= 4'd8;
-    end else if (!enable) begin
-      held_full <= 1'b0;
       emit_count <= 3'd0;
       credit <= 4'd8;
     end else begin
@@ -227,7 +219,7 @@ module rssi_lane_transform (
         emit_index[i] <= 3'd0;
       end
     end else begin
-      emit_valid <= {emit_valid[3:1], emit & enable};
+      emit_valid <= {emit_valid[3:1], emit};
       emit_pass <= {emit_pass[3:1], held_pass};
       emit_group[1] <= held_group;
       emit_index[1] <= emit_count;
@@ -324,7 +316,7 @@ module rssi_lane_transform (
         multiply_addr[i] <= 8'd0;
       end
     end else begin
-      multiply_valid <= {multiply_valid[2:0], fill_load | ((pass_one_load | power_load) & enable)};
+      multiply_valid <= {multiply_valid[2:0], fill_load | pass_one_load | power_load};
       multiply_pass <= {multiply_pass[2:0], ~fill_load & ~power_load};
       multiply_power <= {multiply_power[2:0], ~fill_load & power_load};
       multiply_shift <= {multiply_shift[2:0], fill_load};

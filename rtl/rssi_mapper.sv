@@ -294,7 +294,6 @@ module rssi_mapper #(
   ) u_xbar (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
-    .lane_enable   (lane_active),
     .upd_valid     (upd_valid),
     .upd_pair      (upd_pair),
     .upd_power     (upd_power),

@@ -37,6 +37,12 @@ module rssi_readout (
   logic [7:0]         windows_q;
   logic [10:0]        rsrp_q;
   logic [63:0]        clear_busy_q;
+  logic               beat_owed_q;
+  logic               send_pending_q;
+  logic [5:0]         send_cell_q;
+  logic               push_last;
+  logic               sent_last;
+  logic [63:0]        record_busy;
 
   logic [5:0]         word_q;
   logic [2:0]         bank_q;
@@ -197,7 +203,37 @@ module rssi_readout (
     end
   end
 
-  assign clear_busy = clear_busy_q;
+  // a record's cell stays busy until its last beat has left on the result port
+  assign push_last = db_valid_q & db_last_q;
+  assign sent_last = res_valid & res_ready & res_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_owed_q <= 1'b0;
+      send_pending_q <= 1'b0;
+      send_cell_q <= '0;
+    end else begin
+      if (take_done) begin
+        beat_owed_q <= ~done_discard;
+      end else if (push_last) begin
+        beat_owed_q <= 1'b0;
+      end
+      if (push_last) begin
+        send_pending_q <= 1'b1;
+        send_cell_q <= cell_q;
+      end else if (sent_last) begin
+        send_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    record_busy = '0;
+    record_busy[cell_q] = beat_owed_q;
+    record_busy[send_cell_q] = record_busy[send_cell_q] | send_pending_q;
+  end
+
+  assign clear_busy = clear_busy_q | record_busy;
 
   // words requested and not yet returned, and buffer claims
   assign any_returned = |rd_data_valid;
@@ -369,6 +405,9 @@ module rssi_readout (
 
   returned_word_expected: assert property (@(posedge clk) disable iff (!rst_n)
     any_returned |-> outstanding_q != '0);
+
+  one_last_beat_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    push_last |-> !send_pending_q);
 
   claims_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     claimed_q <= 4'(BUFFER_DEPTH));

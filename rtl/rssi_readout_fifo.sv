@@ -59,17 +59,13 @@ module rssi_readout_fifo #(
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_last_q <= 1'b0;
+      out_data_q <= '0;
     end else if (pop) begin
       out_valid_q <= 1'b1;
       out_last_q <= last_q[read_ptr_q];
+      out_data_q <= data_q[read_ptr_q];
     end else if (res_ready) begin
       out_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data_q <= data_q[read_ptr_q];
     end
   end
 

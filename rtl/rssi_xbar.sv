@@ -3,7 +3,6 @@ module rssi_xbar #(
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
-  input  logic [3:0]                             lane_enable,
   input  logic [3:0]                             upd_valid,
   input  logic [3:0][5:0]                        upd_pair,
   input  logic [3:0][43:0]                       upd_power,
@@ -42,7 +41,6 @@ module rssi_xbar #(
     ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
-      .enable        (lane_enable[l]),
       .upd_valid     (upd_valid[l]),
       .upd_pair      (upd_pair[l]),
       .upd_power     (upd_power[l]),

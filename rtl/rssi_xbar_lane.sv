@@ -3,7 +3,6 @@ module rssi_xbar_lane #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         enable,
   input  logic                         upd_valid,
   input  logic [5:0]                   upd_pair,
   input  logic [43:0]                  upd_power,
@@ -23,7 +22,6 @@ module rssi_xbar_lane #(
   logic [5:0]                   receive_pair_q;
   logic [43:0]                  receive_power_q;
 
-  logic                         tags_held_q;
   logic [W-1:0]                 tags_valid_q;
   logic [W-1:0][3:0]            tags_cell_q;
 
@@ -34,7 +32,7 @@ module rssi_xbar_lane #(
     if (!rst_n) begin
       receive_valid_q <= 1'b0;
     end else begin
-      receive_valid_q <= upd_valid & enable;
+      receive_valid_q <= upd_valid;
     end
   end
 
@@ -44,26 +42,16 @@ module rssi_xbar_lane #(
   end
 
   // pair 0 takes the tags as it arrives, since the gate decides a frame long before the lane sends that frame's pair 0;
-  // a pair with no tags of its frame (lane enabled mid-frame) is dropped
+  // a lane sends whole frames only, so every other pair finds its frame's tags held
   assign first = receive_pair_q == 6'd0;
 
-  assign out_valid = receive_valid_q & (first | tags_held_q);
+  assign out_valid = receive_valid_q;
   assign out_pair = receive_pair_q;
   assign out_power = receive_power_q;
   assign out_tag_valid = first ? tag_valid : tags_valid_q;
   assign out_tag_cell = first ? tag_cell : tags_cell_q;
 
   // frame tags, taken with pair 0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tags_held_q <= 1'b0;
-    end else if (!enable) begin
-      tags_held_q <= 1'b0;
-    end else if (receive_valid_q & first) begin
-      tags_held_q <= 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (receive_valid_q & first) begin
       tags_valid_q <= tag_valid;

@@ -11,7 +11,6 @@ module tb_accum #(
 
   logic                        clk;
   logic                        rst_n;
-  logic [3:0]                  lane_enable;
   logic [3:0]                  upd_valid;
   logic [3:0][5:0]             upd_pair;
   logic [3:0][43:0]            upd_power;
@@ -59,7 +58,6 @@ module tb_accum #(
   ) u_xbar (
     .clk           (clk),
     .rst_n         (rst_n),
-    .lane_enable   (lane_enable),
     .upd_valid     (upd_valid),
     .upd_pair      (upd_pair),
     .upd_power     (upd_power),
@@ -215,6 +213,7 @@ module tb_accum #(
 
   logic [63:0] expect_beat [$];
   bit          expect_last [$];
+  int          expect_cell [$];
   logic [63:0] expect_read [int];
   longint      expect_write [longint];
   int          expect_rank [longint];
@@ -234,6 +233,8 @@ module tb_accum #(
   int rmw_writes;
   int clears_seen [64];
   longint last_clear_edge [64];
+  bit     record_owed [64];
+  longint last_beat_edge [64];
   longint done_edge [64];
   int clear_release_exact;
   int clear_release_late;
@@ -261,7 +262,6 @@ module tb_accum #(
     // tags of the frame become ready before pair 0, or tag_delay cycles after it reaches the receive register,
     // which the crossbar must flag
     step(1);
-    lane_enable = enable;
     tag_valid = valid;
     tag_cell = cells;
     tag_ready = (tag_delay == 0);
@@ -338,18 +338,22 @@ module tb_accum #(
     frames = entry.frames;
     rsrp = entry.rsrp;
     cell_pending[index] = 1'b1;
+    record_owed[index] = !discard;
+    last_beat_edge[index] = 0;
     for (int p = 0; p < 64; p++) begin
       expect_read[512 * ((p + 2 * lane) % 8) + 8 * index + p / 8] = ref_word[index][p];
     end
     if (!discard) begin
       expect_beat.push_back({16'd0, 11'(rsrp), 5'd0, 4'd0, 12'(frames), 8'(entry.windows), 2'd0, 6'(index)});
       expect_last.push_back(1'b0);
+      expect_cell.push_back(index);
       for (int k = 0; k < 64; k++) begin
         pair = 8 * (k % 8) + k / 8;
         low = bin_result(longint'(ref_word[index][pair][31:0]), frames, rsrp);
         high = bin_result(longint'(ref_word[index][pair][63:32]), frames, rsrp);
         expect_beat.push_back({high, low});
         expect_last.push_back(k == 63);
+        expect_cell.push_back(index);
       end
     end
     for (int p = 0; p < 64; p++) begin
@@ -468,12 +472,18 @@ module tb_accum #(
   always @(posedge clk) begin
     logic [63:0] beat;
     bit last;
+    int beat_cell;
     if (rst_n && res_valid && res_ready) begin
       if (expect_beat.size() == 0) begin
         check(1'b0, $sformatf("unexpected result beat %h", res_data));
       end else begin
         beat = expect_beat.pop_front();
         last = expect_last.pop_front();
+        beat_cell = expect_cell.pop_front();
+        if (last) begin
+          record_owed[beat_cell] = 1'b0;
+          last_beat_edge[beat_cell] = edge_count;
+        end
         check(res_data == beat && res_last == last,
               $sformatf("result beat %h last %b, expected %h last %b", res_data, res_last, beat, last));
         results_seen++;
@@ -484,20 +494,22 @@ module tb_accum #(
     end
   end
 
-  // clear_busy: set after the done, low once the cell's last clear is written
+  // clear_busy: set after the done, low once the cell's last clear is written and its record's last beat has left
   always @(posedge clk) begin
+    longint release_edge;
     for (int i = 0; i < 64 && rst_n; i++) begin
       if (cell_pending[i] && done_edge[i] != 0 && edge_count > done_edge[i]) begin
-        if (clears_seen[i] < 64 || edge_count <= last_clear_edge[i]) begin
-          check(clear_busy[i], $sformatf("clear_busy[%0d] low before its clear was written", i));
+        release_edge = last_clear_edge[i] > last_beat_edge[i] ? last_clear_edge[i] : last_beat_edge[i];
+        if (clears_seen[i] < 64 || record_owed[i] || edge_count <= release_edge) begin
+          check(clear_busy[i], $sformatf("clear_busy[%0d] low before its clear was written and its record sent", i));
         end else if (!clear_busy[i]) begin
-          if (edge_count == last_clear_edge[i] + 1) begin
+          if (edge_count == release_edge + 1) begin
             clear_release_exact++;
           end else begin
             clear_release_late++;
           end
-          check(edge_count <= last_clear_edge[i] + 2 * W + 3, $sformatf("clear_busy[%0d] fell %0d cycles after its last clear",
-                i, edge_count - last_clear_edge[i]));
+          check(edge_count <= release_edge + 2 * W + 3, $sformatf("clear_busy[%0d] fell %0d cycles after its last clear and beat",
+                i, edge_count - release_edge));
           cell_pending[i] = 1'b0;
           clears_seen[i] = 0;
           done_edge[i] = 0;
@@ -573,11 +585,12 @@ module tb_accum #(
       cell_used[i] = 1'b0;
       done_edge[i] = 0;
       clears_seen[i] = 0;
+      record_owed[i] = 1'b0;
+      last_beat_edge[i] = 0;
     end
     edge_count = 0;
     ready_mode = 0;
     rst_n = 1'b0;
-    lane_enable = '0;
     upd_valid = '0;
     upd_pair = '0;
     upd_power = '0;
@@ -670,7 +683,7 @@ module tb_accum #(
     $display("read-modify-writes %0d, latency 6: %0d, 7: %0d, 10: %0d, 11: %0d, 14: %0d, 15: %0d",
              rmw_writes, latency_count[6], latency_count[7], latency_count[10], latency_count[11],
              latency_count[14], latency_count[15]);
-    $display("dones %0d, result beats %0d, clear_busy released at the write edge %0d, later %0d",
+    $display("dones %0d, result beats %0d, clear_busy released at the edge after the clear or beat %0d, later %0d",
              dones_taken, results_seen, clear_release_exact, clear_release_late);
     $display("readout words taken within %0d cycles of a read-modify-write of their bank: %0d", 2 * PACE, reads_among_rmw);
     $fclose(model_file);

@@ -252,7 +252,7 @@ module lane_tb;
         fail($sformatf("pairs %0d cycles apart", cycle - last_valid_cycle));
       end
       last_valid_cycle = cycle;
-      if (out_queue.size() == 0 || !cfg_enable) begin
+      if (out_queue.size() == 0) begin
         fail("pair update with no frame to send");
       end else begin
         frame = out_queue[0];

@@ -27,3 +27,6 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNC
 
 # slower output pacing; the budget is checked at pace 4 and only measured here
 "$out/obj/Vlane_tb" +vectors="$out/vectors" +pace=5 +verilator+rand+reset+2
+
+# at pace 6 the lane is disabled while it still sends frame 8, which must leave whole
+"$out/obj/Vlane_tb" +vectors="$out/vectors" +pace=6 +verilator+rand+reset+2
