@@ -566,7 +566,8 @@ record. A done with ``done_discard`` set (a context write ended the
 measurement) only clears the words.
 
 A cell waits for its read and clear (its ``clear_busy`` bit is set) from the
-decision that issues its done until its last word is cleared. A window of the
+decision that issues its done until its last word is cleared and the last
+beat of its record has been taken on ``res_*``. A window of the
 cell whose first frame is decided while the cell waits, including the
 decision that issues the done, is skipped and counted once on the carrier's
 readout-skip counter. Which windows meet a waiting cell depends on how far the
@@ -609,7 +610,7 @@ them for that frame's 64 pairs. The gate decides a frame within 80 cycles
 of that step, and a lane's pair 0 leaves about 240 cycles after it, so the
 tags are always ready when pair 0 reaches the crossbar. The crossbar does
 not wait for ``tag_ready``. An assertion checks that ``tag_ready`` is high
-whenever an enabled lane's pair 0 reaches E1.
+whenever a lane's pair 0 reaches E1.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +658,8 @@ whenever an enabled lane's pair 0 reaches E1.
    * - ``clear_busy``
      - readout, gate and context store
      - 64
-     - bit i: cell i is waiting for or in its read and clear
+     - bit i: cell i is waiting for or in its read and clear, or its record
+       has not fully left
    * - ``sweep_busy``
      - banks, all
      - 1
