@@ -20,3 +20,8 @@ rssi_mapper,top_8,5_1_grt,0.391,0.000,0.085,511,,2133048
 rssi_mapper,top_8,5_2_route,,,,511,0,2133173
 rssi_mapper,top_8,6_final,0.083,0.000,0.060,511,0,2133173
 rssi_lane,lane_b_signoff2,signoff,1.040,0.000,0.080,0,0,654056
+rssi_mapper,top_9,3_place,0.510,0.000,-0.669,6664,,2100757
+rssi_mapper,top_9,4_cts,0.518,0.000,0.244,,,2117517
+rssi_mapper,top_9,5_1_grt,0.592,0.000,0.130,10779,,2138458
+rssi_mapper,top_10,3_place,-1.617,-313.213,-0.369,24667,,
+rssi_mapper,top_8_signoff1,signoff,0.083,0.000,0.060,,,2133173
