@@ -5,3 +5,6 @@ SIM_GATES = $(SIM_EXE) sim -nospecify +define+FUNCTIONAL
 
 # RTL, with the memories' functional models and the kit's cells that the wrappers hold
 SIM_RTL = $(SIM_EXE) sim +define+FUNCTIONAL
+
+# at most the make's share of the cores; the simulator otherwise takes every one
+SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
