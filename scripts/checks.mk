@@ -1,7 +1,8 @@
 # the simulator's command lines
 include tools/sim.mk
 
-.PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout flat-timing ir-sum
+.PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout latency latency-rtl latency-netlist
+.PHONY: flat-timing ir-sum
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_TIMEOUT := 1800
@@ -13,7 +14,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck flat-timing ir-sum
+checks: scan xcheck latency flat-timing ir-sum
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -68,6 +69,35 @@ xcheck-rtl xcheck-synth xcheck-layout: xcheck-%:
 	  tests/xcheck/rssi_mapper_xcheck_tb.sv --top rssi_mapper_xcheck_tb > $(CHECKS_DIR)/xcheck/$*.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/sim_log.py --log $(CHECKS_DIR)/xcheck/$*.log --status $$status --pass-line "XCHECK PASS" \
 	  --allow "xcheck \d+ core cycles and \d+ register port cycles watched$$" --show "^xcheck"
+
+# accumulate latency from each lane's output register to the bank memories, with one open window
+# and with the aligned workload, on the RTL and on the netlists of the routed top and lane
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_BOUND ?= 7
+LATENCY_rssi_lane_DEF ?= $(BUILD)/rssi_lane/6_final.def
+LATENCY_rssi_mapper_DEF ?= $(BUILD)/rssi_mapper/6_final.def
+LATENCY_rssi_lane_LEFS = $(call lefs,rssi_lane)
+LATENCY_rssi_mapper_LEFS = $(call lefs,rssi_mapper) $(LANE_LEF)
+LATENCY_NETLISTS := $(LATENCY_DIR)/netlist/rssi_mapper.v $(LATENCY_DIR)/netlist/rssi_lane.v
+
+latency: latency-rtl latency-netlist
+
+latency-rtl:
+	$(PYTHON) tests/latency/run_latency.py --bound $(LATENCY_BOUND) --out $(LATENCY_DIR)/rtl
+
+# written anew each time, since a DEF given on the command line may be older than the last netlist
+$(LATENCY_NETLISTS): $(LATENCY_DIR)/netlist/%.v: FORCE
+	@test -f "$(LATENCY_$*_DEF)" || { echo "latency: no layout $(LATENCY_$*_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "latency: $* from $(LATENCY_$*_DEF)"
+	NETLIST_LEFS="$(LATENCY_$*_LEFS)" NETLIST_DEF=$(LATENCY_$*_DEF) NETLIST_OUT=$@ \
+	  $(OPENROAD) -exit -no_init scripts/def_to_verilog.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# the top's netlist holds u_lane0 to u_lane3 as instances of the lane's
+latency-netlist: $(LATENCY_NETLISTS)
+	$(PYTHON) tests/latency/run_latency.py --bound $(LATENCY_BOUND) --out $(LATENCY_DIR)/netlist \
+	  --simulator "$(SIM_GATES) $(SIM_THREADS) +define+LATENCY_NETLIST --top rssi_latency_tb" \
+	  --sources $(CELL_MODELS) $(LATENCY_NETLISTS) --timeout $(CHECKS_TIMEOUT)
 
 # flat timing of the top with each lane's netlist and parasitics, in both modes at the slow and fast corners
 FLAT_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)

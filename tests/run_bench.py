@@ -44,6 +44,7 @@ def build(top, sources, build_dir, defines=(), timescale="1ns/1ps", threads=4):
                "-j", str(threads), "+define+FUNCTIONAL", f"--timescale", timescale, *WARNINGS]
     command += [f"+define+{define}" for define in defines]
     command += sources
+    build_dir.mkdir(parents=True, exist_ok=True)
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     (build_dir / "build.log").write_text(result.stdout + result.stderr)
@@ -85,7 +86,9 @@ def main():
     out = ROOT / arguments.out
     out.mkdir(parents=True, exist_ok=True)
     rtl = arguments.rtl if arguments.rtl else design["files"]
-    sources = memory_models(design["macros"]) + cell_models(out / "models") + rtl + bench["files"]
+    # the project's own hardened levels are listed among the macros too, and simulate as their RTL
+    memories = [name for name in design["macros"] if not (ROOT / "designs" / f"{name}.json").exists()]
+    sources = memory_models(memories) + cell_models(out / "models") + rtl + bench["files"]
     binary = build(bench["top"], sources, out / "obj", bench.get("defines") or [],
                    bench.get("timescale") or "1ns/1ps")
 

@@ -1,20 +1,23 @@
 `timescale 1ns/1ps
 
-// the memory macro inside each bank, below u_bank0 .. u_bank7; the same path holds in the netlist
-`ifndef LATENCY_BANK_MEMORY
-`define LATENCY_BANK_MEMORY u_mem.u_mem
-`endif
-
 `define LATENCY_LANE(L) \
   assign upd_valid[L] = dut.u_lane``L.upd_valid; \
   assign upd_pair[L] = dut.u_lane``L.upd_pair; \
   assign upd_power[L] = dut.u_lane``L.upd_power;
 
+// the memory macro of bank B; the top's netlist holds it as one instance with an escaped name
+`ifdef LATENCY_NETLIST
+`define LATENCY_MEMORY(B) dut.\u_bank``B``.u_mem.u_mem
+`else
+`define LATENCY_MEMORY(B) dut.u_bank``B.u_mem.u_mem
+`endif
+
+// the space before each pin ends the escaped name
 `define LATENCY_BANK(B) \
-  assign mem_enable[B] = dut.u_bank``B.`LATENCY_BANK_MEMORY.A_MEN; \
-  assign mem_write[B] = dut.u_bank``B.`LATENCY_BANK_MEMORY.A_WEN; \
-  assign mem_address[B] = dut.u_bank``B.`LATENCY_BANK_MEMORY.A_ADDR; \
-  assign mem_data[B] = dut.u_bank``B.`LATENCY_BANK_MEMORY.A_DIN;
+  assign mem_enable[B] = `LATENCY_MEMORY(B) .A_MEN; \
+  assign mem_write[B] = `LATENCY_MEMORY(B) .A_WEN; \
+  assign mem_address[B] = `LATENCY_MEMORY(B) .A_ADDR; \
+  assign mem_data[B] = `LATENCY_MEMORY(B) .A_DIN;
 
 module rssi_latency_tb;
 
