@@ -177,5 +177,65 @@ ci-lane:
 	$(MAKE) equiv-rssi_lane
 	$(MAKE) early-lane
 
-ci: ci-lane early-top
+ci: model-tests bench-top bench-lane ci-lane early-top
 include scripts/checks.mk
+
+# hand-off views of both levels, the default goal: GDS, LEF, Liberty, netlist, SPEF and SDC
+.DEFAULT_GOAL := all
+.PHONY: all handoff views-top signoff model-tests bench-lane bench-top
+
+HANDOFF := $(BUILD)/handoff
+all: handoff
+
+$(BUILD)/rssi_lane/6_final.gds: $(BUILD)/synth/rssi_lane/synth.v
+	$(MAKE) place-lane cts-lane route-lane final-lane gds-lane routed-views-lane
+
+$(BUILD)/rssi_mapper/6_final.gds: $(BUILD)/rssi_lane/6_final.gds $(BUILD)/synth/rssi_mapper/synth.v
+	$(MAKE) place-top cts-top grt-top route-top final-top gds-top views-top
+
+# the top's abstract and timing views, one corner a session, with the lane's views of that corner
+TOP_VIEWS := $(BUILD)/rssi_mapper/views
+views-top:
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  memories=$$(echo $$corner | sed 's/m40C/m55C/'); \
+	  LEVEL_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach macro,$(rssi_mapper_MACROS),$(SRAM_DIR)/lib/$(macro)_$$memories.lib) $(LANE_VIEWS)/rssi_lane_$$corner.lib" \
+	  STAGE_ODB=$(call FLOW_RESULTS,rssi_mapper)/6_final.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/rssi_mapper.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) PARASITICS=extracted PARASITICS_DIR=$(BUILD)/rssi_mapper/parasitics/views_$$corner \
+	  $(call run_script,flow/common/write_views.tcl) > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	ls $(TOP_VIEWS)/rssi_mapper.lef $(TOP_VIEWS)/rssi_mapper_*.lib
+
+handoff: $(BUILD)/rssi_lane/6_final.gds $(BUILD)/rssi_mapper/6_final.gds
+	for level in rssi_lane rssi_mapper; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_*.lib $(HANDOFF)/$$level/; \
+	  cp $(call FLOW_RESULTS,$$level)/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $(BUILD)/$$level/parasitics/views_$$corner/$$level.spef $(HANDOFF)/$$level/$$level\_$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
+
+# every level from a clean build to GDS, the whole sign-off of each (one at a time),
+# then the project's own checks; a verdict other than PASS or OPEN stops it
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/rssi_lane $(BUILD)/rssi_mapper $(HANDOFF)
+	$(MAKE) handoff
+	flock /tmp/signoff.lock signoff run signoff/rssi_lane.toml -j $(THREADS)
+	flock /tmp/signoff.lock signoff run signoff/rssi_mapper.toml -j $(THREADS)
+	$(MAKE) checks latency-netlist
+
+# the reference model's own tests
+model-tests:
+	$(PYTHON) -m pytest -q tests/model
+
+# the testbench, coverage and mutants of each level, each with its own output folder;
+# simulation runs don't depend on the thread count, so they take more than the layout
+SIGNOFF_JOBS := 8
+bench-lane:
+	signoff run signoff/rssi_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/bench_rssi_lane
+bench-top:
+	signoff run signoff/rssi_mapper.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/bench_rssi_mapper
