@@ -25,3 +25,15 @@ rssi_mapper,top_9,4_cts,0.518,0.000,0.244,,,2117517
 rssi_mapper,top_9,5_1_grt,0.592,0.000,0.130,10779,,2138458
 rssi_mapper,top_10,3_place,-1.617,-313.213,-0.369,24667,,
 rssi_mapper,top_8_signoff1,signoff,0.083,0.000,0.060,,,2133173
+rssi_mapper,top_11,3_place,0.594,0.000,-0.583,222,,2088418
+rssi_mapper,top_11,4_cts,0.100,0.000,0.221,,,2107716
+rssi_mapper,top_11,5_1_grt,0.168,0.000,0.102,214,,2125089
+rssi_mapper,top_11,5_2_route,,,,214,0,2125182
+rssi_mapper,top_12,3_place,0.545,0.000,-0.582,176,,2088094
+rssi_mapper,top_12,4_cts,0.437,0.000,0.205,,,2106100
+rssi_mapper,top_12,5_1_grt,0.415,0.000,0.102,269,,2127267
+rssi_mapper,top_12,5_2_route,,,,269,0,2127305
+rssi_mapper,top_12,6_final,0.111,0.000,0.052,269,0,2127305
+rssi_lane,lane_c,3_place,0.063,0.000,-0.655,6,,642324
+rssi_lane,lane_c,4_cts,1.137,0.000,0.230,,,653520
+rssi_lane,lane_c_signoff,signoff,1.156,0.000,0.047,0,0,653961
