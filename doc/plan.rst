@@ -160,8 +160,8 @@ stage of each synchronizer is on a scan chain: four chains per lane, four on
 ``clk_core`` and one on ``clk_csr`` at the top (21 in all). Top chain
 ``4 L + i`` is chain ``i`` of lane L (0 to 15), chains 16 to 19 are the top's
 ``clk_core`` chains and chain 20 is the ``clk_csr`` chain. The chains of one
-level are balanced to within one flip-flop. The chain lengths come from the
-first synthesis run with scan. The clock gate is ``sg13g2_slgcp_1`` behind
+level are balanced to within one flip-flop. The chain lengths are given by
+the layout, in the scan check of ``make scan``. The clock gate is ``sg13g2_slgcp_1`` behind
 ``rssi_clock_gate``, with its test enable on ``scan_en``.
 
 Numerics
@@ -684,9 +684,110 @@ the other's error, the product of the two errors being neglected.
 Filter and transform
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivation for the polyphase filter, the three transform passes and the
-bin power comes from the reference model and is entered here, with the error
-bound ``e_P`` of one bin power that it gives.
+Errors are given in units of the last bit of the value they belong to. A
+``floor`` adds an error in (-1, 0] to each part, at most sqrt(2) to the
+magnitude of a complex value, and a rounded twiddle has ``|n_T| <= sqrt(2) /
+2``. M is the largest magnitude of a filter output in the frame. The measured
+figures come from the reference model (``model/error_budget.py``).
+
+Filter output. The samples are exact. The sum of eight products needs 34 bits
+for any coefficient set (8 x 2^15 x 2^15 = 2^33) and 32 bits for the default
+prototype, whose taps sum in magnitude to at most 49160 per branch. The floor
+adds at most one unit to each part of ``v_b``. The rounding of the taps
+changes the filter's response, not its noise, and is part of the prototype's
+stopband. The default prototype is scaled so that a tone of amplitude 32767
+anywhere within a bin cannot saturate ``v_b`` (largest branch gain 32768,
+largest tap 32757), so 16 bits hold the output. Only signals that add in
+phase across the tap blocks reach the ``sat16``.
+
+Transform. The passes scale by 1/2, 1/8 and 1/8, so no value grows beyond
+the magnitude of the pass's input and 16 bits carry every pass. ``sat16``
+acts only where a complex magnitude exceeds 32767. An error entering a
+radix-8 sum leaves it with a gain of at most one, because the sum is divided
+by 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - floor
+     - twiddle cross term
+     - product before the shift
+   * - radix-2, ``(a - c) T(128, n) / 2^16``
+     - sqrt(2)
+     - 2 M x 0.71 / 2^16 = 2.2e-5 M
+     - 33 bits signed
+   * - first radix-8 sum, ``/ 2^18``
+     - sqrt(2)
+     - four inexact ``T(8, k)``, 4 M x 0.71 / 2^18 = 1.1e-5 M
+     - 35 bits signed
+   * - twiddle ``T(64, r u) / 2^15``
+     - sqrt(2)
+     - M x 0.71 / 2^15 = 2.2e-5 M
+     - 32 bits signed
+   * - last radix-8 sum, ``/ 2^18``
+     - sqrt(2)
+     - 1.1e-5 M
+     - 35 bits signed
+
+The error of a bin is therefore at most 4 sqrt(2) + 6.5e-5 M, which is 7.7
+units at M = 32000. Against a floating-point DFT of the same filter outputs,
+2000 random frames of magnitude up to 32000 gave a worst error of 2.98 units
+and an rms error of 0.94. The twiddles need 17 bits only to hold 32768
+exactly; with 32767 every multiplication by 1 or -j would add 2^-15 M, about
+one unit at full scale.
+
+Bin power. The error of ``I^2 + Q^2`` is ``2 I' n_I + 2 Q' n_Q``, at most
+``2 |X| n_X``. With the measured 3 units this is 2e5 at full scale, which is
+190 units of ``P`` or 1.9e-4 of the power. The shift by 2^10 adds at most one
+unit of ``P`` and dominates below ``|X| = 2^10 / 6 = 170``, 46 dB below full
+scale, so ``e_P`` is one unit of ``P`` there and 1.9e-4 of ``P`` near full
+scale. ``I^2 + Q^2`` is at most 2^31, so ``P`` is at most 2^21 and needs 22
+bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tone below full scale
+     - ``P``
+     - exact power
+     - error of ``db(P)``
+   * - 0 dB
+     - 1048128
+     - 1048125.1
+     - -0.005 dB
+   * - 12 dB
+     - 66129
+     - 66133.1
+     - +0.003 dB
+   * - 24 dB
+     - 4168
+     - 4172.7
+     - -0.005 dB
+   * - 36 dB
+     - 262
+     - 263.3
+     - -0.012 dB
+   * - 42 dB
+     - 65
+     - 66.1
+     - -0.068 dB
+   * - 48 dB
+     - 16
+     - 16.6
+     - -0.166 dB
+   * - 60 dB
+     - 1
+     - 1.0
+     - -0.200 dB
+
+dB. Dropping the bits below ``f`` lowers ``lg`` by at most ``256 log2(1 +
+1/256) = 1.44`` units, and the table rounds by at most 0.5. The factor 3083 /
+1024 exceeds ``10 log10(2)`` by 4.4e-4, a cross term of at most 3.6 units at
+``lg = 8191``, and the floor loses at most one unit. ``db(x)`` therefore lies
+between -6.9 and +5.1 units (1/256 dB) of ``2560 log10(x)``. The model
+measured -4.8 to +5.0 over every x below 2^18 and 300,000 random 32-bit
+values. ``lg(x) x 3083`` needs 25 bits.
 
 Accumulators
 ~~~~~~~~~~~~
@@ -764,8 +865,12 @@ A 4:1 strip of that area is about 5,500 x 1,375 um. The lanes take the width
 less three 36 um channels and 10 um at each end, ``(5,500 - 108 - 20) / 4 =
 1,343`` um, and their area then sets their height, ``1,085,900 / 1,343 = 808``
 um. The band above the lanes is ``1,375 - 20 - 808 = 547`` um. The outline is
-fixed at RTL freeze from the measured cell area. The measured cell counts and
-areas come from the first synthesis run and are entered here.
+fixed at RTL freeze from the measured cell area. At the frozen RTL the
+lane synthesizes to 20,317 cells and the top, without its lanes, to 34,729
+(runs lane_c and top_12, and ``runs/open_windows.rst``). ``flow/floorplan.py``
+sizes the lane at 54% of its synthesized area with scan to 1,449.6 x 805.14
+um, and ``flow/floorplan_top.py`` sizes the top to 5,926.56 x 1,568.70 um, a
+3.8:1 strip, with a 313.9 um crossbar channel.
 
 Lanes
 ~~~~~
@@ -851,9 +956,18 @@ edge or each other with only a routing gap.
   of each bank edge and the hold buffers left after the memory clock advance
   have room.
 
-The band is judged at global route before anything else moves. Channel
-utilization and global-route overflow come from the first placement run and
-are entered here.
+The band is judged at global route before anything else moves. The
+estimate above proved short. The first top placement (run top_1, crossbar
+channel 120 um) overflowed by 7,056 tracks at the crossing from the receive
+channel over the south bank row, because the E1 registers fanned out to all
+eight banks from below the row. The E1 registers now sit in regions at the
+south edge of the crossbar channel above each lane's update pins, and
+``flow/floorplan_top.py`` sizes the crossbar channel from its measured
+contents (cells at 54% and the routing tracks that the bank edges need). In
+run top_12 the channel is 313.9 um, the top's outline 5,926.56 x 1,568.70 um,
+utilization outside the lanes 48.4%, and global routing left 269 tracks over
+the routing reserves, with free tracks on every edge and no violation after
+detailed routing.
 
 Ports
 ~~~~~
@@ -890,7 +1004,8 @@ signals up to TopMetal1 and uses TopMetal2 for supply only. Every memory gets
 Metal5 straps across its Metal4 supply pins. The static IR-drop limit of 3%
 per rail is split as 1.5% inside a lane and 1.5% in the top, since a lane's
 drop adds to the top's drop at its supply pins. The measured drops come from
-the first power-grid run and are entered here.
+the sign-off runs: 0.026% inside the lane (run lane_c) and TOP_IR_PLAN in the
+top (run TOP_RUN_PLAN).
 
 Clocking and timing budgets
 ---------------------------
@@ -902,8 +1017,10 @@ is balanced against the lane's insertion delay, so that the registers on
 either side of a lane boundary (E0 and E1, the broadcast stage and the lane's
 coefficient register) see the same clock. ``clk_csr`` enters on the east edge
 and clocks only the register port's own flip-flops. The lane's insertion
-delay and the top's skew at the lane boundary come from the first clock-tree
-run and are entered here.
+delay at the slow corner is 1.75 ns with 0.15 ns of skew (run lane_c). In
+run top_8 the lanes' clock pins arrive 1.11 to 1.23 ns after the top's
+source, balanced against the lane's view, so the lanes' registers see the
+clock between 0.43 ns before and 0.12 ns after the top's registers.
 
 Memory timing
 ~~~~~~~~~~~~~
@@ -951,8 +1068,9 @@ adds 0.4 ns to every read path and takes 0.4 ns off the hold that the inputs
 need, leaving about 0.5 ns with the 50 ps hold uncertainty, close to what the
 clock-to-output gives, so most hold buffers are saved. The bank's add and
 write-back path (E5 to the memory's data pins) loses the same 0.4 ns and
-keeps about 7.4 ns for a 32-bit add. The advance reached and the number of
-hold buffers come from the first clock-tree run and are entered here.
+keeps about 7.4 ns for a 32-bit add. The advance reached is 0.33 ns in the
+lane (3 delay buffers, run lane_b) and 0.41 to 0.47 ns at the top's memories
+(run top_8).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -996,5 +1114,4 @@ the lane's pins and the nearest top register or port.
 The placed timing target is the slow corner within 5% of 8.51 ns at the first
 placement, with scan, clock gates, OCV and uncertainty. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
-The slack at each lane port comes from the first flat timing run and is
-entered here.
+The flat timing of both levels (``make flat-timing``) gives FLAT_RESULT.
