@@ -13,6 +13,10 @@ SIDE_MARGIN = 10.0
 SOUTH_BAND_MIN = 20.0
 RECEIVE_CHANNEL = 40.0
 CROSSBAR_CHANNEL_MIN = 120.0
+CHANNEL_UNITS = ("u_xbar.", "u_gate.u_decide.", "u_bank")
+BROADCAST_PATTERN = r"^u_xbar\.g_lane\[(\d+)\]\.u_lane\."
+PLACE_DENSITY = 0.60
+HORIZONTAL_LAYERS = {"Metal3": 0.35, "Metal5": 0.15}
 MEMORY_GAP = 10.0
 PIN_KEEPOUT = 4.0
 SPLIT_GROWTH = 1.15
@@ -111,6 +115,30 @@ def read_netlist(path):
     return modules, order
 
 
+def register_names(path):
+    """Instance names of the flops of the flat netlist, unescaped."""
+    text = Path(path).read_text()
+    names = re.findall(r"^\s*sg13g2_\w*df\w*\s+\\?(\S+)\s*\(", text, re.M)
+    return [name.replace("\\", "") for name in names]
+
+
+def horizontal_tracks_per_um(paths):
+    """Tracks a micron of height on the horizontal routing layers, less the global router's reserves."""
+    tracks = 0.0
+    for path in paths:
+        text = Path(path).read_text()
+        for layer, reserve in HORIZONTAL_LAYERS.items():
+            match = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}", text, re.S | re.M)
+            if match:
+                if not re.search(r"DIRECTION\s+HORIZONTAL", match.group(1)):
+                    raise SystemExit(f"{layer} is not horizontal in {path}")
+                pitch = float(re.search(r"PITCH\s+([\d.]+)", match.group(1)).group(1))
+                tracks += (1 - reserve) / pitch
+    if tracks == 0:
+        raise SystemExit("no horizontal routing layer found in the LEF files")
+    return tracks
+
+
 def flatten(modules, top, counts=None, factor=1):
     counts = {} if counts is None else counts
     for master, number in modules[top].items():
@@ -192,7 +220,21 @@ def main():
     placed_area = (logic_area + scan_growth) * SPLIT_GROWTH
     memory_area = BANK_COUNT * bank["width"] * bank["height"] + coef["width"] * coef["height"] + context["width"] * context["height"]
     band_by_area = (placed_area + memory_area) / UTILIZATION / width
-    band_by_rows = RECEIVE_CHANNEL + 2 * bank["height"] + CROSSBAR_CHANNEL_MIN
+
+    # crossbar channel from its contents: the rows for the cells of the crossbar,
+    # the banks' registers and the gate's decision tables at the placement
+    # density (their share of the logic taken by their share of the registers),
+    # and on top the tracks of the lanes' broadcast words, which run the
+    # channel's whole length to the transit registers of all eight banks
+    registers = register_names(args.netlist)
+    channel_registers = sum(1 for name in registers if name.startswith(CHANNEL_UNITS))
+    broadcast_bits = sum(1 for name in registers if re.match(BROADCAST_PATTERN, name))
+    row_width = 4 * bank["width"] + coef["width"] + 4 * MEMORY_GAP
+    channel_cell_area = placed_area * channel_registers / len(registers)
+    channel_rows = channel_cell_area / PLACE_DENSITY / row_width
+    channel_tracks = broadcast_bits / horizontal_tracks_per_um(args.lef)
+    channel_by_contents = max(CROSSBAR_CHANNEL_MIN, channel_rows + channel_tracks)
+    band_by_rows = RECEIVE_CHANNEL + 2 * bank["height"] + channel_by_contents
     north_band = max(band_by_area, band_by_rows)
     height = snap_up(lane_top + north_band + row_height, row_height)
     core_top = round(height - row_height, 3)
@@ -202,7 +244,6 @@ def main():
     south_row_y = snap_up(receive_top, 0.42)
     north_row_y = snap_down(core_top - bank["height"], 0.42)
     crossbar_channel = north_row_y - (south_row_y + bank["height"])
-    row_width = 4 * bank["width"] + coef["width"] + 4 * MEMORY_GAP
     row_x = snap_down((width - row_width) / 2, site_width)
     column_x = []
     x = row_x
@@ -386,6 +427,11 @@ def main():
         "north_band_um": round(height - lane_top, 3),
         "north_band_by_area_um": round(band_by_area, 1),
         "north_band_by_rows_um": round(band_by_rows, 1),
+        "crossbar_channel_by_contents_um": round(channel_by_contents, 1),
+        "crossbar_channel_rows_um": round(channel_rows, 1),
+        "crossbar_channel_tracks_um": round(channel_tracks, 1),
+        "crossbar_channel_registers": channel_registers,
+        "broadcast_bits": broadcast_bits,
         "top_cell_area_um2": round(logic_area, 1),
         "scan_growth_um2": round(scan_growth, 1),
         "flops": flops,
@@ -403,7 +449,8 @@ def main():
     }
     (out / "floorplan.json").write_text(json.dumps(report, indent=2) + "\n")
     for key in ("outline_um", "lane_channels_um", "receive_channel_um", "crossbar_channel_um", "north_band_um",
-                "north_band_by_area_um", "north_band_by_rows_um", "utilization_outside_lanes_pct", "distances"):
+                "north_band_by_area_um", "north_band_by_rows_um", "crossbar_channel_by_contents_um", "crossbar_channel_rows_um",
+                "crossbar_channel_tracks_um", "crossbar_channel_registers", "broadcast_bits", "utilization_outside_lanes_pct", "distances"):
         print(f"{key}: {report[key]}")
 
 

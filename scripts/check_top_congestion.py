@@ -49,7 +49,9 @@ def main():
     parser.add_argument("--report", required=True, help="congestion report of the global router")
     parser.add_argument("--log", required=True, help="global route log, for the final overflow")
     parser.add_argument("--floorplan", required=True, help="floorplan.json from flow/floorplan_top.py")
-    parser.add_argument("--max-overflow", type=int, default=0, help="tracks of overflow allowed")
+    parser.add_argument("--max-overflow", type=int, default=0, help="tracks over the reserves allowed")
+    parser.add_argument("--max-short-edges", type=int, default=0, help="gcell edges short of tracks allowed")
+    parser.add_argument("--max-full-pct", type=float, default=0.0, help="share of the die above capacity allowed")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.floorplan).read_text())
@@ -61,6 +63,12 @@ def main():
         sys.exit(f"check_top_congestion: no final congestion table in {args.log}")
     overflow = int(totals[-1][5])
     tightest = re.findall(r"GRT-9011\] (.*)", log)
+    short = re.findall(r"GRT-9038\] Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks", log)
+    full = re.findall(r"GRT-9011\] .*?([\d.]+)% of the die is above 100%", log)
+    if not short or not full:
+        sys.exit(f"check_top_congestion: no edges short of tracks or share above capacity in {args.log}")
+    short_edges = int(short[-1])
+    full_pct = float(full[-1])
 
     cells = defaultdict(lambda: [0, 0, Counter()])
     text = Path(args.report).read_text() if Path(args.report).exists() else ""
@@ -74,15 +82,23 @@ def main():
         cells[name][1] += excess
         cells[name][2].update(unit(n[4:]) for n in sources.split() if n.startswith("net:"))
 
-    print(f"overflow: {overflow} tracks (limit {args.max_overflow})")
+    print(f"overflow: {overflow} tracks (limit {args.max_overflow}), {short_edges} edges short of tracks "
+          f"(limit {args.max_short_edges}), {full_pct}% of the die above capacity (limit {args.max_full_pct}%)")
     for line in tightest:
         print(f"tightest: {line}")
     print(f"{'region':32s} {'gcells':>7s} {'tracks':>7s}  units on the overflowing edges")
     for name, (count, excess, units) in sorted(cells.items(), key=lambda item: -item[1][1]):
         top = ", ".join(f"{u} {n}" for u, n in units.most_common(4))
         print(f"{name:32s} {count:7d} {excess:7d}  {top}")
+    failures = []
     if overflow > args.max_overflow:
-        sys.exit(f"check_top_congestion: {overflow} tracks of overflow, limit {args.max_overflow}")
+        failures.append(f"{overflow} tracks of overflow, limit {args.max_overflow}")
+    if short_edges > args.max_short_edges:
+        failures.append(f"{short_edges} edges short of tracks, limit {args.max_short_edges}")
+    if full_pct > args.max_full_pct:
+        failures.append(f"{full_pct}% of the die above capacity, limit {args.max_full_pct}%")
+    if failures:
+        sys.exit("check_top_congestion: " + "; ".join(failures))
 
 
 if __name__ == "__main__":

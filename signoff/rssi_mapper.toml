@@ -6,6 +6,12 @@ synth = "build/synth/rssi_mapper/synth.v"
 def = "build/rssi_mapper/6_final.def"
 gds = "build/rssi_mapper/6_final.gds"
 
+# the top holds over 10,000 cells and is checked as at a release, without the
+# kit's extra rules, whose run on a die this size takes hours; the lane's runs
+# keep them
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

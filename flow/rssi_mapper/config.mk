@@ -77,5 +77,8 @@ export ROUTE_ADJUST_METAL3 = 0.35
 export ROUTE_ADJUST_UPPER = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
 
+# fill without the platform's decap cells, which break the kit's Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 export NUM_CORES = 4

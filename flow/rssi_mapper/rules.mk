@@ -11,6 +11,12 @@ TOP_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/rssi_mapper/base
 TOP_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/rssi_mapper/base
 top_make = $(call flow_make,rssi_mapper) LANE_VIEWS=$(PROJECT_DIR)/$(LANE_VIEWS)
 
+# overflow that detailed routing cleared in runs top_8 (511 tracks over the
+# reserves, 8 gcell edges short of tracks) and top_12 (269 and 8): tracks over
+# the reserves on edges that keep free tracks route; no area may be full
+top_congestion = $(PYTHON) scripts/check_top_congestion.py --floorplan $(TOP_BUILD)/floorplan.json \
+	--max-overflow 600 --max-short-edges 10 --max-full-pct 0
+
 # once synthesis has been copied in, later calls keep it, or every stage runs again
 TOP_SYNTH = results/ihp-sg13g2/rssi_mapper/base/1_2_yosys
 top_keep = $(foreach file,$(TOP_SYNTH).v $(TOP_SYNTH).sdc,-o $(file) -o ./$(file))
@@ -22,7 +28,7 @@ top_on_stage = STAGE_ODB=$(TOP_RESULTS)/$(2).odb LEVEL_SDC=$(PROJECT_DIR)/constr
 	ROUTE_ADJUST_METAL2=0.65 ROUTE_ADJUST_METAL3=0.35 ROUTE_ADJUST_UPPER=0.15 \
 	$(call run_script,$(1))
 
-.PHONY: place-top cts-top grt-top route-top checks-top image-top early-top-placed
+.PHONY: place-top cts-top grt-top route-top eco-top final-top gds-top routed-image-top checks-top image-top early-top-placed
 
 # the top's own floorplan script, in place of the lanes' pattern rule
 $(TOP_BUILD)/floorplan.mk: $(BUILD)/synth/rssi_mapper/synth.v flow/floorplan_top.py $(LANE_VIEWS)/rssi_lane.lef
@@ -39,8 +45,7 @@ place-top: $(TOP_BUILD)/floorplan.mk
 	grep "^worst slack\|^tns" $(TOP_BUILD)/timing_3_place.log
 	$(PYTHON) scripts/timing_by_unit.py $(TOP_BUILD)/reports/3_place/endpoints.txt
 	$(call top_on_stage,flow/rssi_mapper/congestion.tcl,3_place) > $(TOP_BUILD)/congestion_3_place.log 2>&1
-	$(PYTHON) scripts/check_top_congestion.py --report $(TOP_BUILD)/reports/3_place/congestion.rpt \
-	  --log $(TOP_BUILD)/congestion_3_place.log --floorplan $(TOP_BUILD)/floorplan.json
+	$(top_congestion) --report $(TOP_BUILD)/reports/3_place/congestion.rpt --log $(TOP_BUILD)/congestion_3_place.log
 	$(MAKE) image-top IMAGE_STAGE=3_place
 
 # clock tree, with propagated clocks
@@ -58,15 +63,54 @@ grt-top:
 	$(call top_on_stage,flow/rssi_mapper/report_timing_routed.tcl,5_1_grt) > $(TOP_BUILD)/timing_5_1_grt.log 2>&1
 	grep "^worst slack\|^tns" $(TOP_BUILD)/timing_5_1_grt.log
 	$(PYTHON) scripts/timing_by_unit.py $(TOP_BUILD)/reports/5_1_grt/endpoints.txt
-	$(PYTHON) scripts/check_top_congestion.py --report $(TOP_REPORTS)/congestion.rpt \
-	  --log $(TOP_LOGS)/5_1_grt.log --floorplan $(TOP_BUILD)/floorplan.json
+	$(top_congestion) --report $(TOP_REPORTS)/congestion.rpt --log $(TOP_LOGS)/5_1_grt.log
 
-# detailed route, fill and GDS
+# detailed route and fill cells, with a DEF of each stage, then the repair
+# against sign-off's maximum capacitance
 route-top:
-	$(top_make) $(top_keep) finish
-	$(MAKE) def-rssi_mapper DEF_STAGES="5_route 6_final"
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
-	$(MAKE) image-top IMAGE_STAGE=6_final
+	$(top_make) $(top_keep) route
+	$(MAKE) def-rssi_mapper DEF_STAGES="5_2_route 5_3_fillcell"
+	grep "Number of violations\|ANT-0002\|Design area" $(TOP_LOGS)/5_2_route.log $(TOP_LOGS)/5_3_fillcell.log | tail -4
+	$(MAKE) eco-top
+
+# setup repair on the routed top, timed on its extracted wires at 1.12 times
+# their capacitance as sign-off's slow corner reads them; the changed nets are
+# routed again and the result stands in for the flow's fill stage, which on
+# this platform only copies the database. With this margin, run top_13 came
+# out at +0.31 ns here and at +0.056 ns in sign-off.
+ECO_SETUP_MARGIN ?= 0.1
+eco-top:
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MAX_CAP_SCALE=1.12 \
+	  $(call top_on_stage,flow/rssi_mapper/eco_timing.tcl,5_route) > $(TOP_BUILD)/eco_top.log 2>&1
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	grep "^eco:\|^worst slack\|^tns\|Number of violations" $(TOP_BUILD)/eco_top.log
+
+# the final database and its DEF, the one that sign-off and the GDS read, and
+# the routed timing in each corner from extracted wires, lane views included
+final-top:
+	$(top_make) $(top_keep) ./logs/ihp-sg13g2/rssi_mapper/base/6_report.log ./results/ihp-sg13g2/rssi_mapper/base/6_final.sdc
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/6_final.def
+	for corner in $(VIEW_CORNERS); do \
+	  memories=$$(echo $$corner | sed 's/m40C/m55C/'); \
+	  LEVEL_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$corner.lib $(foreach macro,$(rssi_mapper_MACROS),$(SRAM_DIR)/lib/$(macro)_$$memories.lib) $(LANE_VIEWS)/rssi_lane_$$corner.lib" \
+	  STAGE_ODB=$(TOP_RESULTS)/6_final.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/rssi_mapper.sdc CLOCK_TREE_BUILT=1 \
+	  PARASITICS=extracted PARASITICS_DIR=$(TOP_BUILD)/parasitics/final_$$corner REPORT_DIR=$(TOP_BUILD)/reports/6_final_$$corner \
+	  $(call run_script,flow/common/report_timing.tcl) > $(TOP_BUILD)/timing_final_$$corner.log 2>&1 || exit 1; \
+	  echo $$corner; grep "^worst slack\|^tns" $(TOP_BUILD)/timing_final_$$corner.log; \
+	done
+
+# the GDS, merged by KLayout from the final DEF with the kit's cells, the
+# memories' layouts and the lane's routed GDS; the technology file finds its
+# LEFs relative to the DEF's folder, so the stream is made beside the flow's
+# DEF and copied, and its vias counted
+gds-top:
+	$(top_make) $(top_keep) gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/
+	$(PYTHON) flow/common/gds_vias.py --gds $(TOP_BUILD)/6_final.gds --def $(TOP_BUILD)/6_final.def
+
+# a picture of the routed top for the documents
+routed-image-top:
+	$(MAKE) image-top IMAGE_STAGE=6_final IMAGE_ROUTED=1
 
 CHECK_STAGE ?= 3_place
 checks-top:
@@ -76,7 +120,7 @@ checks-top:
 
 IMAGE_STAGE ?= 3_place
 image-top:
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(TOP_BUILD)/$(IMAGE_STAGE).png \
+	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=$(IMAGE_ROUTED) IMAGE_DEF=$(TOP_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(TOP_BUILD)/$(IMAGE_STAGE).png \
 	  IMAGE_LEFS="$(TOP_LEFS)" $(OPENROAD) -gui -exit flow/rssi_mapper/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
 	$(PYTHON) scripts/check_top_image.py --png $(TOP_BUILD)/$(IMAGE_STAGE).png --out doc/images/rssi_mapper.png --max-kb 300
 

@@ -1,0 +1,97 @@
+foreach lib $::env(LEVEL_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_ODB)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+set ::env(SDC_MODE) func
+read_sdc $::env(LEVEL_SDC)
+set block [ord::get_db_block]
+file mkdir $::env(REPORT_DIR)
+
+# the routed wires extracted by the kit's rules, with the capacitance raised to
+# sign-off's maximum (1.12 times nominal): the flow's nominal extraction left a
+# long bank-to-readout path 0.7 ns better than sign-off found it
+proc read_max_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  set nominal [file join $::env(REPORT_DIR) $name.spef]
+  write_spef $nominal
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(MAX_CAP_SCALE) PF" text]} {
+    error "no capacitance unit line in $nominal"
+  }
+  set scaled [file join $::env(REPORT_DIR) ${name}_max.spef]
+  set out [open $scaled w]
+  puts -nonewline $out $text
+  close $out
+  read_spef $scaled
+}
+
+read_max_parasitics before
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# cells as routed, to find what the repair moves, resizes or adds
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement
+
+# nets on cells that were moved, resized or added lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt
+}
+filler_placement $fillers
+global_connect
+check_placement
+write_db $::env(ECO_ODB)
+
+read_max_parasitics after
+puts "eco: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 3 -digits 3
