@@ -21,6 +21,10 @@ handshake are specified in "Interface of the RSSI/RSRQ interference mapper".
 This document specifies the function behind them, the floorplan and the
 clocking.
 
+The RTL was frozen at commit 5734d9b, with ``OPEN_WINDOWS`` at 4. Any later
+RTL change needs a reason from a report, a review or a failing test, and the
+outline follows the frozen RTL's measured area.
+
 Levels and instances
 --------------------
 
