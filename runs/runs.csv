@@ -39,3 +39,4 @@ rssi_lane,lane_c,4_cts,1.137,0.000,0.230,,,653520
 rssi_lane,lane_c_signoff,signoff,1.156,0.000,0.047,0,0,653961
 rssi_mapper,top_eco,7_eco,0.491,0.000,0.056,,0,2127378
 rssi_mapper,top_13,6_final,0.586,0.000,0.051,269,0,2127342
+rssi_mapper,top_13_signoff2,signoff,0.056,0.000,0.056,,0,
