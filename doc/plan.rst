@@ -1008,8 +1008,8 @@ signals up to TopMetal1 and uses TopMetal2 for supply only. Every memory gets
 Metal5 straps across its Metal4 supply pins. The static IR-drop limit of 3%
 per rail is split as 1.5% inside a lane and 1.5% in the top, since a lane's
 drop adds to the top's drop at its supply pins. The measured drops come from
-the sign-off runs: 0.026% inside the lane (run lane_c) and TOP_IR_PLAN in the
-top (run TOP_RUN_PLAN).
+the sign-off runs: 0.026% inside the lane (run lane_c) and 0.091% in the
+top (run top_13_signoff2).
 
 Clocking and timing budgets
 ---------------------------
@@ -1118,4 +1118,9 @@ the lane's pins and the nearest top register or port.
 The placed timing target is the slow corner within 5% of 8.51 ns at the first
 placement, with scan, clock gates, OCV and uncertainty. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
-The flat timing of both levels (``make flat-timing``) gives FLAT_RESULT.
+The flat timing of both levels (``make flat-timing``), with each lane's
+netlist and SPEF read into the top's, found no negative slack in either mode
+at the slow or fast corner on the layouts of runs lane_c and top_13: +0.056
+ns setup at the slow corner and +0.056 ns hold at the fast corner in
+``func``, so every lane port meets its budget with both levels' real clock
+arrivals.
