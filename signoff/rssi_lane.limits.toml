@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.255]
+
+# outline at RTL freeze: 54% utilization of the frozen lane
+[[goal]]
+figure = "die_area_um2"
+max = 1168000

@@ -76,3 +76,8 @@ max = 652
 [[goal]]
 figure = "bench_skipped_windows"
 max = 0
+
+# outline at RTL freeze: a 4:1 strip at the lanes' width, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8785000
