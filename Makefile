@@ -41,6 +41,24 @@ VIEW_STAGE := 4_cts
 VIEW_PARASITICS := placement
 EQUIV_BUDGET := 1800
 
+# stamps of a stage's inputs, rewritten and so dated anew only when their
+# contents change; a fresh checkout or a touched file reruns nothing
+STAMPS := $(BUILD)/stamps
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(STAMPS)/synth-%.sha: FORCE
+	$(call content_stamp,$($*_RTL) constraints/$*.sdc tools/synth.tcl)
+
+LEVEL_FLOW_FILES = $(wildcard flow/common/* flow/$(1)/*) constraints/$(1).sdc
+$(STAMPS)/layout-rssi_lane.sha: $(BUILD)/synth/rssi_lane/synth.v FORCE
+	$(call content_stamp,$< flow/floorplan.py $(call LEVEL_FLOW_FILES,rssi_lane))
+
+$(STAMPS)/layout-rssi_mapper.sha: $(BUILD)/synth/rssi_mapper/synth.v $(BUILD)/rssi_lane/6_final.gds FORCE
+	$(call content_stamp,$< $(BUILD)/rssi_lane/6_final.def $(LANE_VIEWS)/rssi_lane.lef flow/floorplan_top.py $(call LEVEL_FLOW_FILES,rssi_mapper))
+
 include tools/tools.mk
 
 # the top's floorplan and placement targets
@@ -187,10 +205,10 @@ include scripts/checks.mk
 HANDOFF := $(BUILD)/handoff
 all: handoff
 
-$(BUILD)/rssi_lane/6_final.gds: $(BUILD)/synth/rssi_lane/synth.v
+$(BUILD)/rssi_lane/6_final.gds: $(STAMPS)/layout-rssi_lane.sha
 	$(MAKE) place-lane cts-lane route-lane final-lane gds-lane routed-views-lane
 
-$(BUILD)/rssi_mapper/6_final.gds: $(BUILD)/rssi_lane/6_final.gds $(BUILD)/synth/rssi_mapper/synth.v
+$(BUILD)/rssi_mapper/6_final.gds: $(STAMPS)/layout-rssi_mapper.sha
 	$(MAKE) place-top cts-top grt-top route-top final-top gds-top views-top
 
 # the top's abstract and timing views, one corner a session, with the lane's views of that corner
