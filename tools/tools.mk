@@ -5,7 +5,7 @@ EQUIV_EXE := eqcheck
 .SECONDEXPANSION:
 
 # synthesis of one level, slow corner, with its hardened levels as black boxes
-$(BUILD)/synth/%/synth.v: $$($$*_RTL) constraints/%.sdc tools/synth.tcl
+$(BUILD)/synth/%/synth.v: $(STAMPS)/synth-%.sha
 	@mkdir -p $(@D)
 	SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(call slow_libs,$*)" SYNTH_LEFS="$(call lefs,$*)" \
