@@ -8,3 +8,7 @@ SIM_RTL = $(SIM_EXE) sim +define+FUNCTIONAL
 
 # at most the make's share of the cores; the simulator otherwise takes every one
 SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+
+# a bench's top module, and a folder that its included files come from
+sim_top = --top $(1)
+sim_include = +incdir+$(1)
