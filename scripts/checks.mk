@@ -2,7 +2,7 @@
 include tools/sim.mk
 
 .PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout latency latency-rtl latency-netlist
-.PHONY: flat-timing ir-sum
+.PHONY: flat-timing ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_TIMEOUT := 1800
@@ -14,7 +14,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck latency flat-timing ir-sum
+checks: scan xcheck latency flat-timing ir-sum drain resets
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -98,6 +98,49 @@ latency-netlist: $(LATENCY_NETLISTS)
 	$(PYTHON) tests/latency/run_latency.py --bound $(LATENCY_BOUND) --out $(LATENCY_DIR)/netlist \
 	  --simulator "$(SIM_GATES) $(SIM_THREADS) +define+LATENCY_NETLIST --top rssi_latency_tb" \
 	  --sources $(CELL_MODELS) $(LATENCY_NETLISTS) --timeout $(CHECKS_TIMEOUT)
+
+# the readout's drain time with sixteen measurements completing together, and each domain's reset in
+# mid-traffic, on the RTL and on the netlists of whatever routed top and lane the build holds
+PORT_TESTS_DIR := $(CHECKS_DIR)/ports
+ROUTED_rssi_lane_DEF ?= $(BUILD)/rssi_lane/6_final.def
+ROUTED_rssi_mapper_DEF ?= $(BUILD)/rssi_mapper/6_final.def
+ROUTED_rssi_lane_LEFS = $(call lefs,rssi_lane)
+ROUTED_rssi_mapper_LEFS = $(call lefs,rssi_mapper) $(LANE_LEF)
+ROUTED_NETLISTS := $(PORT_TESTS_DIR)/netlist/rssi_mapper.v $(PORT_TESTS_DIR)/netlist/rssi_lane.v
+PORT_TESTS_rtl_SOURCES = $(CELL_MODELS) $(MEMORY_MODELS) $(call design_files,rssi_mapper,)
+PORT_TESTS_netlist_SOURCES = $(CELL_MODELS) $(MEMORY_MODELS) $(ROUTED_NETLISTS)
+PORT_TESTS_rtl_SIM = $(SIM_RTL) $(SIM_THREADS)
+PORT_TESTS_netlist_SIM = $(SIM_GATES) $(SIM_THREADS)
+
+# frames from a completing window to the cell's next window that the drain must leave clear, with
+# the other cells accumulating and without
+DRAIN_FULL_GAP ?= 8
+DRAIN_IDLE_GAP ?= 5
+DRAIN_FLAGS ?=
+RESETS_FLAGS ?=
+
+drain: drain-rtl drain-netlist
+resets: resets-rtl resets-netlist
+drain-netlist resets-netlist: $(ROUTED_NETLISTS)
+
+# written anew each time, since the layout is rebuilt under the same name
+$(ROUTED_NETLISTS): $(PORT_TESTS_DIR)/netlist/%.v: FORCE
+	@test -f "$(ROUTED_$*_DEF)" || { echo "no routed layout $(ROUTED_$*_DEF)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "$* netlist from $(ROUTED_$*_DEF), $$(date -r $(ROUTED_$*_DEF) '+%F %T')"
+	NETLIST_LEFS="$(ROUTED_$*_LEFS)" NETLIST_DEF=$(ROUTED_$*_DEF) NETLIST_OUT=$@ \
+	  $(OPENROAD) -exit -no_init scripts/def_to_verilog.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+drain-rtl drain-netlist: drain-%:
+	$(PYTHON) tests/drain/run_drain.py --out $(PORT_TESTS_DIR)/drain/$* --timeout $(CHECKS_TIMEOUT) \
+	  --full-gap $(DRAIN_FULL_GAP) --idle-gap $(DRAIN_IDLE_GAP) $(DRAIN_FLAGS) \
+	  --simulator "$(PORT_TESTS_$*_SIM) $(call sim_include,tests/drain) $(call sim_top,rssi_drain_tb)" \
+	  --sources $(PORT_TESTS_$*_SOURCES)
+
+resets-rtl resets-netlist: resets-%:
+	$(PYTHON) tests/resets/run_resets.py --out $(PORT_TESTS_DIR)/resets/$* --timeout $(CHECKS_TIMEOUT) $(RESETS_FLAGS) \
+	  --simulator "$(PORT_TESTS_$*_SIM) $(call sim_include,tests/drain) $(call sim_top,rssi_resets_tb)" \
+	  --sources $(PORT_TESTS_$*_SOURCES)
 
 # flat timing of the top with each lane's netlist and parasitics, in both modes at the slow and fast corners
 FLAT_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
