@@ -2,31 +2,17 @@ foreach lib $::env(LEVEL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] .. common extraction.tcl]
+set_estimate_rc
 set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 read_sdc $::env(LEVEL_SDC)
 set block [ord::get_db_block]
 file mkdir $::env(REPORT_DIR)
 
-# the routed wires extracted by the kit's rules, with the capacitance raised to
-# sign-off's maximum (1.12 times nominal): the flow's nominal extraction left a
-# long bank-to-readout path 0.7 ns better than sign-off found it
+# the routed wires extracted as sign-off extracts them, at the slow corner
 proc read_max_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  set nominal [file join $::env(REPORT_DIR) $name.spef]
-  write_spef $nominal
-  set in [open $nominal]
-  set text [read $in]
-  close $in
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(MAX_CAP_SCALE) PF" text]} {
-    error "no capacitance unit line in $nominal"
-  }
-  set scaled [file join $::env(REPORT_DIR) ${name}_max.spef]
-  set out [open $scaled w]
-  puts -nonewline $out $text
-  close $out
-  read_spef $scaled
+  read_extracted_parasitics [file join $::env(REPORT_DIR) $name.spef]
 }
 
 read_max_parasitics before

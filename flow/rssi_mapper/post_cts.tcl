@@ -1,6 +1,8 @@
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+source $::env(TOP_FLOW_DIR)/../common/extraction.tcl
+kit_cut_resistances
 estimate_parasitics -placement
 
 proc ::slow_arrival { pin } {

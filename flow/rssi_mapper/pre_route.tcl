@@ -1,5 +1,9 @@
 # Metal2 and Metal3 carry the cells' pin access and most local wires, so the
 # global router keeps more of them in hand there than on the long layers above
+# the repair after global routing times vias at the kit's resistance
+source $::env(TOP_FLOW_DIR)/../common/extraction.tcl
+kit_cut_resistances
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)

@@ -2,7 +2,8 @@ foreach lib $::env(LEVEL_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source [file join [file dirname [info script]] .. common extraction.tcl]
+set_estimate_rc
 
 # wires from a fresh global route with the flow's reserves
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
