@@ -7,17 +7,17 @@ import re
 from pathlib import Path
 
 UTILIZATION = 0.54
+ASPECT_RATIO = 4.0
 LANE_COUNT = 4
 LANE_CHANNEL = 36.0
 SIDE_MARGIN = 10.0
 SOUTH_BAND_MIN = 20.0
-RECEIVE_CHANNEL = 40.0
+RECEIVE_CHANNEL = 30.0
 CROSSBAR_CHANNEL_MIN = 120.0
 CHANNEL_UNITS = ("u_xbar.", "u_gate.u_decide.", "u_bank")
-BROADCAST_PATTERN = r"^u_xbar\.g_lane\[(\d+)\]\.u_lane\."
-PLACE_DENSITY = 0.60
-HORIZONTAL_LAYERS = {"Metal3": 0.35, "Metal5": 0.15}
+PLACE_DENSITY = 0.50
 MEMORY_GAP = 10.0
+COEF_GAP = 40.0
 PIN_KEEPOUT = 4.0
 SPLIT_GROWTH = 1.15
 RECEIVE_REGION_WIDTH = 300.0
@@ -122,23 +122,6 @@ def register_names(path):
     return [name.replace("\\", "") for name in names]
 
 
-def horizontal_tracks_per_um(paths):
-    """Tracks a micron of height on the horizontal routing layers, less the global router's reserves."""
-    tracks = 0.0
-    for path in paths:
-        text = Path(path).read_text()
-        for layer, reserve in HORIZONTAL_LAYERS.items():
-            match = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}", text, re.S | re.M)
-            if match:
-                if not re.search(r"DIRECTION\s+HORIZONTAL", match.group(1)):
-                    raise SystemExit(f"{layer} is not horizontal in {path}")
-                pitch = float(re.search(r"PITCH\s+([\d.]+)", match.group(1)).group(1))
-                tracks += (1 - reserve) / pitch
-    if tracks == 0:
-        raise SystemExit("no horizontal routing layer found in the LEF files")
-    return tracks
-
-
 def flatten(modules, top, counts=None, factor=1):
     counts = {} if counts is None else counts
     for master, number in modules[top].items():
@@ -215,44 +198,47 @@ def main():
     south_band = snap_up(SOUTH_BAND_MIN, row_height)
     lane_top = south_band + lane["height"]
 
-    # north band height from area and from the memory rows
+    # the specification's 4:1 strip at the lanes' width, on whole rows
     logic_area, scan_growth, flops = cell_area(counts, macros)
     placed_area = (logic_area + scan_growth) * SPLIT_GROWTH
     memory_area = BANK_COUNT * bank["width"] * bank["height"] + coef["width"] * coef["height"] + context["width"] * context["height"]
-    band_by_area = (placed_area + memory_area) / UTILIZATION / width
+    height = round(round(width / ASPECT_RATIO / row_height) * row_height, 3)
+    core_top = round(height - row_height, 3)
+    north_band = height - lane_top
+    if (placed_area + memory_area) / (width * north_band) < UTILIZATION:
+        raise SystemExit(f"the strip's north band of {north_band:.1f} um is used under {100 * UTILIZATION:.0f}%")
 
-    # crossbar channel from its contents: the rows for the cells of the crossbar,
-    # the banks' registers and the gate's decision tables at the placement
-    # density (their share of the logic taken by their share of the registers),
-    # and on top the tracks of the lanes' broadcast words, which run the
-    # channel's whole length to the transit registers of all eight banks
+    # crossbar channel contents: rows for the cells of the crossbar, the banks'
+    # registers and the gate's decision tables at the placement density, their
+    # share of the logic taken by their share of the registers, spread over the
+    # strip's width. The memories block Metal1 to Metal4 only, so the lanes'
+    # broadcast words cross the bank rows on Metal5 and need no channel tracks.
     registers = register_names(args.netlist)
     channel_registers = sum(1 for name in registers if name.startswith(CHANNEL_UNITS))
-    broadcast_bits = sum(1 for name in registers if re.match(BROADCAST_PATTERN, name))
-    row_width = 4 * bank["width"] + coef["width"] + 4 * MEMORY_GAP
+    row_width = 4 * bank["width"] + coef["width"] + 2 * MEMORY_GAP + 2 * COEF_GAP
     channel_cell_area = placed_area * channel_registers / len(registers)
-    channel_rows = channel_cell_area / PLACE_DENSITY / row_width
-    channel_tracks = broadcast_bits / horizontal_tracks_per_um(args.lef)
-    channel_by_contents = max(CROSSBAR_CHANNEL_MIN, channel_rows + channel_tracks)
-    band_by_rows = RECEIVE_CHANNEL + 2 * bank["height"] + channel_by_contents
-    north_band = max(band_by_area, band_by_rows)
-    height = snap_up(lane_top + north_band + row_height, row_height)
-    core_top = round(height - row_height, 3)
+    channel_by_contents = max(CROSSBAR_CHANNEL_MIN, channel_cell_area / PLACE_DENSITY / (width - 2 * SIDE_MARGIN))
 
     # memory rows, columns aligned so that banks face their partner
     receive_top = lane_top + RECEIVE_CHANNEL
     south_row_y = snap_up(receive_top, 0.42)
     north_row_y = snap_down(core_top - bank["height"], 0.42)
     crossbar_channel = north_row_y - (south_row_y + bank["height"])
+    if crossbar_channel < channel_by_contents:
+        raise SystemExit(f"crossbar channel of {crossbar_channel:.1f} um holds less than its contents, {channel_by_contents:.1f} um")
+    # the update pins of lanes 1 and 2 lie under the coefficient store, so the
+    # gaps beside it are wider and kept free of cells as their routes' way
+    # up to the crossbar channel
     row_x = snap_down((width - row_width) / 2, site_width)
     column_x = []
     x = row_x
     for column in range(4):
         column_x.append(x)
-        x = snap_up(x + bank["width"] + MEMORY_GAP, site_width)
         if column == 1:
-            coef_x = x
-            x = snap_up(x + coef["width"] + MEMORY_GAP, site_width)
+            coef_x = snap_up(x + bank["width"] + COEF_GAP, site_width)
+            x = snap_up(coef_x + coef["width"] + COEF_GAP, site_width)
+        else:
+            x = snap_up(x + bank["width"] + MEMORY_GAP, site_width)
     north_facing_down = orientation_facing(bank, "south")
     south_facing_up = orientation_facing(bank, "north")
     coef_facing_down = orientation_facing(coef, "south")
@@ -313,7 +299,7 @@ def main():
         for left in row:
             right_edge = left + (coef["width"] if left == coef_x and row_y == south_row_y else bank["width"])
             following = [x for x in row if x > left]
-            if following and following[0] - right_edge <= MEMORY_GAP + site_width:
+            if following and following[0] - right_edge <= COEF_GAP + site_width:
                 blockages.append((right_edge, row_y, following[0], row_y + bank["height"]))
     for slot in banks:
         pin_y = slot["y"] - PIN_KEEPOUT if slot["orient"] == north_facing_down else slot["y"] + bank["height"]
@@ -346,7 +332,7 @@ def main():
     # lanes need; logic that spills into it from the crossbar channel has to
     # cross the row again to reach its bank. The coefficient store's pins face
     # the lanes, so the channel under it stays open for its logic.
-    open_spans = [(coef_x - MEMORY_GAP, coef_x + coef["width"] + MEMORY_GAP)]
+    open_spans = [(coef_x - COEF_GAP, coef_x + coef["width"] + COEF_GAP)]
     partial_blockages = []
     left = row_x
     for start, end in open_spans + [(row_x + row_width, row_x + row_width)]:
@@ -425,13 +411,8 @@ def main():
         "receive_channel_um": round(south_row_y - lane_top, 3),
         "crossbar_channel_um": round(crossbar_channel, 3),
         "north_band_um": round(height - lane_top, 3),
-        "north_band_by_area_um": round(band_by_area, 1),
-        "north_band_by_rows_um": round(band_by_rows, 1),
         "crossbar_channel_by_contents_um": round(channel_by_contents, 1),
-        "crossbar_channel_rows_um": round(channel_rows, 1),
-        "crossbar_channel_tracks_um": round(channel_tracks, 1),
         "crossbar_channel_registers": channel_registers,
-        "broadcast_bits": broadcast_bits,
         "top_cell_area_um2": round(logic_area, 1),
         "scan_growth_um2": round(scan_growth, 1),
         "flops": flops,
@@ -448,9 +429,8 @@ def main():
         "distances": distances,
     }
     (out / "floorplan.json").write_text(json.dumps(report, indent=2) + "\n")
-    for key in ("outline_um", "lane_channels_um", "receive_channel_um", "crossbar_channel_um", "north_band_um",
-                "north_band_by_area_um", "north_band_by_rows_um", "crossbar_channel_by_contents_um", "crossbar_channel_rows_um",
-                "crossbar_channel_tracks_um", "crossbar_channel_registers", "broadcast_bits", "utilization_outside_lanes_pct", "distances"):
+    for key in ("outline_um", "aspect_ratio", "lane_channels_um", "receive_channel_um", "crossbar_channel_um", "north_band_um",
+                "crossbar_channel_by_contents_um", "crossbar_channel_registers", "utilization_outside_lanes_pct", "distances"):
         print(f"{key}: {report[key]}")
 
 

@@ -160,8 +160,8 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / core_area
     print(f"utilization {utilization:.3f} of a {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um core (target {args.utilization:.2f})")
-    if abs(utilization - args.utilization) > args.tolerance:
-        failures.append(f"utilization {utilization:.3f} is more than {args.tolerance} from {args.utilization}")
+    if not args.utilization <= utilization <= args.utilization + args.tolerance:
+        failures.append(f"utilization {utilization:.3f} is outside {args.utilization} to {args.utilization + args.tolerance:.2f}")
 
     # macros: orientation and corner, keep-outs free of cells
     for spec in args.macro:

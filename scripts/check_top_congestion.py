@@ -63,11 +63,19 @@ def main():
         sys.exit(f"check_top_congestion: no final congestion table in {args.log}")
     overflow = int(totals[-1][5])
     tightest = re.findall(r"GRT-9011\] (.*)", log)
-    short = re.findall(r"GRT-9038\] Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks", log)
+    # the final state, not the last of the router's iterations, which may
+    # still have edges without a free track that its last pass clears
+    final = re.findall(r"GRT-9010\] (.*)", log)
     full = re.findall(r"GRT-9011\] .*?([\d.]+)% of the die is above 100%", log)
-    if not short or not full:
-        sys.exit(f"check_top_congestion: no edges short of tracks or share above capacity in {args.log}")
-    short_edges = int(short[-1])
+    if not final or not full:
+        sys.exit(f"check_top_congestion: no final overflow line or share above capacity in {args.log}")
+    if "all have free tracks" in final[-1]:
+        short_edges = 0
+    else:
+        short = re.search(r"(\d+) (?:of them )?(?:ha(?:ve|s) no free tracks?|are short of tracks)", final[-1])
+        if not short:
+            sys.exit(f"check_top_congestion: unparsed final overflow line: {final[-1]}")
+        short_edges = int(short.group(1))
     full_pct = float(full[-1])
 
     cells = defaultdict(lambda: [0, 0, Counter()])

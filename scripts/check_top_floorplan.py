@@ -4,10 +4,11 @@ import re
 import sys
 from pathlib import Path
 
-UTILIZATION_MAX = 0.55
+UTILIZATION_MIN = 0.54
 LANE_CHANNEL_MAX = 40.0
 SOUTH_BAND_MIN = 20.0
-ASPECT_RANGE = (3.5, 4.5)
+ASPECT_RATIO = 4.0
+ASPECT_TOLERANCE = 0.01
 PIN_FRONT = 4.0
 ALLOWED_MEMORY_ORIENTATIONS = {"N", "FS"}
 
@@ -83,7 +84,8 @@ def main():
             failures.append(message)
 
     width, height = die[2] - die[0], die[3] - die[1]
-    check(ASPECT_RANGE[0] <= width / height <= ASPECT_RANGE[1], f"outline {width:.1f} x {height:.1f} is not a 4:1 strip")
+    check(abs(width / height / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
+          f"outline {width:.2f} x {height:.2f} um is {width / height:.3f}:1, not a 4:1 strip within {100 * ASPECT_TOLERANCE:.0f}%")
 
     unknown = sorted({c["master"] for c in components if c["master"] not in sizes})
     check(not unknown, f"no LEF for {', '.join(unknown)}")
@@ -146,12 +148,13 @@ def main():
                 failures.append(f"{cell['name']} lies in a keep-out")
                 break
 
-    # utilization outside the lanes and the south band
+    # utilization: cells and memories over the band north of the lanes, the
+    # placeable area outside the lanes, the lane channels and the south band
     band_area = width * (die[3] - lane_top)
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells) + sum(
         sizes[m["master"]][0] * sizes[m["master"]][1] for m in memories)
     utilization = used / band_area if band_area > 0 else 1.0
-    check(utilization <= UTILIZATION_MAX, f"utilization outside the lanes is {100 * utilization:.1f}%")
+    check(utilization >= UTILIZATION_MIN, f"utilization outside the lanes is {100 * utilization:.1f}%, under {100 * UTILIZATION_MIN:.0f}%")
 
     # pin sides
     def edge_of(pin):

@@ -53,7 +53,7 @@ export SCAN_CHAINS = clk_core 4 clk_csr 1
 export SCAN_FIRST_CHAIN = 16
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
