@@ -406,8 +406,9 @@ Outcome of a reset of either side:
      - ``csr_ack`` and ``csr_rdata`` are 0 while ``rst_csr_n`` is low. No
        core register changes. A request that the core has executed is not
        executed again. If ``csr_req`` is high after the reset, ``csr_ack``
-       rises for it within 6 ``clk_csr`` cycles of the reset's release, and
-       the request has then been executed exactly once. A request that the
+       rises for it within 6 ``clk_csr`` cycles of the first edge at which
+       the released port samples it, and the request has then been executed
+       exactly once. A request that the
        host lowers during the reset is executed once or not at all, and the
        order is free.
    * - ``rst_core_n`` low, register port running

@@ -580,21 +580,35 @@ record or on the counter.
 
 Readout rate. The eight beats ``1 + k`` to ``8 + k`` for ``k`` a multiple of
 8 come from one bank, so the readout reads one bank's eight words while it
-clears the eight words of the bank before. With idle banks a record takes
-about 70 cycles. While every carrier has W windows open, a bank has two free
-port cycles in ten at W = 4, and a record takes about 320 cycles. At most 4W
-measurements complete with one frame, because each needs a window that ends
-there. With ``res_ready`` held high at W = 4, the readout finishes about 5.7
-records a frame under full accumulation (326 idle cycles at 70 and 326 busy
-cycles at 320), so the 16 records of one frame take about 2.8 frames, and
-about 1.7 frames without other accumulation. These rates are estimates until
-the adjacent-symbol run measures them. A cell whose next window's first frame
-comes at least five frames after the last frame of its completing window
-never loses a window to the readout, and three frames suffice while no other
-cell accumulates. This covers the LTE CRS patterns of one, two and four ports
-(symbols 0 and 4, or 0, 1 and 4, completing at 1), the NR SSB bursts of four
-adjacent symbols, which complete at their last symbol, and the sustained
-workload. Results backpressure delays the readout without limit. Its effects
+clears the eight words of the bank before. At most 4W measurements complete
+with one frame, because each needs a window that ends there, so at W = 4 four
+cells on each of the four carriers is the largest drain. The drain test
+measures it on the RTL and on the routed netlists (same figures on both), from
+the last sample of the frame whose decision issues the dones to the last beat
+taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_ready``
+     - other windows accumulating
+     - no other accumulation
+   * - held high
+     - 3,939 cycles (6.04 frames)
+     - 2,503 cycles (3.84 frames)
+   * - high 2 cycles in 5
+     - 4,149 cycles (6.36 frames)
+     - 2,769 cycles (4.25 frames)
+
+A record takes about 151 cycles with idle banks, about 2.25 cycles a beat.
+Backpressure at 1 cycle in 2 changes nothing, because the readout is slower
+than that, and at 1 cycle in 3 a window is skipped. A cell whose next
+window's first frame comes at least eight frames after the last frame of its
+completing window never loses a window to the readout, and five frames
+suffice while no other cell accumulates (six with the 2-in-5 backpressure).
+Patterns whose windows of one cell recur sooner lose windows to the readout,
+which the readout-skip counters report. The sustained workload of the
+testbench loses none. Results backpressure delays the readout without limit. Its effects
 are specified in "Interface of the RSSI/RSRQ interference mapper", section
 Result stream.
 
