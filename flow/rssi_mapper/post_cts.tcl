@@ -101,6 +101,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A port may drive eight pins, the library's fanout limit, and the tree
+# builder hangs a small clock's leaf buffers straight on its port. They are
+# split by position into groups of eight, each behind a root buffer.
+foreach port {clk_core clk_csr} {
+  set net [$block findNet $port]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set count [llength $sinks]
+  if { $count <= 8 } {
+    continue
+  }
+  set groups [expr { ($count + 7) / 8 }]
+  if { $groups > 8 } {
+    error "clock port $port drives $count pins, too many for one level of root buffers"
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set size [expr { ($count + $groups - 1) / $groups }]
+  for { set group 0 } { $group < $groups } { incr group } {
+    set members [lrange $sinks [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+    set branch [odb::dbNet_create $block "${port}_root_$group"]
+    $branch setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "${port}_root_buffer_$group"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set x 0
+    set y 0
+    foreach member $members {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [[$iterm getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    $buffer setLocation [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "clock root: $port split into $groups groups of at most $size pins"
+}
+global_connect
+
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
