@@ -114,6 +114,8 @@ module rssi_latency_tb;
   int          update_writes [4][64];
   logic [63:0] shadow [8][512];
   int          seen [4][8];
+  int          fastest [4][8];
+  int          slowest [4][8];
   int          histogram [32];
   int          matched;
   int          failures;
@@ -126,7 +128,11 @@ module rssi_latency_tb;
     failures = 0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int pair = 0; pair < 64; pair++) update_edge[lane][pair] = -1000;
-      for (int bank = 0; bank < 8; bank++) seen[lane][bank] = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        seen[lane][bank] = 0;
+        fastest[lane][bank] = 1000;
+        slowest[lane][bank] = 0;
+      end
     end
     for (int bank = 0; bank < 8; bank++)
       for (int address = 0; address < 512; address++) shadow[bank][address] = '0;
@@ -173,6 +179,8 @@ module rssi_latency_tb;
           update_writes[lane][pair]++;
           matched++;
           seen[lane][bank]++;
+          if (latency < fastest[lane][bank]) fastest[lane][bank] = latency;
+          if (latency > slowest[lane][bank]) slowest[lane][bank] = latency;
           histogram[latency < 31 ? latency : 31]++;
           if (mode == "single") begin
             if (latency > bound)
@@ -200,6 +208,11 @@ module rssi_latency_tb;
     $display("latency mode %s: %0d updates written, %0d of 32 lane and bank pairs", mode, matched, combinations);
     for (int latency = 0; latency < 32; latency++)
       if (histogram[latency] > 0) $display("latency %0d: %0d writes", latency, histogram[latency]);
+    for (int lane = 0; lane < 4; lane++)
+      for (int bank = 0; bank < 8; bank++)
+        if (seen[lane][bank] > 0)
+          $display("lane %0d bank %0d: %0d writes, latency %0d to %0d", lane, bank, seen[lane][bank],
+                   fastest[lane][bank], slowest[lane][bank]);
     if (combinations != 32) miss($sformatf("only %0d of 32 lane and bank pairs written", combinations));
     if (matched == 0) miss("no update was written");
     $display("bench checks of the run: %0d failed", errors);
