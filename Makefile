@@ -240,11 +240,11 @@ handoff: $(BUILD)/rssi_lane/6_final.gds $(BUILD)/rssi_mapper/6_final.gds
 # every level from a clean build to GDS, the whole sign-off of each (one at a time),
 # then the project's own checks; a verdict other than PASS or OPEN stops it
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/rssi_lane $(BUILD)/rssi_mapper $(HANDOFF)
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/rssi_lane $(BUILD)/rssi_mapper $(HANDOFF)
 	$(MAKE) handoff
-	flock /tmp/signoff.lock signoff run signoff/rssi_lane.toml -j $(THREADS)
-	flock /tmp/signoff.lock signoff run signoff/rssi_mapper.toml -j $(THREADS)
-	$(MAKE) checks latency-netlist
+	flock /tmp/signoff.lock signoff run signoff/rssi_lane.toml -j $(SIGNOFF_JOBS) --record
+	flock /tmp/signoff.lock signoff run signoff/rssi_mapper.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) -k checks
 
 # the reference model's own tests
 model-tests:
