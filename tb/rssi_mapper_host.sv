@@ -31,6 +31,7 @@ module rssi_mapper_host (
   localparam int FRAME_CYCLES = 652;
   localparam int FRAME_SAMPLES = 128;
   localparam int SWEEP_CYCLES = 512;
+  localparam int RESUME_CYCLES = 520;
   localparam logic [31:0] MAGIC = 32'h52535349;
 
   localparam logic [7:0] OP_HEADER = 8'h00;
@@ -470,6 +471,15 @@ module rssi_mapper_host (
     if (ctx_after && accepted_cycle < release_cycle + SWEEP_CYCLES)
       fail($sformatf("context accepted %0d cycles after core reset, within the clear sweep",
                      accepted_cycle - release_cycle));
+
+    if (ctx_after)
+      $display("core reset: context accepted %0d cycles after the release", accepted_cycle - release_cycle);
+
+    // ctx_ready must be high within the resume time, so the write held from the release is
+    // transferred at the edge after it at the latest
+    if (ctx_after && accepted_cycle > release_cycle + RESUME_CYCLES + 1)
+      fail($sformatf("context accepted %0d cycles after core reset, expected within %0d",
+                     accepted_cycle - release_cycle, RESUME_CYCLES + 1));
   endtask
 
   // phase 1 and 5 reset before the acknowledge is seen, 2 with both levels high, 3 with the

@@ -434,7 +434,8 @@ def rewrite(case):
 
 def adjacent(case):
     # full-scale square waves and noise saturate the filter and the transform, and samples come
-    # every 5 cycles, so that steps are 10 cycles apart
+    # every 5 cycles, so that steps are 10 cycles apart; the lanes swap signals halfway, so that
+    # every lane saturates both ways
     for lane, level in enumerate((0x20, 0, 0x20, 0)):
         case.level(0, lane, level)
     case.pace(0, 640)
@@ -447,9 +448,14 @@ def adjacent(case):
     # every symbol of the slot, so that measurements run to the end of one slot and of two
     case.ctx(0, context(2, 0, 0, 1, 0x3FFF, 15))
     case.ctx(0, context(3, 0, 0, 1, 0x3FFF, 1))
+
+    # every symbol at 15 kHz for five slots, so that F lies between 384 and 511
+    case.ctx(0, context(1, 9, 5000, 0, 0x7F, 29))
     case.write(0, CTRL, 0xF1)
     case.sync(0, 0)
-    case.stream(0, frames_to(190))
+    case.stream(0, frames_to(410))
+    for lane, level in enumerate((0, 0x20, 0, 0x20)):
+        case.level(frames_to(95), lane, level)
     case.wait_stream()
     finish(case)
     return None
@@ -489,8 +495,11 @@ def lanes(case):
     # open when lane 3 is switched off, its offset below sample zero
     case.ctx(0, context(3, 0, 460600, 1, symbols(2), 1))
 
-    # open through frames 33 to 35 when lane 0 stalls in frame 36
+    # open through frames 33 to 35 when lane 0 stalls in frame 36; the cells that mark the next
+    # symbol have their count, but the window cut short there completes nothing
     case.ctx(0, context(1, 2, 450, 1, symbols(4), 1))
+    for carrier, cell in ((0, 6), (1, 13), (2, 11)):
+        case.ctx(0, context(carrier, cell, 450, 1, symbols(4, 5), 1))
     case.write(0, CTRL, 0xF1)
     case.sync(0, 0)
     case.stream(0, frames_to(63))
@@ -594,9 +603,12 @@ def sample_zero(case):
         case.ctx(0, context(carrier, 0, 0, 1, symbols(1), 1))
         case.ctx(0, context(carrier, 1, 300, 1, symbols(2), 1))
 
-        # short measurements, so that more than 40 dones pass through the gate's queue
-        for cell in range(2, 5):
-            case.ctx(0, context(carrier, cell, 0, 1, symbols(1, 3, 5, 7, 9), 1))
+        # short measurements on every third symbol, so that the gate's queue of dones wraps with
+        # every bit of the index set and clear, and a cell's windows are far enough apart that the
+        # readout never makes it skip one
+        for cells, first in (((3, 5, 8, 15), 0), ((2, 7, 9, 12), 1), ((4, 11, 13, 14), 2)):
+            for cell in cells:
+                case.ctx(0, context(carrier, cell, 0, 1, symbols(*range(first, 14, 3)), 1))
     case.write(0, CTRL, 0xE1)
     case.sync(0, 384)
     case.stream(0, frames_to(70))
