@@ -320,12 +320,22 @@ def main():
     # of the crossbar channel above its update pins, since their outputs fan out
     # to all eight banks' transit registers and would otherwise cross the south
     # bank row once a bank
+    # lanes 1 and 2 have their update pins closer than a region's width, so
+    # neighbouring regions meet halfway between the columns and never overlap
     regions = []
     receive_y = south_row_y + bank["height"] + PIN_KEEPOUT
-    for slot in lanes:
+    columns = [slot["update_column"] for slot in lanes]
+    for index, slot in enumerate(lanes):
         left = snap_down(slot["update_column"] - RECEIVE_REGION_WIDTH / 2, site_width)
+        right = snap_up(left + RECEIVE_REGION_WIDTH, site_width)
+        ordered = sorted(columns)
+        position = ordered.index(columns[index])
+        if position > 0:
+            left = max(left, snap_up((ordered[position - 1] + columns[index]) / 2, site_width))
+        if position < len(ordered) - 1:
+            right = min(right, snap_down((ordered[position + 1] + columns[index]) / 2, site_width))
         regions.append((f"receive_lane{slot['index']}",
-                        (left, receive_y, snap_up(left + RECEIVE_REGION_WIDTH, site_width), receive_y + RECEIVE_REGION_HEIGHT),
+                        (left, receive_y, right, receive_y + RECEIVE_REGION_HEIGHT),
                         rf"^u_xbar\.g_lane\\?\[{slot['index']}\\?\]\.u_lane\."))
 
     # the receive channel under the banks of the south row takes only what the

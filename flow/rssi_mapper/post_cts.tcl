@@ -1,6 +1,7 @@
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+
 source $::env(TOP_FLOW_DIR)/../common/extraction.tcl
 kit_cut_resistances
 estimate_parasitics -placement
@@ -148,5 +149,14 @@ global_connect
 
 detailed_placement
 estimate_parasitics -placement
+
+# In shift, test mode takes the reset ports straight to every register under
+# the same bound of one core period, which the flow's mode leaves untimed. One
+# repair times both ways through the reset muxes, so that the reset tree is
+# built for the port's path too, and the flow's mode then returns.
+unset_case_analysis [get_ports test_mode]
+repair_timing -setup
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing_helper
 detailed_placement
