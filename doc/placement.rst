@@ -26,6 +26,13 @@ facing the lanes, and the north row leaves the same gap above it for the
 clock and reset entry at the north midpoint. Memories side by side are 10 um
 apart, and each pin edge has a 4 um keep-out in front of it.
 
+The update pins of lanes 1 and 2 lie under the coefficient store. The gaps
+on either side of the store are 40 um wide and free of cells, and carry
+those lanes' update routes up to the crossbar channel. The top is the
+specification's 4:1 strip, 5,926.56 x 1,481.76 um, so the crossbar channel
+is what the two bank rows leave of the north band: 237.06 um between the
+rows, with a receive channel of 30.24 um under the south row.
+
 Edges of the accumulate path
 ----------------------------
 
@@ -65,7 +72,7 @@ Distances
 
 The distances are Manhattan lengths from a lane's update pin column to the
 farthest pin of a bank, and from the coefficient store's pins to a lane's
-coefficient pins, in the routed top of run top_8.
+coefficient pins, in the floorplan of run top_14.
 
 .. list-table::
    :header-rows: 1
@@ -74,22 +81,64 @@ coefficient pins, in the routed top of run top_8.
      - farthest bank
      - coefficient store
    * - 0
-     - 3,914.6 um
-     - 2,180.4 um
+     - 3,915.2 um
+     - 2,168.1 um
    * - 1
-     - 2,428.6 um
-     - 694.3 um
+     - 2,429.6 um
+     - 682.5 um
    * - 2
-     - 2,427.4 um
-     - 692.9 um
+     - 2,428.9 um
+     - 682.1 um
    * - 3
-     - 3,913.5 um
-     - 2,178.9 um
+     - 3,914.5 um
+     - 2,167.7 um
 
 Lanes 2 and 3 are mirrored (MY), so the figures are symmetric about the
 strip's centre within a micrometre, and the coefficient broadcast, which
 passes the same number of register stages to every lane, is as far from lane
 0 as from lane 3. The longest route, 3.9 mm, is split by E1 and E2 into
-three register-to-register spans. At the slow corner run top_8 met setup with 0.083 ns of slack
-after extraction, with the worst path inside a bank (memory read data to its
-capture flops), not on the crossbar.
+three register-to-register spans.
+
+Read-data return
+----------------
+
+Each bank returns its registered read data to the readout's capture
+register, which takes the OR of the eight banks' words in one cycle. The
+capture registers are placed where the read data meet, in the gap of the
+north row above the coefficient store (mean x 3,084 um), while the readout's
+output buffer sits at the east end near the result ports (mean x 5,585 um).
+In runs top_12 and top_13 the capture stage was at the east end, and its
+path from the west column was the top's worst (+0.056 ns at sign-off).
+
+Slack
+-----
+
+Worst setup slack at the slow corner by span, from the flow's routed timing
+of run top_14 with the wires extracted as sign-off extracts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - span
+     - worst path
+     - slack
+   * - E1 to E2
+     - ``u_xbar.g_lane[2].u_lane.receive_pair_q[5]`` to ``u_xbar.transit_tag_cell_q[24]``
+     - +0.064 ns
+   * - E2 to E3
+     - ``u_xbar.transit_tag_valid_q[21]`` to ``u_bank5.power_q[30]``
+     - +2.845 ns
+   * - E3 to the memory
+     - ``u_bank4.power_q[27]`` to ``u_bank4.u_mem.u_mem``
+     - +0.686 ns
+   * - the memory to E5
+     - ``u_bank7.u_mem.u_mem`` to ``u_bank7.rdata_q[17]``
+     - +0.646 ns
+   * - read-data return
+     - ``u_bank0.rd_data_valid_q`` to ``u_readout.capture_data_q[60]``
+     - +0.069 ns
+
+Sign-off timed the same layout at +0.059 ns on the E1-to-E2 path and
++0.127 ns on the read-data return (run top_14). The lanes' update outputs to
+E1 cross the lane's boundary, and their slack against the lane's port budget
+is given in "Integration notes", section Lane port budgets.

@@ -40,3 +40,8 @@ rssi_lane,lane_c_signoff,signoff,1.156,0.000,0.047,0,0,653961
 rssi_mapper,top_eco,7_eco,0.491,0.000,0.056,,0,2127378
 rssi_mapper,top_13,6_final,0.586,0.000,0.051,269,0,2127342
 rssi_mapper,top_13_signoff2,signoff,0.056,0.000,0.056,,0,
+rssi_mapper,top_14,3_place,0.367,0.000,-0.640,163,,2102945
+rssi_mapper,top_14,4_cts,0.116,0.000,0.163,,,2118752
+rssi_mapper,top_14,5_1_grt,0.104,0.000,0.162,1229,,2148613
+rssi_mapper,top_14,6_final,0.064,0.000,0.018,1229,0,2148856
+rssi_mapper,top_14_timing,signoff,0.059,0.000,0.021,,,
