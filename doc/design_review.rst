@@ -37,9 +37,9 @@ grid layers, the pin counts per edge and the partners' port budgets.
        floor(j / 2) + (j mod 2)``. The queueing stays, because no fixed map of
        cells to banks spreads 16 aligned updates so that every bank finishes
        its share by E7.
-     - Accumulate-latency test on the RTL and the routed netlists: every lane
-       and bank pair with one open window asserted at 7 or less, and the
-       aligned workload asserted against the queued bound.
+     - Accumulate-latency test on the RTL and the routed netlists. Each lane
+       and bank pair with one open window is asserted at 7 or less, and the
+       aligned workload is asserted against the queued bound.
    * - DR-02
      - With a toggle handshake on the register port, a reset of
        ``rst_csr_n`` alone returns the request toggle to 0, and the core sees
@@ -48,9 +48,9 @@ grid layers, the pin counts per edge and the partners' port budgets.
      - high
      - Four-phase level handshake. No request is invented or executed twice
        by a reset of either side (refined by DR-18).
-     - Resets run: each reset alone in every handshake phase, in mid-traffic,
-       and a request in the first cycle after each reset ends, with the
-       registers checked afterwards.
+     - Resets run, with each reset alone in every handshake phase, in
+       mid-traffic, and a request in the first cycle after each reset ends.
+       The registers are checked afterwards.
    * - DR-03
      - The second stage of each reset synchronizer is a scan cell. The first
        0 shifted through it resets the lanes and the core, and every chain
@@ -72,7 +72,8 @@ grid layers, the pin counts per edge and the partners' port budgets.
        sample zero has loaded the timebase. The host sets ``run`` after
        loading the coefficients, and cell search rewrites the contexts after
        a core reset.
-     - Resets run: core reset alone in mid-traffic, then contexts rewritten.
+     - Resets run, with a core reset alone in mid-traffic and the contexts
+       rewritten after it.
        Gate-level runs from random and all-ones memories show no result
        before a context is written.
    * - DR-05
@@ -84,9 +85,9 @@ grid layers, the pin counts per edge and the partners' port budgets.
        no result and clears its words first. Completion compares the window
        total with the count as greater or equal, at the end of a window
        (DR-16).
-     - Context rewrite run: disable, new count and new timing offset in
-       mid-measurement, with the following results checked against the
-       model.
+     - Context rewrite run, with a disable, a new count and a new timing
+       offset in mid-measurement, and the following results checked against
+       the model.
    * - DR-06
      - Adjacent reference symbols (NR SSB, four-port LTE CRS in symbols 0
        and 1). A measurement completes and the cell's next window opens
@@ -98,19 +99,19 @@ grid layers, the pin counts per edge and the partners' port budgets.
        not on ``SLOT_SKIP``. Completion waits for the last of a run of
        adjacent symbols (DR-14), and the specification states which patterns
        never lose a window (section Measurements, readout and clearing).
-     - Adjacent symbols run: a completion inside a run of adjacent symbols,
-       with both counters and the next result checked.
+     - Adjacent symbols run, with a completion inside a run of adjacent
+       symbols and both counters and the next result checked.
    * - DR-07
      - The bin power of frame ``m`` is built from 1024 samples whose centre
-       lies about 448 samples before frame ``m``'s own. Windows decided from
-       frame ``m``'s own samples pick up the symbol before the reference
-       symbol.
+       lies about 448 samples before the middle of frame ``m``. Windows
+       decided from the samples of frame ``m`` pick up the symbol before the
+       reference symbol.
      - medium
-     - The centre rule: a frame's centre is the timebase value of its last
-       sample less 511, which allows for the prototype's group delay, and the
-       gate decides a frame after its last step.
-     - Single-symbol energy run and the model: energy in one reference symbol
-       only, checked for which cells and bins receive it.
+     - Under the centre rule, a frame's centre is the timebase value of its
+       last sample less 511, which allows for the prototype's group delay.
+       The gate decides a frame after its last step.
+     - Single-symbol energy run and the model, with energy in one reference
+       symbol only, checked for which cells and bins receive it.
    * - DR-08
      - The lanes' pin columns all sat on each lane's east side, so the
        farthest lane-to-bank route was 4.0 mm for lane 3, and the coefficient
@@ -119,8 +120,8 @@ grid layers, the pin counts per edge and the partners' port budgets.
      - Lanes 2 and 3 are placed mirrored (MY), so the pin columns are
        symmetric about the centre, where the bank rows and the coefficient
        store sit.
-     - Floorplan check in CI (orientations, pin sides). Distances reported in
-       the note on bank and crossbar placement.
+     - Floorplan check in CI (orientations, pin sides). The distances are
+       given in "Bank and crossbar placement", section Distances.
    * - DR-09
      - The lanes stood on the die's south edge, so the 132 lane input pins
        had no layer to reach the lanes' pins and no site for the buffer that
@@ -158,8 +159,8 @@ grid layers, the pin counts per edge and the partners' port budgets.
        eight samples.
      - low
      - A per-lane enable takes a lane out of the step condition.
-     - Lane disable and gap run: one lane disabled in mid-traffic, the others
-       keep running with no overrun.
+     - Lane disable and gap run, in which one lane is disabled in
+       mid-traffic and the others keep running with no overrun.
 
 Second review
 -------------
@@ -202,9 +203,9 @@ held for that plan, and its fix is now in the specification.
        adjacent symbols, so overlapping windows of one cell would hold two
        slots and write one address twice in flight.
      - high
-     - The centre rule: a frame belongs to the symbol that contains the centre
-       of its 1,024-sample span, so it belongs to at most one window of a
-       cell.
+     - Under the centre rule, a frame belongs to the symbol that contains the
+       centre of its 1,024-sample span, so it belongs to at most one window of
+       a cell.
      - Adjacent symbols run and single-symbol energy run.
    * - DR-16
      - A context write before the readout paired the old measurement's power
@@ -221,7 +222,7 @@ held for that plan, and its fix is now in the specification.
    * - DR-17
      - A gap in one carrier's samples shifted the windows of all carriers for
        good. The stalled lane held back the steps, and the samples that the
-       other lanes dropped meanwhile were never counted in the timebase.
+       other lanes dropped meanwhile were not counted in the timebase.
      - medium
      - Each step advances the timebase by 2 plus the largest number of samples
        that any enabled lane dropped since the previous step. No window opens

@@ -235,16 +235,18 @@ write is described below.
      - start of the cell's pattern period, in samples of the timebase
    * - 26
      - numerology
-     - 0: 15 kHz, 7 symbols a 0.5 ms slot; 1: 30 kHz, 14 symbols a slot
+     - 0 for 15 kHz (7 symbols a 0.5 ms slot), 1 for 30 kHz (14 symbols a
+       slot)
    * - 40:27
      - mask
-     - reference symbols in the first slot of the period (bit i: symbol i)
+     - reference symbols in the first slot of the period (bit i for symbol i)
    * - 46:41
      - period
-     - period in slots of 0.5 ms, minus 1; must divide 40 slots (20 ms)
+     - period in slots of 0.5 ms, minus 1 (the period must divide 40 slots,
+       20 ms)
    * - 51:47
      - count
-     - windows per measurement, 1 to 31; 0 disables measuring
+     - windows per measurement, 1 to 31, or 0 to disable measuring
    * - 52
      - enable
      - the cell is tracked
@@ -353,7 +355,7 @@ of the context that the measurement was made with.
 Handshake. Once ``res_valid`` is high, ``res_valid``, ``res_data`` and
 ``res_last`` stay unchanged until the beat is transferred. ``res_ready`` may
 be low for any number of cycles. ``res_valid`` may be low between the beats
-of a record. Records never interleave.
+of a record. Records do not interleave.
 
 Order. Records leave in the order in which their measurements complete.
 Measurements that complete with the same frame leave in ascending context
@@ -408,9 +410,8 @@ Outcome of a reset of either side:
        executed again. If ``csr_req`` is high after the reset, ``csr_ack``
        rises for it within 6 ``clk_csr`` cycles of the first edge at which
        the released port samples it, and the request has then been executed
-       exactly once. A request that the
-       host lowers during the reset is executed once or not at all, and the
-       order is free.
+       exactly once. A request that the host lowers during the reset is
+       executed once or not at all, and the order is free.
    * - ``rst_core_n`` low, register port running
      - Every core register takes its reset value. ``csr_ack`` falls within
        4 ``clk_csr`` cycles if it was high. No request is acknowledged while
@@ -447,11 +448,11 @@ Every register is 0 after a core reset.
    * - 0x000
      - ``CTRL``
      - rw
-     - bit 0 ``run``; bits 7:4 lane enables, bit 4 + L for lane L
+     - bit 0 ``run``, bits 7:4 lane enables (bit 4 + L for lane L)
    * - 0x004
      - ``STATUS``
      - r
-     - bit 1 running; bit 2 history refilled; bit 3 timebase valid; bit 0
+     - bit 1 running, bit 2 history refilled, bit 3 timebase valid, bit 0
        reserved
    * - 0x008
      - ``COEF_ADDR``
@@ -461,7 +462,8 @@ Every register is 0 after a core reset.
      - ``COEF_DATA``
      - w
      - writes the word at ``COEF_ADDR`` and increments ``COEF_ADDR``
-       (511 wraps to 0); ignored while ``run`` is 1; reads 0
+       (511 wraps to 0). A write is ignored while ``run`` is 1, and a read
+       returns 0.
    * - 0x010 + 4 L
      - ``SLOT_SKIP[L]``
      - r, write clears
@@ -539,8 +541,8 @@ are 0 while ``rst_n`` is low.
    * - ``in_sync``
      - in
      - 1
-     - ``lane_sync`` as the top passes it; the first sample taken in each
-       period with ``in_sync`` high is sample zero
+     - ``lane_sync`` as the top passes it. The first sample taken in each
+       period with ``in_sync`` high is sample zero.
    * - ``coef_step``
      - in
      - 1
@@ -548,8 +550,8 @@ are 0 while ``rst_n`` is low.
    * - ``coef_data``
      - in
      - 32
-     - coefficient word; in the t-th cycle after ``coef_step`` (t = 1 to 8)
-       it holds word ``(t - 1) * 64 + q``
+     - coefficient word, which in the t-th cycle after ``coef_step`` (t = 1
+       to 8) holds word ``(t - 1) * 64 + q``
    * - ``cfg_enable``
      - in
      - 1
@@ -557,7 +559,7 @@ are 0 while ``rst_n`` is low.
    * - ``cfg_pace``
      - in
      - 3
-     - W; pair updates leave at least ``cfg_pace + 1`` cycles apart
+     - W (pair updates leave at least ``cfg_pace + 1`` cycles apart)
    * - ``upd_valid``
      - out
      - 1
@@ -581,8 +583,8 @@ are 0 while ``rst_n`` is low.
    * - ``stat_sync``
      - out
      - 2
-     - bit i: the i-th oldest sample in the buffer (0 the oldest) is sample
-       zero
+     - bit i is 1 when the i-th oldest sample in the buffer (0 the oldest)
+       is sample zero
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -593,8 +595,8 @@ are 0 while ``rst_n`` is low.
      - scan chains
 
 Steps. The top raises ``coef_step`` for one cycle to start a step, only when
-every enabled lane shows ``stat_ready`` and never less than 10 cycles after
-the previous step. It reads ``stat_sync`` of the lowest-numbered enabled lane
+every enabled lane shows ``stat_ready`` and at least 10 cycles after the
+previous step. It reads ``stat_sync`` of the lowest-numbered enabled lane
 in the same cycle. At the edge at which ``coef_step`` is high an enabled lane
 pops its two oldest samples, which become branches ``2q`` and ``2q + 1`` of
 the frame. Every lane counts steps (``q`` from 0 to 63, and frames) from its
@@ -612,15 +614,15 @@ was enabled is transformed and sent whole, with all 64 pair updates, even
 when ``cfg_enable`` falls during its transform, because the gate has already
 decided it.
 
-Updates. For each frame that ends while the lane is enabled, the lane emits
-64 pair updates in ascending ``p``, each with ``upd_valid`` high for one
-cycle. Pair ``p`` carries bins ``2k`` and ``2k + 1`` with ``k = floor(p / 8)
-+ 8 (p mod 8)``. Consecutive updates are at least ``cfg_pace + 1`` cycles
-apart. Pair 0 leaves about 240 cycles after the edge of the step with ``q =
-63``, and pair 63 at most 600 cycles after it for ``cfg_pace`` up to 4 (555
-cycles measured at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 680
-cycles after that step, beyond the frame budget, so ``OPEN_WINDOWS`` above 4
-does not meet the specification. The timing of the updates depends only on the step
-edges and ``cfg_pace``, not on the samples, the data or ``cfg_enable``, so
-every lane emits pair ``p`` of a frame in the same cycle. There is no
+Updates. For each frame that ends while the lane is enabled, the lane emits 64
+pair updates in ascending ``p``, each with ``upd_valid`` high for one cycle.
+Pair ``p`` carries bins ``2k`` and ``2k + 1`` with ``k = floor(p / 8) + 8 (p
+mod 8)``. Consecutive updates are at least ``cfg_pace + 1`` cycles apart. Pair
+0 leaves about 240 cycles after the edge of the step with ``q = 63``, and pair
+63 at most 600 cycles after it for ``cfg_pace`` up to 4 (555 cycles measured
+at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 680 cycles after that
+step, beyond the frame budget, so ``OPEN_WINDOWS`` above 4 does not meet the
+specification. The timing of the updates depends only on the step edges and
+``cfg_pace``, not on the samples, the data or ``cfg_enable``. Every lane
+therefore emits pair ``p`` of a frame in the same cycle. There is no
 backpressure.

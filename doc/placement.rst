@@ -3,9 +3,9 @@ Bank and crossbar placement
 
 The accumulate path carries each lane's pair updates to the eight
 accumulator banks in the top's north band. Its budget is six register edges
-from the lane's output register to the bank macro's write (section
-Accumulate path of "RSSI/RSRQ interference mapper"), so the placement
-decides which of those edges sit where, and how far each one must reach.
+from the lane's output register to the bank macro's write ("RSSI/RSRQ
+interference mapper", section Accumulate pipeline). The placement decides
+where each of those edges sits and how far each one must reach.
 
 Arrangement
 -----------
@@ -30,8 +30,8 @@ The update pins of lanes 1 and 2 lie under the coefficient store. The gaps
 on either side of the store are 40 um wide and free of cells, and carry
 those lanes' update routes up to the crossbar channel. The top is the
 specification's 4:1 strip, 5,926.56 x 1,481.76 um, so the crossbar channel
-is what the two bank rows leave of the north band: 237.06 um between the
-rows, with a receive channel of 30.24 um under the south row.
+is what the two bank rows leave of the north band. It is 237.06 um between
+the rows, with a receive channel of 30.24 um under the south row.
 
 Edges of the accumulate path
 ----------------------------
@@ -113,8 +113,9 @@ path from the west column was the top's worst (+0.056 ns at sign-off).
 Slack
 -----
 
-Worst setup slack at the slow corner by span, from the flow's routed timing
-of run top_14 with the wires extracted as sign-off extracts them:
+The table gives the worst setup slack at the slow corner for each span, from
+the flow's routed timing of run top_14 with the wires extracted as sign-off
+extracts them.
 
 .. list-table::
    :header-rows: 1
@@ -141,4 +142,4 @@ of run top_14 with the wires extracted as sign-off extracts them:
 Sign-off timed the same layout at +0.059 ns on the E1-to-E2 path and
 +0.127 ns on the read-data return (run top_14). The lanes' update outputs to
 E1 cross the lane's boundary, and their slack against the lane's port budget
-is given in "Integration notes", section Lane port budgets.
+is given in "RSSI/RSRQ interference mapper", section Port budgets.

@@ -2,7 +2,7 @@ RSSI/RSRQ interference mapper
 =============================
 
 The mapper measures received power per resource block for up to 16 tracked
-cells on each of four carriers. Each carrier has its own lane
+cells on each of four carriers. Each carrier is processed by one lane
 (``rssi_lane``), which channelizes the carrier into 128 bins of 180 kHz and
 computes the power of every bin once per 128-sample frame. The top
 (``rssi_mapper``) opens a window for each cell on each of its reference
@@ -95,8 +95,8 @@ Clocks, resets and modes
      - request/acknowledge handshake only
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_csr_n``), asserted
-asynchronously and released through ``rssi_reset_sync`` (two stages) in its
-own domain. With ``test_mode`` at 1 the wrapper passes the reset port
+asynchronously and released through ``rssi_reset_sync`` (two stages) in
+that domain. With ``test_mode`` at 1 the wrapper passes the reset port
 straight through. The lanes receive the synchronized core reset on ``rst_n``.
 
 Reset of one domain
@@ -146,11 +146,10 @@ opens until a sample zero has loaded the timebase and the filter history has
 been refilled (section Timebase and windows).
 
 No port accepts a transfer while the logic behind it is in reset. The lanes
-take no sample while the core is in reset, ``ctx_ready`` and ``res_valid``
-are low, and no register request is acknowledged while either domain is in
-reset. What the
-ports show during and after each reset is specified in "Interface of the
-RSSI/RSRQ interference mapper", sections Context link, Result stream and
+take no sample while the core is in reset, ``ctx_ready`` and ``res_valid`` are
+low, and no register request is acknowledged while either domain is in reset.
+What the ports show during and after each reset is specified in "Interface of
+the RSSI/RSRQ interference mapper", sections Context link, Result stream and
 Register port.
 
 Modes and scan
@@ -165,8 +164,9 @@ stage of each synchronizer is on a scan chain: four chains per lane, four on
 ``4 L + i`` is chain ``i`` of lane L (0 to 15), chains 16 to 19 are the top's
 ``clk_core`` chains and chain 20 is the ``clk_csr`` chain. The chains of one
 level are balanced to within one flip-flop. The chain lengths are given by
-the layout, in the scan check of ``make scan``. The clock gate is ``sg13g2_slgcp_1`` behind
-``rssi_clock_gate``, with its test enable on ``scan_en``.
+the layout, in the scan check of ``make scan``. The clock gate is
+``sg13g2_slgcp_1`` behind ``rssi_clock_gate``, with its test enable on
+``scan_en``.
 
 Numerics
 --------
@@ -216,15 +216,15 @@ transform buffer (word ``n`` of the half holds ``v_n``, I in bits 31:16).
 
 Bin power. ``P = floor((I^2 + Q^2) / 2^10)``, 22 bits unsigned.
 
-dB. For ``x >= 1``: ``e`` is the position of the leading one (0..31), ``f``
+dB. For ``x >= 1``, ``e`` is the position of the leading one (0..31), ``f``
 is the eight bits below it (zero-filled), ``lg(x) = 256 e + LUT[f]`` with
 ``LUT[f] = round(256 log2(1 + f / 256))``, and ``db(x) = floor(lg(x) * 3083 /
 1024)`` in units of 1/256 dB. ``db(0)`` is -32768.
 
 Results. For a completed cell with ``F`` accumulated frames and RSRP ``R``
-(1/8 dB): ``rssi_b = db(acc_b) - db(F)`` and ``rsrq_b = sat16(32 R -
-rssi_b)``, both signed 16-bit in 1/256 dB. When ``acc_b`` is 0, ``rssi_b`` is
--32768 and ``rsrq_b`` is 32767.
+(1/8 dB), the results are ``rssi_b = db(acc_b) - db(F)`` and ``rsrq_b =
+sat16(32 R - rssi_b)``, both signed 16-bit in 1/256 dB. When ``acc_b`` is 0,
+``rssi_b`` is -32768 and ``rsrq_b`` is 32767.
 
 Lane pipeline
 -------------
@@ -336,7 +336,7 @@ The transform of frame ``m`` starts at phase 19 of its step with ``q = 63``.
 The first pass forms the eight outputs of a group in one burst of eight
 cycles, which starts only when no step is in phases 0 to 8 (and no step with
 ``q >= 32`` in phases 8 to 10) and no step arrives in that cycle, so its
-writes and multiplier loads never meet those of the fill. The last pass
+writes and multiplier loads do not meet those of the fill. The last pass
 starts after the 128th first-pass write, reads ``u = 0`` to 7, half 0 then
 half 1, and forms the bin power on the same multiplier as ``Y conj(Y)``. A
 last-pass load waits while an upper-half fill load is due. The pairs leave
@@ -363,21 +363,22 @@ At W = 5 and W = 6 the transform misses the 600-cycle budget, because the
 first pass does not overlap the end of the fill and the last pass is paced.
 Only W = 4 meets the specification, and the top is built with W = 4.
 
-At W = 4 the transform of every frame, including its paced output, ends
-within 600 cycles of the step with ``q = 63``. The gate relies on this, because it
+At W = 4 the transform of every frame, including its paced output, ends within
+600 cycles of the step with ``q = 63``. The gate relies on this, because it
 issues the done of a measurement that ends with frame ``m`` when it decides
-frame ``m + 1``, at least 640 cycles after that step. By then pair 63 has
-left the lane and its last queued write (latency 15 at W = 6) has reached the
-bank. The lane unit test of the transform measures this budget.
+frame ``m + 1``, at least 640 cycles after that step. By then pair 63 has left
+the lane and its last queued write (latency 15 at W = 6) has reached the bank.
+The lane unit test of the transform measures this budget.
 
 Bin power and pacing
 ~~~~~~~~~~~~~~~~~~~~
 
 The last pass feeds the power unit, which forms ``P`` of two bins and emits
 one pair update from the lane's output register (E0) at its north edge. The
-top ties ``cfg_pace`` to W, so pair updates leave at least ``W + 1`` cycles
-apart, 64 pairs take at least 320 cycles at W = 4 and each bank has two port cycles in every ``2 W + 2`` left
-for the readout (section Accumulate pipeline).
+top ties ``cfg_pace`` to W. Pair updates therefore leave at least ``W + 1``
+cycles apart, 64 pairs take at least 320 cycles at W = 4, and each bank has
+two port cycles in every ``2 W + 2`` left for the readout (section
+Accumulate pipeline).
 
 Pairs and bank map
 ------------------
@@ -393,8 +394,8 @@ bin ``2k + 1``, modulo 2^32 (section Fixed-point widths shows that no sum
 wraps).
 
 For one lane and cell the 64 pairs fill eight words in each of the eight
-banks, and over 4 lanes and 16 cells every one of the 512 words of every bank
-is used exactly once. Because the lanes run in lockstep, pair ``p`` of all
+banks, and over 4 lanes and 16 cells each of the 512 words of each bank is
+used once. Because the lanes run in lockstep, pair ``p`` of all
 four lanes leaves in the same cycle and goes to banks ``p``, ``p + 2``, ``p +
 4`` and ``p + 6`` (mod 8), four different banks. A bank receives pairs only in
 slots whose ``p`` has its parity, so one lane's pair at most every second pair
@@ -452,11 +453,12 @@ measures from each lane's ``upd_*`` port to the bank macro's write pins,
 which exist in the RTL and in the routed netlist alike.
 
 A pair with W open windows needs ``2 W`` port cycles of its bank, and the
-bank's next pair comes at least ``2 W + 2`` cycles later, so accumulation
-never backs up and the queue holds at most W updates. Updates have priority
-on the bank port, and the readout and the clear sweep use the cycles left. No
-two read-modify-writes in flight share an address, because the windows of one
-pair belong to different cells and the same word recurs only one frame later.
+bank's next pair comes at least ``2 W + 2`` cycles later. Accumulation
+therefore does not back up, and the queue holds at most W updates. Updates
+have priority on the bank port, and the readout and the clear sweep use the
+cycles left. No two read-modify-writes in flight share an address, because the
+windows of one pair belong to different cells and the same word recurs only
+one frame later.
 
 The crossbar captures a carrier's tags with that lane's pair 0 update of each
 frame (section Top unit interfaces). A pair whose carrier has no open window
@@ -472,7 +474,7 @@ The gate keeps one timebase for all carriers. It counts samples modulo 20 ms
 (460800 samples) from sample zero, which the front end marks by raising
 ``lane_sync`` on the mapper and on cell search alike. Timing offsets in the
 contexts count from the same sample zero. The top loads the timebase from the
-``stat_sync`` flags of the lowest-numbered enabled lane: at a step whose
+``stat_sync`` flags of the lowest-numbered enabled lane. At a step whose
 sample ``i`` is sample zero, that sample's timebase value becomes 0. Each
 step advances the timebase by 2 plus the largest number of samples that any
 enabled lane dropped since the previous step, so that a stalled lane does not
@@ -501,10 +503,10 @@ after its last step, which accounts for the transform's frame.
 Reference symbols
 ~~~~~~~~~~~~~~~~~
 
-Symbol lengths at 23.04 Msps: 15 kHz, symbol 0 is 1656 samples and symbols 1
-to 6 are 1644; 30 kHz, symbol 0 is 834 and symbols 1 to 13 are 822. A slot is
-11520 samples. Symbol ``i`` of a slot begins at ``1656 + 1644 (i - 1)`` at 15
-kHz and at ``834 + 822 (i - 1)`` at 30 kHz, for ``i >= 1``.
+At 23.04 Msps and 15 kHz, symbol 0 is 1656 samples long and symbols 1 to 6 are
+1644. At 30 kHz, symbol 0 is 834 samples and symbols 1 to 13 are 822. A slot
+is 11520 samples. Symbol ``i`` of a slot begins at ``1656 + 1644 (i - 1)`` at
+15 kHz and at ``834 + 822 (i - 1)`` at 30 kHz, for ``i >= 1``.
 
 For a cell with a valid context, let ``x = (c - offset) mod 460800``, the slot
 ``k = floor(x / 11520)`` (0 to 39) and the position ``r = x mod 11520``. The
@@ -560,7 +562,7 @@ when the mask marks the next symbol. A cell that waits for its read and clear
 has no measurement in progress, so the end of a window skipped for the
 readout completes nothing. The test is made only at the end of a window, so
 a context write that lowers the count has its effect at the end of the
-cell's next window and never completes a measurement at once.
+cell's next window and does not complete a measurement at once.
 
 The gate issues the done of the completed measurement as it decides frame
 ``m + 1``, with the context's RSRP (section Top unit interfaces). The readout
@@ -608,15 +610,16 @@ completing window never loses a window to the readout, and five frames
 suffice while no other cell accumulates (six with the 2-in-5 backpressure).
 Patterns whose windows of one cell recur sooner lose windows to the readout,
 which the readout-skip counters report. The sustained workload of the
-testbench loses none. Results backpressure delays the readout without limit. Its effects
-are specified in "Interface of the RSSI/RSRQ interference mapper", section
-Result stream.
+testbench loses none. Results backpressure delays the readout without
+limit. Its effects are specified in "Interface of the RSSI/RSRQ interference
+mapper", section Result stream.
 
-A context write to a cell is applied as that document's section Context link
-states. In the gate, a write that takes effect while the cell's measurement
-is in progress ends the measurement with no result at the last frame before
-it and issues a done with ``done_discard``. A write to a cell that waits for
-its read and clear is held in the context store.
+A context write to a cell is applied as "Interface of the RSSI/RSRQ
+interference mapper", section Context link, states. In the gate, a write that
+takes effect while the cell's measurement is in progress ends the measurement
+with no result at the last frame before it and issues a done with
+``done_discard``. A write to a cell that waits for its read and clear is held
+in the context store.
 
 Top unit interfaces
 -------------------
@@ -676,18 +679,18 @@ whenever a lane's pair 0 reaches E1.
    * - ``clear_busy``
      - readout, gate and context store
      - 64
-     - bit i: cell i is waiting for or in its read and clear, or its record
-       has not fully left
+     - bit i is 1 while cell i is waiting for or in its read and clear, or
+       its record has not fully left
    * - ``sweep_busy``
      - banks, all
      - 1
      - the clear sweep after a core reset is running
 
 The gate issues the done of a measurement that ends with frame ``m`` when it
-decides frame ``m + 1``; by then frame ``m``'s updates have drained, because
-the transform of a frame ends within 600 cycles of its last step. Dones of one
-frame are issued in ascending context index, and the readout serves them in
-that order.
+decides frame ``m + 1``. By then the updates of frame ``m`` have drained,
+because the transform of a frame ends within 600 cycles of its last step.
+Dones of one frame are issued in ascending context index, and the readout
+serves them in that order.
 
 Fixed-point widths
 ------------------
@@ -752,8 +755,8 @@ The error of a bin is therefore at most 4 sqrt(2) + 6.5e-5 M, which is 7.7
 units at M = 32000. Against a floating-point DFT of the same filter outputs,
 2000 random frames of magnitude up to 32000 gave a worst error of 2.98 units
 and an rms error of 0.94. The twiddles need 17 bits only to hold 32768
-exactly; with 32767 every multiplication by 1 or -j would add 2^-15 M, about
-one unit at full scale.
+exactly. With 32767, each multiplication by 1 or -j would add 2^-15 M,
+about one unit at full scale.
 
 Bin power. The error of ``I^2 + Q^2`` is ``2 I' n_I + 2 Q' n_Q``, at most
 ``2 |X| n_X``. With the measured 3 units this is 2e5 at full scale, which is
@@ -885,10 +888,11 @@ less three 36 um channels and 10 um at each end, ``(5,500 - 108 - 20) / 4 =
 um. The band above the lanes is ``1,375 - 20 - 808 = 547`` um. The outline is
 fixed at RTL freeze from the measured cell area. At the frozen RTL the
 lane synthesizes to 20,317 cells and the top, without its lanes, to 34,729
-(runs lane_c and top_12, and ``runs/open_windows.rst``). ``flow/floorplan.py``
+(runs lane_c and top_12, and "Choice of OPEN_WINDOWS"). ``flow/floorplan.py``
 sizes the lane at 54% of its synthesized area with scan to 1,449.6 x 805.14
-um, and ``flow/floorplan_top.py`` sizes the top to 5,926.56 x 1,568.70 um, a
-3.8:1 strip, with a 313.9 um crossbar channel.
+um. ``flow/floorplan_top.py`` sets the top to the 4:1 strip at the lanes'
+width on whole rows, 5,926.56 x 1,481.76 um, and its crossbar channel takes
+what the two bank rows leave, 237.06 um (run top_14).
 
 Lanes
 ~~~~~
@@ -945,7 +949,10 @@ facing the lanes, about 1.7 mm from the logic columns of lanes 0 and 3 and 0.3
 mm from those of lanes 1 and 2. The context store and the gate take the west
 end (973 um beside row S) near the context pins, and the readout and register
 port take the east end near their pins. Memories are placed only as R0 or MX,
-so their supply pins stay upright on Metal4.
+so their supply pins stay upright on Metal4. As built, the farthest
+lane-to-bank route is 3.9 mm for lanes 0 and 3, and the coefficient store is
+2.17 mm and 0.68 mm from the coefficient pins of lanes 0 and 1 ("Bank and
+crossbar placement", section Distances).
 
 Channels
 ~~~~~~~~
@@ -963,7 +970,7 @@ edge or each other with only a routing gap.
   of 40 um.
 * The receive channel holds about 92 registers for each lane (51 for E1, 33
   for the broadcast stage, 8 for ``stat_*`` and ``cfg_*``). At 63.5 um² a
-  scan flip-flop, half again for buffers and 54% utilization this needs about
+  scan flip-flop, half again for buffers and 54% utilization, this needs about
   16,000 um² over a 558 um logic column, 29 um, and the channel is 40 um
   (ten rows and the keep-out to ``u_coef``'s pins).
 * The crossbar channel holds about 7,400 cells: for each bank a request
@@ -982,10 +989,13 @@ eight banks from below the row. The E1 registers now sit in regions at the
 south edge of the crossbar channel above each lane's update pins, and
 ``flow/floorplan_top.py`` sizes the crossbar channel from its measured
 contents (cells at 54% and the routing tracks that the bank edges need). In
-run top_12 the channel is 313.9 um, the top's outline 5,926.56 x 1,568.70 um,
-utilization outside the lanes 48.4%, and global routing left 269 tracks over
-the routing reserves, with free tracks on every edge and no violation after
-detailed routing.
+run top_12 the channel was 313.9 um and the outline 5,926.56 x 1,568.70 um,
+a 3.8:1 strip used at 48.4% outside the lanes. In the 4:1 strip of run top_14
+the crossbar channel is 237.06 um and the receive channel 30.24 um, and the
+gaps beside the coefficient store are 40 um routing corridors for the update
+pins of lanes 1 and 2, which lie under the store. Global routing left 1,229
+tracks over the routing reserves, with free tracks on every edge, and
+detailed routing ended without a violation.
 
 Ports
 ~~~~~
@@ -997,7 +1007,7 @@ Ports
      - interface
      - pins
    * - south
-     - lane inputs, lane 0 west to lane 3 east, each above its lane;
+     - lane inputs, lane 0 west to lane 3 east, each above its lane, and
        ``lane_sync`` at the centre
      - 133
    * - north, west part
@@ -1021,9 +1031,9 @@ Metal5 and TopMetal1 and their supply pins on TopMetal1. The top routes
 signals up to TopMetal1 and uses TopMetal2 for supply only. Every memory gets
 Metal5 straps across its Metal4 supply pins. The static IR-drop limit of 3%
 per rail is split as 1.5% inside a lane and 1.5% in the top, since a lane's
-drop adds to the top's drop at its supply pins. The measured drops come from
-the sign-off runs: 0.026% inside the lane (run lane_c) and 0.091% in the
-top (run top_13_signoff2).
+drop adds to the top's drop at its supply pins. The sign-off runs measured
+0.026% inside the lane (run lane_c) and 0.091% in the top (run
+top_13_signoff2).
 
 Clocking and timing budgets
 ---------------------------
@@ -1034,7 +1044,7 @@ edges. Each lane's internal tree is built with the lane, and the top's tree
 is balanced against the lane's insertion delay, so that the registers on
 either side of a lane boundary (E0 and E1, the broadcast stage and the lane's
 coefficient register) see the same clock. ``clk_csr`` enters on the east edge
-and clocks only the register port's own flip-flops. The lane's insertion
+and clocks only the flip-flops of the register port. The lane's insertion
 delay at the slow corner is 1.75 ns with 0.15 ns of skew (run lane_c). In
 run top_8 the lanes' clock pins arrive 1.11 to 1.23 ns after the top's
 source, balanced against the lane's view, so the lanes' registers see the
@@ -1095,8 +1105,8 @@ Port budgets
 
 The partners' budgets apply to every port of an interface in both
 directions: 3.4 ns for the lane inputs, 3.8 ns for the context link, 4.25 ns
-for the results and 25 ns for the register port, all against the interface's
-own clock. The lane's budgets follow from the top's. A path that crosses a
+for the results and 25 ns for the register port, each against the clock of
+its interface. The lane's budgets follow from the top's. A path that crosses a
 lane boundary has 8.255 ns, and the top's share is set by what lies between
 the lane's pins and the nearest top register or port.
 
@@ -1134,7 +1144,7 @@ placement, with scan, clock gates, OCV and uncertainty. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
 The flat timing of both levels (``make flat-timing``), with each lane's
 netlist and SPEF read into the top's, found no negative slack in either mode
-at the slow or fast corner on the layouts of runs lane_c and top_13: +0.056
-ns setup at the slow corner and +0.056 ns hold at the fast corner in
-``func``, so every lane port meets its budget with both levels' real clock
-arrivals.
+at the slow or fast corner on the layouts of runs lane_c and top_13. In
+``func`` it read +0.056 ns setup at the slow corner and +0.056 ns hold at the
+fast corner, so every lane port meets its budget with the real clock
+arrivals of both levels.

@@ -9,12 +9,12 @@ slack at the slow corner (+0.308 ns with the capacitance raised by 1.12),
 where the whole sign-off read +0.056 ns (run top_13_signoff2). The worst path,
 ``u_bank1.rd_data_valid_q`` to ``u_readout.capture_data_q[62]``, was compared
 stage by stage. Every stage was slower in sign-off, most on weak drivers of
-long wires (``rebuffer9646``, an ``sg13g2_inv_1`` on 193 fF: 1.523 ns in the
-flow, 1.773 ns in sign-off).
+long wires. The inverter ``rebuffer9646`` (``sg13g2_inv_1``, 193 fF of load)
+took 1.523 ns in the flow and 1.773 ns in sign-off.
 
 The same timing script gave +0.057 ns on that path when it read sign-off's
 SPEF in place of its own extraction, so the difference lies in the
-extraction alone. Two causes:
+extraction alone. There were two causes:
 
 * The platform's RC script sets every via layer to a tenth of the kit's cut
   resistance (2 ohm a cut for Via1 to Via4 where the technology LEF gives

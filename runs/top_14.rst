@@ -5,7 +5,7 @@ Change
 ------
 
 The top's outline is now a quarter of the lane row's width in height, on
-whole rows: 5,926.56 x 1,481.76 um (8,781,778 um2, 4.00:1), where run top_13
+whole rows: 5,926.56 x 1,481.76 um (8,781,740 um2, 4.00:1), where run top_13
 was 5,926.56 x 1,568.70 um. The north band falls from 740.88 to 653.94 um.
 The floorplan generator no longer reserves channel tracks for the lanes'
 broadcast words, since they can cross the bank rows on Metal5, and it sizes
@@ -21,8 +21,8 @@ Placement trials
 
 Each trial ran the floorplan and placement and a trial global route of the
 placed top (``make place-top``). Overflow counts tracks over the router's
-reserves; the wire is that route's length. The first five trials used the
-lane views of run lane_c before the extraction fix.
+reserves, and the wire is the length of that route. The first five trials
+used the lane views of run lane_c before the extraction fix.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +60,15 @@ lane views of run lane_c before the extraction fix.
 
 A region for the readout's capture stage cost far more in routing than it
 saved. Timing-driven placement puts the capture registers at the middle of
-the bank rows unaided (mean x 3,025 um, in the gap of the north row above
-the coefficient store), where the eight banks' read data meet, and leaves the
-output buffer at the east end (mean x 5,575 um) near the result ports. The
+the bank rows unaided (mean x 3,084 um in the third pass below, in the gap
+of the north row above the coefficient store), where the eight banks' read
+data meet, and leaves the output buffer at the east end (mean x 5,585 um)
+near the result ports. The
 worst path of runs top_12 and top_13 is handled by that placement, so the
 RTL keeps its single capture stage.
 
 The trials' tightest areas lay where the update pins of lanes 1 and 2 meet
-the coefficient store, which sits above both of them in the south row: their
+the coefficient store, which sits above both of them in the south row. Their
 routes to the crossbar channel must pass beside the store or over it on
 TopMetal1. Widening the two gaps beside it to 40 um and keeping them free of
 cells gave those routes their way up. The narrower receive channel gives the
@@ -78,20 +79,20 @@ Flow
 
 The chosen floorplan was taken through the clock tree, global and detailed
 routing, the ECO stage and the GDS merge (``make place-top cts-top grt-top
-route-top final-top gds-top``) three times. Sign-off's timing and placement
-checks (``signoff run ... --only timing`` and ``placement``) and a whole
-sign-off judged the passes.
+route-top final-top gds-top``) three times. The passes were judged by the
+timing and placement checks of sign-off (``signoff run ... --only timing``
+and ``placement``) and by a whole sign-off.
 
-First pass. ``clk_csr`` drove 16 pins, twice the library's fanout limit: the
-tree builder had hung all sixteen leaf buffers of the small tree on the port.
-In shift mode the reset ports missed their bound of 8.51 ns by up to 1.83 ns
-(1,268 recovery endpoints and three lane reset pins): test mode takes them
-straight to every register, and the flow's mode, which holds test mode off,
-never timed that way. ``post_cts.tcl`` now splits a clock port's loads by
-position behind root buffers of at most eight.
+First pass. ``clk_csr`` drove 16 pins, twice the library's fanout limit,
+because the tree builder had hung all sixteen leaf buffers of the small tree
+on the port. In shift mode the reset ports missed their bound of 8.51 ns by
+up to 1.83 ns (1,268 recovery endpoints and three lane reset pins). Test mode
+takes them straight to the registers, and the flow's mode, which holds test
+mode off, did not time that path. ``post_cts.tcl`` now splits a clock port's
+loads by position behind root buffers of at most eight.
 
 Second pass. The reset bound was raised to the tester's period in shift. The
-whole sign-off on this layout (with the test-bench of the commit before the
+whole sign-off on this layout (with the testbench of the commit before the
 new mutant tests) failed three checks and passed the other 28, DRC, LVS, IR
 drop, levels and the outline goals among them:
 
@@ -102,11 +103,11 @@ drop, levels and the outline goals among them:
   update columns.
 * record: the figures moved from run top_13's, as expected of a new outline.
 
-Third pass. From placement again, with the regions apart, and after the
-clock tree one repair that times both ways through the reset muxes before
-the flow's mode returns. The port's path through test mode to the farthest
-register had read -2.43 ns in the flow's timing of the second pass and reads
-+1.84 ns. This is the layout that ``make`` now builds.
+Third pass. The flow started from placement again, with the regions apart,
+and after the clock tree it ran one repair that times both ways through the
+reset muxes before the flow's mode returns. The port's path through test
+mode to the farthest register had read -2.43 ns in the flow's timing of the
+second pass and reads +1.84 ns. This is the layout that ``make`` now builds.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,7 @@ and top_12. The passes of run top_14 had 808, 996 and 1,229, on edges that
 all kept free tracks, and detailed routing ended with no violation each
 time, so the gate now allows 1,500.
 
-Sign-off's timing on the third pass:
+Sign-off timed the third pass as follows.
 
 .. list-table::
    :header-rows: 1
@@ -176,5 +177,5 @@ The flow read 0.005 ns more setup slack than sign-off at the slow corner and
 runs top_12 and top_13 reads +0.127 ns. The worst hold path is
 ``u_bank1.rdata_q[27]`` to the memory of bank 1.
 
-The outline is 5,926.56 x 1,481.76 um (8,781,778 um2, 4.00:1). The whole
+The outline is 5,926.56 x 1,481.76 um (8,781,740 um2, 4.00:1). The whole
 sign-off of this layout is part of the release run (run release_1_0).
