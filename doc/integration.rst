@@ -10,8 +10,9 @@ them.
 Views
 -----
 
-``make`` writes the hand-off views of both levels into ``build/handoff/``.
-They are built from committed files, and none of them is committed.
+``make`` builds both levels and copies the hand-off views of each into
+``build/handoff/rssi_lane/`` and ``build/handoff/rssi_mapper/``. They are
+built from committed files, and none of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -21,30 +22,61 @@ They are built from committed files, and none of them is committed.
      - made from
    * - layout
      - ``NAME.gds``
-     - the final DEF, merged with the kit's cells and the SRAM layouts
+     - the final DEF, merged with the kit's cells and the SRAM layouts, and
+       for the top with the lane's GDS
    * - abstract
      - ``NAME.lef``
-     - the routed database
+     - the routed database, by the router's abstract writer
    * - timing
      - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``,
        ``NAME_fast_1p32V_m40C.lib``
-     - the routed database with extracted wires, one corner a session, from
-       the SDC without driving cells
+     - the routed database with extracted parasitics, one corner a session
    * - netlist
      - ``NAME.v``
-     - the final database, with scan and fill
+     - the final database, with scan
    * - parasitics
-     - ``NAME_CORNER.spef``
-     - extraction of the routed database with the kit's rules
+     - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``,
+       ``NAME_fast_1p32V_m40C.spef``
+     - the extraction that the timing view of the same corner was made from
    * - constraints
      - ``NAME.sdc``
      - ``constraints/NAME.sdc``; set ``SDC_MODE`` to ``func`` or ``shift``
 
-The Liberty views are written one corner a session, because with several
-corners loaded the fast view takes the slow clock-to-output and hides hold
-misses one level up. The abstracts carry no antenna data, so the top places
-an antenna diode beside each lane input and beside each gate that a lane
-drives before global routing.
+The lane's views are written by ``make routed-views-lane`` and the top's by
+``make views-top``, both with ``flow/common/write_views.tcl``. Each session
+reads the routed database and the libraries of one corner, and the level's
+constraints in ``func`` with propagated clocks, no source latency and no
+driving cells at the ports. It extracts the routed wires with the kit's
+rules, the kit's cut resistances and the corner's capacitance scale, writes
+the Liberty model from that extraction, and writes the abstract. The Liberty
+views are written one corner a session, because with several corners loaded
+the fast view takes the slow clock-to-output and hides hold misses one level
+up. ``make views-lane`` writes the same views from the clock-tree stage with
+estimated wires, for the top's early placement.
+
+The views leave out what the top does not need to place, route and time
+itself against the lane. Flat timing across both levels and the lane's own
+sign-off cover the rest.
+
+* The timing model holds only what crosses the lane's ports: setup and hold
+  of the inputs against ``clk_core``, clock to output of the outputs, the
+  clock's insertion delay, the minimum period and the minimum pulse width.
+  Paths between the lane's own registers are not in it.
+* The model is made in ``func``, so ``scan_en`` and ``test_mode`` carry no
+  arc, and the top's timing with the views never times the lane's scan
+  enable.
+* The model carries no power data, neither internal nor leakage power.
+* The abstract blocks Metal1 to TopMetal1 over the whole outline. Its signal
+  pins are on Metal4 at the north and south edges, and its supply pins are
+  the TopMetal1 straps.
+* The abstract does carry antenna figures (views of run lane_c). Every
+  signal pin but ``test_mode`` has the partial metal area of its route, and
+  a cut area where the route changes layer. Every input but ``test_mode``,
+  which the lane does not read, has the gate area behind it and the largest
+  area ratios. Every output has its diffusion area, and so do the 20
+  coefficient inputs that have a diode inside the lane. The top still places
+  an antenna diode beside each lane input and beside each gate that a lane
+  output drives before global routing.
 
 Pins and supplies
 -----------------
@@ -98,6 +130,361 @@ to 19 are the top's ``clk_core`` chains and chain 20 is the ``clk_csr``
 chain. With ``test_mode`` at 1 the reset synchronizers pass the reset ports
 straight through, so the chip must hold both resets inactive while it
 shifts.
+
+Lane port budgets
+-----------------
+
+Each port of ``rssi_lane`` but its clock has a budget, the time that the top
+may take outside the lane. The lane is timed with these budgets as input and
+output delays (``constraints/rssi_lane.sdc``), and the lane's sign-off
+configuration holds the delays of ``func`` to the same values
+(``signoff/rssi_lane.toml``). A budget counts from the mean arrival of the
+clock at the lane's registers. The minimum delay of every budget is 0 ns, so
+the top must not change a lane input before that mean arrival, and must not
+need a lane output to hold after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - budget in ``func``
+     - budget in ``shift``
+     - derived from
+     - what it covers (run top_14)
+   * - ``in_*``
+     - ``in_iq``, ``in_valid``, ``in_sync``
+     - input 3.8 ns
+     - input 3.8 ns
+     - the specification's 3.4 ns for the lane inputs, and 0.4 ns for the
+       port buffer in the south band
+     - the port buffer and the route across the 22.68 um south band below
+       each lane. ``in_sync`` is ``lane_sync``, which runs from its pin at
+       the strip's centre to every lane, 670 um to lanes 1 and 2 and
+       2,156 um to lanes 0 and 3.
+   * - ``coef_*``
+     - ``coef_step``, ``coef_data``
+     - input 2.5 ns
+     - input 2.5 ns
+     - the second of the two broadcast stages of ``u_coef``, with 0.6 ns
+       clock to output, 0.9 ns of route and 1.0 ns of clock skew between the
+       levels
+     - the route from that stage to the lane. The two stages together span
+       682 um (lanes 1 and 2) to 2,168 um (lanes 0 and 3) from the
+       coefficient store. No region holds the second stage above its lane,
+       and it lies 24 um to 1,978 um from the lane's pins.
+   * - ``cfg_*``
+     - ``cfg_enable``, ``cfg_pace``
+     - input 2.5 ns
+     - input 2.5 ns
+     - the same line of the constraints as ``coef_*``. ``cfg_enable`` is the
+       register ``lane_active`` of the register port ``u_csr``, and
+       ``cfg_pace`` is tied to ``OPEN_WINDOWS``.
+     - the route from ``u_csr`` at the east end, 331 um to lane 3 and
+       4,595 um to lane 0. ``cfg_pace`` is constant.
+   * - ``rst_n``
+     - ``rst_n``
+     - input 4.255 ns
+     - input 20 ns
+     - half a period for the top's reset tree from the core reset
+       synchronizer ``u_reset_core``
+     - the reset tree from ``u_reset_core``, 856 um from lane 3 and 4,531 um
+       from lane 0. In ``shift`` the synchronizer passes ``rst_core_n``
+       through, and no clocked path reaches ``rst_n``.
+   * - ``upd_*``
+     - ``upd_valid``, ``upd_pair``, ``upd_power``
+     - output 4.255 ns
+     - output 20 ns
+     - half a period for the route to the E1 receive register and its setup
+     - each lane's receive region, 300 um wide over the lane's update pins
+       and 225.6 um to 285.6 um above the lane
+   * - ``stat_*``
+     - ``stat_ready``, ``stat_overrun``, ``stat_sync``
+     - output 4.255 ns
+     - output 20 ns
+     - the same line of the constraints as ``upd_*``
+     - ``stat_ready`` and ``stat_sync`` to ``u_coef``'s registers at the
+       strip's centre. ``stat_overrun`` to ``u_gate`` at the west end, 101 um
+       from lane 0 and 4,464 um from lane 3, and to ``u_csr`` at the east end.
+   * - ``scan_*``
+     - ``scan_in``, ``scan_out``, ``scan_en``
+     - 3.404 ns both ways
+     - 16 ns both ways
+     - the top's own budget at its scan ports, 0.4 of the period
+     - the route from the scan ports on the west edge, about 5.3 mm to lane
+       3. ``scan_en`` is held constant in both modes.
+   * - ``test_mode``
+     - ``test_mode``
+     - input 3.404 ns
+     - input 16 ns
+     - as ``scan_*``
+     - nothing, since ``test_mode`` is held constant in both modes and the
+       lane does not read it
+
+The sizes of the channels and regions come from the floorplan of run top_14
+(``build/rssi_mapper/floorplan.json``). The distances from a register to a
+lane's pins are measured between placed cells and pins in the layout of run
+top_14, along x and y.
+
+Check against the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make boundary`` checks every budget against the top's real timing. It
+reads the same flat design as ``make flat-timing``, each lane's netlist and
+SPEF inside the top's, with the top's constraints, in ``func`` and ``shift``
+at the slow and fast corners. For every bit of every lane port it takes the
+worst path through the pin, and compares the time that the top uses outside
+the lane with the budget that the lane's constraints give in that mode. For
+an input that time is the arrival at the first cell inside the lane, less
+the mean clock arrival at that lane's registers. For an output it is the
+part of the period, less the setup uncertainty, that the top needs after
+the last cell inside the lane. The wire across the boundary is counted in
+the top's share, so a figure errs on the safe side by at most that wire's
+delay (0.06 ns or less at the worst pins below, 0.234 ns at most at any
+pin). The check fails when a budget is broken, when a pin carries
+no clocked path and the top does not hold it constant (except ``rst_n`` in
+``shift``, as above), when a mode, corner or group is missing from its
+results, or when the flat slack is negative. The results are written to
+``build/checks/boundary/``.
+
+On the layout of run top_14 with the lane of run lane_c, as sign-off
+exported them, the check fails. Five budgets are broken at the slow corner
+in ``func``, the same but ``rst_n`` in ``shift``, and the scan budget at the
+fast corner too, although every path across the boundary has positive flat
+slack. The table gives the worst figures of each group in ``func``, each
+over the four lanes and every bit of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - budget
+     - used by the top, slow corner
+     - at pin
+     - worst flat setup slack
+     - worst margin to the minimum, fast corner
+     - worst flat hold slack
+   * - ``in_*``
+     - 3.8 ns
+     - 4.466 ns, broken
+     - ``u_lane3/in_sync``
+     - +0.658 ns
+     - +0.076 ns
+     - +0.201 ns
+   * - ``coef_*``
+     - 2.5 ns
+     - 3.927 ns, broken
+     - ``u_lane3/coef_data[11]``
+     - +2.107 ns
+     - +0.067 ns
+     - +0.158 ns
+   * - ``cfg_*``
+     - 2.5 ns
+     - 3.994 ns, broken
+     - ``u_lane0/cfg_enable``
+     - +0.474 ns
+     - +0.113 ns
+     - +0.223 ns
+   * - ``rst_n``
+     - 4.255 ns
+     - 5.457 ns, broken
+     - ``u_lane0/rst_n``
+     - +0.810 ns
+     - +1.131 ns
+     - +1.284 ns
+   * - ``upd_*``
+     - 4.255 ns
+     - 0.851 ns
+     - ``u_lane1/upd_power[31]``
+     - +5.963 ns
+     - +0.188 ns
+     - +0.282 ns
+   * - ``stat_*``
+     - 4.255 ns
+     - 3.072 ns
+     - ``u_lane3/stat_overrun``
+     - +3.760 ns
+     - +0.206 ns
+     - +0.448 ns
+   * - ``scan_*``
+     - 3.404 ns
+     - 6.361 ns, broken
+     - ``u_lane3/scan_in[1]``
+     - +0.903 ns
+     - +0.097 ns
+     - +0.195 ns
+   * - ``test_mode``
+     - 3.404 ns
+     - held at 0
+     -
+     -
+     -
+     -
+
+The breaks have these causes.
+
+* ``in_*``: the port buffers, the south band and the skew between the
+  top's and the lanes' clock arrivals take more than 0.4 ns. 122
+  of the 136 input pins of the four lanes exceed 3.8 ns, ``in_iq`` by up to
+  0.351 ns and ``in_sync`` by up to 0.666 ns over its 2.2 mm route.
+* ``coef_*``: the second broadcast stage of some bits lies far from its lane
+  (1,822 um for lane 3's ``coef_data[11]``, in the crossbar channel), and the
+  route from it is driven through weak inverters. 17 of the 132 pins exceed
+  2.5 ns.
+* ``cfg_*``: ``cfg_enable`` comes straight from ``u_csr`` at the east end,
+  with no register stage near the lanes. Lane 0's, 4,595 um away, exceeds
+  2.5 ns.
+* ``rst_n``: the top's reset tree from ``u_reset_core`` reaches lanes 0 and
+  2 after more than half a period.
+* ``scan_*``: the budget is the top's own scan port budget and leaves
+  nothing for the route across the strip, so every scan pin exceeds it, in
+  ``shift`` too (18.957 ns against 16 ns).
+
+Each break means that the lane's own sign-off timed those ports against a
+top faster than the real one. The paths are met all the same,
+since flat timing covers them with both levels' real delays.
+
+Timing exceptions
+-----------------
+
+The two clocks are asynchronous. The only paths between them are those of
+the register port's handshake, and four statements of the top's constraints
+bound them. Apart from those, the constraints hold no exception but the
+bound on the raw reset ports and the test controls' constants. Neither
+level has a multicycle path, a minimum delay, a clock group or a disabled
+arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - exception
+     - modes
+     - reason
+     - paths covered
+     - endpoints in ``func``, ``shift``
+   * - top
+     - ``set_max_delay 8.51 -ignore_clock_latency -from clk_csr -to
+       clk_core``
+     - both
+     - The request level and the port's reset state cross into the core
+       through two-stage synchronizers, and the held address, direction and
+       data are read only once the synchronized request is seen. One core
+       period bounds their routes.
+     - from the register port's flip-flops to the core's synchronizers and
+       to the core registers that take the held words
+     - 474, 473
+   * - top
+     - ``set_false_path -hold -from clk_csr -to clk_core``
+     - both
+     - no hold relation between asynchronous clocks
+     - the same paths
+     - 474, 473
+   * - top
+     - ``set_max_delay 8.51 -ignore_clock_latency -from clk_core -to
+       clk_csr``
+     - both
+     - The acknowledge level and the core's reset state cross into the port
+       through two-stage synchronizers, and the read word is taken only once
+       the synchronized acknowledge is seen.
+     - from the core's flip-flops to the port's synchronizers and its read
+       word register
+     - 34, 33
+   * - top
+     - ``set_false_path -hold -from clk_core -to clk_csr``
+     - both
+     - no hold relation between asynchronous clocks
+     - the same paths
+     - 34, 33
+   * - top
+     - ``set_max_delay 8.51 -ignore_clock_latency -from rst_core_n
+       rst_csr_n``
+     - both
+     - The resets are asserted asynchronously and released through their
+       synchronizers, so the raw ports keep only a bound of one core period,
+       in ``shift`` as well.
+     - in ``func`` to the asynchronous resets of the four synchronizer
+       flip-flops and to the two test-mode multiplexers' inputs that ``func``
+       leaves unselected. In ``shift`` test mode passes the ports to every
+       register with an asynchronous reset.
+     - 6, 3,390
+   * - top
+     - ``set_false_path -hold -from rst_core_n rst_csr_n``
+     - both
+     - Removal at the synchronizers is settled by their two stages. In
+       ``shift`` the tester holds both resets inactive.
+     - the same paths
+     - 6, 3,390
+   * - top
+     - ``set_case_analysis 0`` on ``test_mode`` and on ``scan_en``
+     - ``func``
+     - Both test controls are inactive in normal operation.
+     - ``test_mode`` selects the synchronized resets and holds the lanes'
+       ``test_mode``. ``scan_en`` holds the scan enables of the top's 7,010
+       scan flip-flops and the lanes' ``scan_en``.
+     - register pins held, 4 by ``test_mode`` and 7,014 by ``scan_en``
+   * - top
+     - ``set_case_analysis 1`` on ``test_mode`` and on ``scan_en``
+     - ``shift``
+     - shifting, with the resets passed through
+     - the same pins
+     - the same 4 and 7,014 pins
+   * - top
+     - ``set_case_analysis 0`` on ``test_mode``
+     - ``flow`` only
+     - The flow leaves ``scan_en`` free so that hold repair sees the shift
+       paths as well.
+     - as in ``func``
+     - not a sign-off mode
+   * - lane
+     - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - The scan enable is inactive in normal operation.
+     - the scan enables of the lane's 3,274 scan flip-flops
+     - 3,274 register pins held
+   * - lane
+     - ``set_case_analysis 1`` on ``scan_en``
+     - ``shift``
+     - shifting
+     - the same pins
+     - 3,274 register pins held
+
+The endpoints were counted by ``scripts/exception_endpoints.tcl`` with
+OpenROAD on the routed databases (``build/rssi_mapper/6_final.def`` of run
+top_14, with the lane's abstract and slow-corner timing view, and
+``build/rssi_lane/6_final.def`` of run lane_c), in each mode. An endpoint
+counts once for each exception whose ``-from``, ``-through`` and ``-to``
+select a path to it. A path that a false path removes is not reported by the
+timer, so a false path's endpoints are those of the same selection on the
+max side. A case analysis is counted as the register and macro pins whose
+value it holds. Each crossing has one endpoint fewer in ``shift``, because
+test mode passes each reset port straight to the flip-flop that carries
+that domain's reset state into the other domain, so no register of the
+other clock launches it.
+
+Sign-off counts the same exceptions. For the top it counted 10 exceptions
+and 8,820 excepted endpoints (run top_13_signoff2). The 10 are the six
+bounds and false paths and the four case analyses of ``func`` and
+``shift``. The 8,820 endpoints are the sum of the six over both modes,
+1,028 in ``func`` and 7,792 in ``shift``, and the count above on the
+database of run top_14 gives the same figures. The lane's 2 exceptions are
+its two case analyses, which cover no path.
+
+No multicycle path and no false path inside one clock exist, so none needs
+a proof or an assertion of its own. The exceptions between the clocks rest
+on the register port's handshake. Sign-off's crossing check holds the
+crossings to their schemes (two-stage synchronizers for the request,
+acknowledge and reset states, qualified data for the held words and the
+read word). The testbench and ``make resets`` reset each domain alone in
+every phase of the handshake, in mid-traffic and with a request in the first
+cycle after the release, on the RTL and on the routed netlists, with the
+timing checks of the gate models off. No assertion checks that the held
+words stay unchanged from the request's rise until the core has read them,
+which is what makes a bound of one core period enough. The reset
+exceptions rest on the two-stage synchronizers, which the same benches
+exercise, and in ``shift`` on the tester holding both resets inactive. The
+scan-shift simulation of ``make scan`` ties both resets inactive, and no
+check of the block can prove what the tester does.
 
 Memories
 --------

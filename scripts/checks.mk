@@ -2,7 +2,7 @@
 include tools/sim.mk
 
 .PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout latency latency-rtl latency-netlist
-.PHONY: flat-timing ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist
+.PHONY: flat-timing boundary ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_TIMEOUT := 1800
@@ -14,7 +14,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck latency flat-timing ir-sum drain resets
+checks: scan xcheck latency flat-timing ir-sum drain resets boundary
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -167,6 +167,30 @@ flat-timing:
 	  FLAT_BLOCK_SPEFS="$(foreach lane,$(FLAT_LANES),$(lane) $(call FLAT_LANE_SPEF,$(corner)))" \
 	  timeout $(CHECKS_TIMEOUT) $(FLAT_STA) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$(mode)_$(corner).log 2>&1;)) true
 	$(PYTHON) scripts/flat_summary.py $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
+
+# each lane port against the lane's budget, on the same flat design, in both modes at the slow and
+# fast corners; the flat timing's logs hold only the worst path, so the design is read again
+BOUNDARY_GROUPS := in_* coef_* cfg_* rst_n upd_* stat_* scan_* test_mode
+
+# In shift the reset synchronizer passes rst_core_n straight to the lanes' rst_n, and
+# the tester holds it inactive. The top bounds that path by set_max_delay alone and
+# checks no hold on it, so no clocked path reaches the lanes' rst_n in shift.
+BOUNDARY_UNTIMED := shift:rst_n
+BOUNDARY_LANE_SDC ?= constraints/rssi_lane.sdc
+
+boundary:
+	@mkdir -p $(CHECKS_DIR)/boundary
+	rm -f $(CHECKS_DIR)/boundary/*.log
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  SDC_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=rssi_mapper FLAT_SDC=constraints/rssi_mapper.sdc \
+	  FLAT_LIBS="$(call flat_libs,$(corner))" FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" \
+	  FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF,$(corner)) \
+	  FLAT_BLOCK_SPEFS="$(foreach lane,$(FLAT_LANES),$(lane) $(call FLAT_LANE_SPEF,$(corner)))" \
+	  BOUNDARY_LANE_SDC=$(BOUNDARY_LANE_SDC) BOUNDARY_LANES="$(FLAT_LANES)" \
+	  timeout $(CHECKS_TIMEOUT) $(FLAT_STA) scripts/boundary_budget.tcl > $(CHECKS_DIR)/boundary/$(mode)_$(corner).log 2>&1;)) true
+	$(PYTHON) scripts/boundary_budget.py --groups '$(BOUNDARY_GROUPS)' --untimed '$(BOUNDARY_UNTIMED)' \
+	  --out $(CHECKS_DIR)/boundary/summary.tsv \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/boundary/$(mode)_$(corner).log))
 
 # a lane's static drop adds to the top's at its supply pins
 ir-sum:
