@@ -1032,8 +1032,8 @@ signals up to TopMetal1 and uses TopMetal2 for supply only. Every memory gets
 Metal5 straps across its Metal4 supply pins. The static IR-drop limit of 3%
 per rail is split as 1.5% inside a lane and 1.5% in the top, since a lane's
 drop adds to the top's drop at its supply pins. The sign-off runs measured
-0.026% inside the lane (run lane_c) and 0.091% in the top (run
-top_13_signoff2).
+0.026% inside the lane and 0.106% in the top, 0.132% summed on VDD (run
+release_1_0).
 
 Clocking and timing budgets
 ---------------------------
@@ -1118,24 +1118,24 @@ the lane's pins and the nearest top register or port.
      - top's share
      - lane's share
    * - ``in_iq``, ``in_valid``, ``in_sync``
-     - input delay 4.6 ns
-     - 3.4 ns partner budget and 1.2 ns for the port buffer and the south
-       band (``lane_sync`` runs about 2.2 mm to the outer lanes)
-     - 3.655 ns to the first register
+     - input delay 3.8 ns
+     - 3.4 ns partner budget and 0.4 ns for the port buffer in the south band
+     - 4.455 ns to the first register
    * - ``coef_step``, ``coef_data``, ``cfg_enable``, ``cfg_pace``
      - input delay 2.5 ns
-     - register in the receive channel above the lane
+     - the second broadcast stage of ``u_coef``, or ``u_csr`` for
+       ``cfg_enable``
      - 5.755 ns
    * - ``rst_n``
-     - input delay 4.0 ns
+     - input delay 4.255 ns (20 ns in ``shift``)
      - the top's reset tree from ``rssi_reset_sync``
-     - 4.255 ns of reset tree, recovery included
+     - 4.0 ns of reset tree, recovery included
    * - ``upd_*``, ``stat_*``
-     - output delay 6.0 ns
-     - route to the receive channel and the register's setup
-     - 2.255 ns from the lane's clock pin, output register at the pin
+     - output delay 4.255 ns (20 ns in ``shift``)
+     - route to the receive region and the register's setup
+     - 4.0 ns from the lane's clock pin, output register at the pin
    * - ``scan_in``, ``scan_out`` (``shift``, 40 ns)
-     - input and output delay 16 ns
+     - input and output delay 16 ns (3.404 ns in ``func``)
      - 16 ns
      - 24 ns less uncertainty
 
@@ -1144,7 +1144,8 @@ placement, with scan, clock gates, OCV and uncertainty. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
 The flat timing of both levels (``make flat-timing``), with each lane's
 netlist and SPEF read into the top's, found no negative slack in either mode
-at the slow or fast corner on the layouts of runs lane_c and top_13. In
-``func`` it read +0.056 ns setup at the slow corner and +0.056 ns hold at the
-fast corner, so every lane port meets its budget with the real clock
-arrivals of both levels.
+at the slow or fast corner (run release_1_0). In ``func`` it read +0.059 ns
+setup at the slow corner and +0.021 ns hold at the fast corner. The paths
+across the lane boundaries all meet with the real clock arrivals of both
+levels, but the top takes more than the lane's budget on five groups of
+ports ("Integration notes", section Lane port budgets).

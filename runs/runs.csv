@@ -45,3 +45,5 @@ rssi_mapper,top_14,4_cts,0.116,0.000,0.163,,,2118752
 rssi_mapper,top_14,5_1_grt,0.104,0.000,0.162,1229,,2148613
 rssi_mapper,top_14,6_final,0.064,0.000,0.018,1229,0,2148856
 rssi_mapper,top_14_timing,signoff,0.059,0.000,0.021,,,
+rssi_lane,release_1_0,signoff,1.156,0.000,0.047,,0,
+rssi_mapper,release_1_0,signoff,0.059,0.000,0.021,1229,0,2148856

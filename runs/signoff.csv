@@ -15,16 +15,16 @@ rssi_lane,timed_endpoints,14078
 rssi_lane,wire_length_um,974437
 rssi_mapper,bench_frame_cycles,652
 rssi_mapper,bench_skipped_windows,0
-rssi_mapper,cell_area_um2,796313
-rssi_mapper,core_area_um2,9.25219e+06
-rssi_mapper,die_area_um2,9.29699e+06
+rssi_mapper,cell_area_um2,817828
+rssi_mapper,core_area_um2,8.73693e+06
+rssi_mapper,die_area_um2,8.78174e+06
 rssi_mapper,excepted_endpoints,8820
 rssi_mapper,exceptions,10
-rssi_mapper,hold_slack_ns,0.055683
+rssi_mapper,hold_slack_ns,0.021078
 rssi_mapper,max_delays_ns,8.51
 rssi_mapper,period_ns,8.51
-rssi_mapper,power_mw,111.973
-rssi_mapper,setup_slack_ns,0.055981
+rssi_mapper,power_mw,114.21
+rssi_mapper,setup_slack_ns,0.059083
 rssi_mapper,synth_cells,34715
 rssi_mapper,timed_endpoints,37088
-rssi_mapper,wire_length_um,4.71122e+06
+rssi_mapper,wire_length_um,5.42164e+06
