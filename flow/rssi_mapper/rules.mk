@@ -113,7 +113,7 @@ gds-top:
 
 # a picture of the routed top for the documents
 routed-image-top:
-	$(MAKE) image-top IMAGE_STAGE=6_final IMAGE_ROUTED=1
+	$(MAKE) image-top IMAGE_STAGE=6_final IMAGE_ROUTED=1 IMAGE_OUT=doc/images/rssi_mapper.png
 
 CHECK_STAGE ?= 3_place
 checks-top:
@@ -122,10 +122,12 @@ checks-top:
 	$(PYTHON) scripts/check_top_scan.py --def $(TOP_BUILD)/$(CHECK_STAGE).def $(addprefix --lef ,$(TOP_LEFS))
 
 IMAGE_STAGE ?= 3_place
+# a picture of a stage in the build folder; the routed one also goes to the documents
+IMAGE_OUT ?= $(TOP_BUILD)/$(IMAGE_STAGE)_small.png
 image-top:
 	QT_QPA_PLATFORM=offscreen IMAGE_ROUTED=$(IMAGE_ROUTED) IMAGE_DEF=$(TOP_BUILD)/$(IMAGE_STAGE).def IMAGE_PNG=$(TOP_BUILD)/$(IMAGE_STAGE).png \
 	  IMAGE_LEFS="$(TOP_LEFS)" $(OPENROAD) -gui -exit flow/rssi_mapper/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
-	$(PYTHON) scripts/check_top_image.py --png $(TOP_BUILD)/$(IMAGE_STAGE).png --out doc/images/rssi_mapper.png --max-kb 300
+	$(PYTHON) scripts/check_top_image.py --png $(TOP_BUILD)/$(IMAGE_STAGE).png --out $(IMAGE_OUT) --max-kb 300
 
 early-top-placed:
 	signoff run signoff/rssi_mapper.toml --early $(TOP_BUILD)/3_place.def
