@@ -196,8 +196,9 @@ need a lane output to hold after it.
      - output 4.255 ns
      - output 20 ns
      - half a period for the route to the E1 receive register and its setup
-     - each lane's receive region, 300 um wide over the lane's update pins
-       and 225.6 um to 285.6 um above the lane
+     - each lane's receive region over the lane's update pins, 300 um wide
+       (296 um for lanes 1 and 2, whose regions meet halfway between their
+       update columns) and 225.6 um to 285.6 um above the lane
    * - ``stat_*``
      - ``stat_ready``, ``stat_overrun``, ``stat_sync``
      - output 4.255 ns
@@ -247,12 +248,12 @@ no clocked path and the top does not hold it constant (except ``rst_n`` in
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-On the layout of run top_14 with the lane of run lane_c, as sign-off
-exported them, the check fails. Five budgets are broken at the slow corner
-in ``func``, the same but ``rst_n`` in ``shift``, and the scan budget at the
-fast corner too, although every path across the boundary has positive flat
-slack. The table gives the worst figures of each group in ``func``, each
-over the four lanes and every bit of the group.
+In the release run (run release_1_0), on the layouts of runs lane_c and
+top_14 as sign-off exported them, the check fails. Four budgets are broken
+at the slow corner in ``func``, the same but ``rst_n`` in ``shift``, and the
+scan budget at the fast corner too, although every path across the boundary
+has positive flat slack. The table gives the worst figures of each group in
+``func``, each over the four lanes and every bit of the group.
 
 .. list-table::
    :header-rows: 1
@@ -266,53 +267,53 @@ over the four lanes and every bit of the group.
      - worst flat hold slack
    * - ``in_*``
      - 3.8 ns
-     - 4.466 ns, broken
+     - 4.480 ns, broken
      - ``u_lane3/in_sync``
-     - +0.658 ns
-     - +0.076 ns
-     - +0.201 ns
+     - +0.655 ns
+     - +0.024 ns
+     - +0.125 ns
    * - ``coef_*``
      - 2.5 ns
-     - 3.927 ns, broken
-     - ``u_lane3/coef_data[11]``
-     - +2.107 ns
-     - +0.067 ns
-     - +0.158 ns
+     - 3.955 ns, broken
+     - ``u_lane3/coef_data[30]``
+     - +2.485 ns
+     - +0.079 ns
+     - +0.156 ns
    * - ``cfg_*``
      - 2.5 ns
-     - 3.994 ns, broken
+     - 2.341 ns
      - ``u_lane0/cfg_enable``
-     - +0.474 ns
-     - +0.113 ns
-     - +0.223 ns
+     - +2.013 ns
+     - +0.129 ns
+     - +0.258 ns
    * - ``rst_n``
      - 4.255 ns
-     - 5.457 ns, broken
-     - ``u_lane0/rst_n``
-     - +0.810 ns
-     - +1.131 ns
-     - +1.284 ns
+     - 5.059 ns, broken
+     - ``u_lane3/rst_n``
+     - +1.227 ns
+     - +0.864 ns
+     - +1.010 ns
    * - ``upd_*``
      - 4.255 ns
-     - 0.851 ns
-     - ``u_lane1/upd_power[31]``
-     - +5.963 ns
-     - +0.188 ns
-     - +0.282 ns
+     - 1.259 ns
+     - ``u_lane0/upd_power[3]``
+     - +5.615 ns
+     - +0.087 ns
+     - +0.196 ns
    * - ``stat_*``
      - 4.255 ns
-     - 3.072 ns
-     - ``u_lane3/stat_overrun``
-     - +3.760 ns
-     - +0.206 ns
-     - +0.448 ns
+     - 3.538 ns
+     - ``u_lane2/stat_overrun``
+     - +3.484 ns
+     - +0.069 ns
+     - +0.336 ns
    * - ``scan_*``
      - 3.404 ns
-     - 6.361 ns, broken
-     - ``u_lane3/scan_in[1]``
-     - +0.903 ns
-     - +0.097 ns
-     - +0.195 ns
+     - 6.403 ns, broken
+     - ``u_lane3/scan_in[2]``
+     - +0.624 ns
+     - +0.054 ns
+     - +0.137 ns
    * - ``test_mode``
      - 3.404 ns
      - held at 0
@@ -324,21 +325,20 @@ over the four lanes and every bit of the group.
 The breaks have these causes.
 
 * ``in_*``: the port buffers, the south band and the skew between the
-  top's and the lanes' clock arrivals take more than 0.4 ns. 122
-  of the 136 input pins of the four lanes exceed 3.8 ns, ``in_iq`` by up to
-  0.351 ns and ``in_sync`` by up to 0.666 ns over its 2.2 mm route.
-* ``coef_*``: the second broadcast stage of some bits lies far from its lane
-  (1,822 um for lane 3's ``coef_data[11]``, in the crossbar channel), and the
-  route from it is driven through weak inverters. 17 of the 132 pins exceed
-  2.5 ns.
-* ``cfg_*``: ``cfg_enable`` comes straight from ``u_csr`` at the east end,
-  with no register stage near the lanes. Lane 0's, 4,595 um away, exceeds
-  2.5 ns.
-* ``rst_n``: the top's reset tree from ``u_reset_core`` reaches lanes 0 and
-  2 after more than half a period.
+  top's and the lanes' clock arrivals take more than 0.4 ns. 86 of the 136
+  input pins of the four lanes exceed 3.8 ns, ``in_sync`` by up to 0.680 ns
+  over its route of up to 2.2 mm from the strip's centre.
+* ``coef_*``: the second broadcast stage of some bits lies far from its
+  lane, with no region to hold it there, and the route from it is driven
+  through weak cells. 14 of the 132 pins exceed 2.5 ns.
+* ``rst_n``: the top's reset tree from ``u_reset_core`` reaches two of the
+  lanes after more than half a period.
 * ``scan_*``: the budget is the top's own scan port budget and leaves
   nothing for the route across the strip, so every scan pin exceeds it, in
-  ``shift`` too (18.957 ns against 16 ns).
+  ``shift`` too (18.999 ns against 16 ns).
+
+``cfg_enable`` comes straight from ``u_csr`` at the east end, with no
+register stage near the lanes, and uses 2.341 ns of its 2.5 ns for lane 0.
 
 Each break means that the lane's own sign-off timed those ports against a
 top faster than the real one. The paths are met all the same,

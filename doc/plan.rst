@@ -1147,5 +1147,5 @@ netlist and SPEF read into the top's, found no negative slack in either mode
 at the slow or fast corner (run release_1_0). In ``func`` it read +0.059 ns
 setup at the slow corner and +0.021 ns hold at the fast corner. The paths
 across the lane boundaries all meet with the real clock arrivals of both
-levels, but the top takes more than the lane's budget on five groups of
+levels, but the top takes more than the lane's budget on four groups of
 ports ("Integration notes", section Lane port budgets).

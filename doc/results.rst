@@ -1,0 +1,143 @@
+Timing and latency results
+==========================
+
+The figures below come from the release run (run release_1_0): the lane of
+run lane_c and the top of run top_14, both rebuilt from a clean checkout,
+with each level's netlist and parasitics as sign-off extracted them.
+
+Flat timing
+-----------
+
+``make flat-timing`` reads both levels flat: the top's netlist and SPEF, and
+the lane's netlist and SPEF once for each of the four instances, with the
+top's constraints in each mode. The lane's own constraints are not read, so
+every path across a lane boundary is timed from register to register with
+the real clock arrivals of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack
+     - worst hold slack
+   * - ``func``
+     - slow, 1.08 V, 125 C
+     - +0.059 ns
+     - +0.133 ns
+   * - ``func``
+     - fast, 1.32 V, -40 C
+     - +2.764 ns
+     - +0.021 ns
+   * - ``shift``
+     - slow
+     - +1.888 ns
+     - +0.132 ns
+   * - ``shift``
+     - fast
+     - +5.897 ns
+     - +0.021 ns
+
+The worst setup path in ``func`` is inside the top, from the receive
+register of lane 2 to a transit register of the crossbar (E1 to E2). Sign-off
+of the top with the lane as a hardened block read the same +0.059 ns setup
+and +0.021 ns hold.
+
+Paths across a lane boundary
+----------------------------
+
+``make boundary`` reads the same flat design and takes, for every bit of
+every lane port, the worst path through the pin. Its results and the lane's
+port budgets are in "Integration notes", section Lane port budgets.
+
+The worst flat slack of the paths through each group of lane ports, in
+``func`` over the four lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, slow corner
+     - at pin
+     - hold, fast corner
+   * - ``in_*``
+     - +0.655 ns
+     - ``u_lane3/in_sync``
+     - +0.125 ns
+   * - ``coef_*``
+     - +2.485 ns
+     - ``u_lane3/coef_data[30]``
+     - +0.156 ns
+   * - ``cfg_*``
+     - +2.013 ns
+     - ``u_lane0/cfg_enable``
+     - +0.258 ns
+   * - ``rst_n``
+     - +1.227 ns
+     - ``u_lane3/rst_n``
+     - +1.010 ns
+   * - ``upd_*``
+     - +5.615 ns
+     - ``u_lane0/upd_power[3]``
+     - +0.196 ns
+   * - ``stat_*``
+     - +3.484 ns
+     - ``u_lane2/stat_overrun``
+     - +0.336 ns
+   * - ``scan_*``
+     - +0.624 ns
+     - ``u_lane3/scan_in[2]``
+     - +0.137 ns
+
+Every path across a lane boundary meets, with the real delays of both
+levels. Four groups (``in_*``, ``coef_*``, ``rst_n`` and ``scan_*``) take
+more of the period in the top than the lane's budget allows, so the check
+fails, and the miss is listed as pending.
+
+Accumulate latency
+------------------
+
+``make latency`` runs the accumulate-latency bench on the RTL and on the
+routed netlists of both levels. It counts clock edges from the lane's
+output register loading an update to the bank memory's write of that
+update, and checks each write against its expected latency. With one open
+window (uncontended) every write of every lane and bank pair takes 6
+cycles, within the specification's bound of 7. With four aligned windows per
+carrier the writes of one pair queue in the bank, and the n-th write of a
+pair takes ``6 + 4 floor(n / 2) + (n mod 2)`` cycles, which is 6, 7, 10 and
+11 for the four writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - writes
+     - lane and bank pairs
+     - latency of every pair
+   * - uncontended, routed netlists
+     - 1,536
+     - 32 of 32, 48 writes each
+     - 6 cycles
+   * - queued, routed netlists
+     - 65,356
+     - 32 of 32, 2,008 to 2,048 writes each
+     - 6 to 11 cycles, 16,339 writes at each of 6, 7, 10 and 11
+
+The RTL gives the same counts and latencies.
+
+Sustained workload
+------------------
+
+The testbench's ``workload`` run drives four aligned windows per carrier on
+all four carriers for 64 frames at 128 samples per 652 cycles. Sign-off's
+gate simulation runs it on the routed netlist of the top with the lanes'
+routed netlists, from four start states (all ones and three random seeds).
+Each run gave 652 cycles a frame and 0 skipped windows, which meets the
+specification's 652 and 0.
+
+Readout drain
+-------------
+
+``make drain`` measures the readout's drain time on the RTL and on the
+routed netlists, with the same figures on both. They are given in
+"RSSI/RSRQ interference mapper", section Measurements, readout and clearing.
