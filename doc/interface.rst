@@ -397,6 +397,21 @@ samples ``csr_req`` low. A request takes effect in the core before
 no reset clears, and they stay frozen until the core has seen the request
 fall.
 
+The port's request flag, set when a request is captured, is the state that
+survives a register-port reset, on the ``clk_csr`` side of the crossing. It
+has no reset: at every rising edge of ``clk_csr``, with ``rst_csr_n`` low or
+high, it clears if ``csr_req`` is low and holds otherwise. A request held
+high through a ``rst_csr_n`` pulse therefore stays captured, and the core,
+which holds its acknowledge of an executed request until it sees the flag
+fall, does not execute it again. A request that the host lowers during the
+reset ends at the next edge. No request is captured while ``rst_csr_n`` is
+low, nor before the port's two synchronizers hold valid values again, two
+``clk_csr`` edges after it rises. The core executes no request while it sees
+``rst_csr_n`` low. At power-up the flag is unknown until the first rising
+edge of ``clk_csr`` at which ``csr_req`` is low, so the host holds
+``csr_req`` low for at least one ``clk_csr`` edge while ``rst_csr_n`` is low
+at power-up, with ``clk_csr`` running.
+
 Outcome of a reset of either side:
 
 .. list-table::

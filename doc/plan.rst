@@ -131,10 +131,12 @@ Reset of one domain
      - unchanged
    * - register port, core side
      - idle; a request still high is executed after the sweep
-     - unchanged; an executed request is not executed again
+     - unchanged; the acknowledge of an executed request is held, and the
+       request is not executed again
    * - register port, ``clk_csr`` side
      - unchanged
-     - ``csr_ack`` low; captured address and data kept
+     - ``csr_ack`` low; the request flag, the captured address and data
+       kept (they have no reset)
 
 After a core reset the banks run a clear sweep that writes zero to all 512
 words of every bank, one word a cycle, so it takes 512 cycles after the

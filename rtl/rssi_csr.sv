@@ -76,13 +76,16 @@ module rssi_csr (
     .q     (ack_seen)
   );
 
-  // a new request waits until the core has dropped the last acknowledge
+  // a new request waits until the core has dropped the last acknowledge, and until both
+  // synchronizers of this side hold valid values again after a register-port reset
   assign accept = csr_req & ~request & ~csr_ack & ~ack_seen & core_alive;
 
-  always_ff @(posedge clk_csr or negedge rst_csr_n) begin
-    if (!rst_csr_n) begin
-      request <= 1'b0;
-    end else if (accept) begin
+  // the request flag survives a register-port reset: it has no reset and follows csr_req at
+  // every edge, so that a request held through the reset stays the one that the core has
+  // executed, and a request lowered during the reset ends there; no request is accepted while
+  // rst_csr_n is low, since core_alive and ack_seen are then held at 0
+  always_ff @(posedge clk_csr) begin
+    if (accept) begin
       request <= 1'b1;
     end else if (!csr_req) begin
       request <= 1'b0;
@@ -132,6 +135,8 @@ module rssi_csr (
     .q     (csr_alive)
   );
 
+  // no request is executed while the register port is in reset; the acknowledge of an
+  // executed request stays high through that reset and falls only when the request does
   assign execute   = request_seen & csr_alive & ~core_ack & ~sweep_busy;
   assign write_now = execute & hold_write;
 
@@ -140,7 +145,7 @@ module rssi_csr (
       core_ack <= 1'b0;
     end else if (execute) begin
       core_ack <= 1'b1;
-    end else if (!request_seen || !csr_alive) begin
+    end else if (!request_seen) begin
       core_ack <= 1'b0;
     end
   end

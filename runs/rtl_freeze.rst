@@ -19,3 +19,28 @@ From here an RTL change needs a reason from a report, a review or a failing
 test. The outline that 54% utilization gives each level at this RTL is the
 lane's 1,449.6 x 805.14 um (run lane_c) and the top's 5,926.56 x 1,568.70 um
 (run top_12, kept by run top_13).
+
+Changes after the freeze
+------------------------
+
+Release 1.1 changes one unit of the RTL, for the reason given with it.
+
+``rssi_csr``, register port request flag
+  Reason: the reset bench (``make resets``, case ``csr``) failed on the RTL
+  and on the routed netlists of release 1.0. A request held high through a
+  ``rst_csr_n`` pulse was executed twice, where "Interface of the RSSI/RSRQ
+  interference mapper", section Register port, asks for exactly once. The
+  port cleared its request flag on its own reset, the core then saw the
+  request fall, dropped its acknowledge, and took the still-high request
+  as a new one.
+
+  Change: the request flag is the state that survives the port's reset, on
+  the ``clk_csr`` side. It has no reset and clears at any ``clk_csr`` edge
+  at which ``csr_req`` is low, in reset or not. The core's acknowledge no
+  longer falls when the core sees the port in reset; it falls only when
+  the request does. No request is accepted while the port is in reset,
+  since the accept condition's synchronized terms are held at 0 then.
+
+  Effects: the interface reference and the specification state the flag's
+  power-up and reset behaviour. The four-state check passes on the RTL.
+  The lanes are unchanged.
