@@ -12,3 +12,8 @@ SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
 # a bench's top module, and a folder that its included files come from
 sim_top = --top $(1)
 sim_include = +incdir+$(1)
+
+# a two-state run of everything under a module, starting every register and memory at zeros, ones or
+# values drawn from a seed (randomN); the simulator's note on the trial is then the one line of its own
+sim_start = --two-state=$(patsubst random%,random:%,$(patsubst zeros,0,$(patsubst ones,1,$(2)))) --two-state-module $(1)
+SIM_START_NOTE := ^poppy: note: --two-state is a trial in this release$$
