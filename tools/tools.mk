@@ -20,7 +20,8 @@ $(BUILD)/%/floorplan.mk: $(BUILD)/synth/%/synth.v flow/floorplan.py
 	$(PYTHON) flow/floorplan.py --netlist $< --liberty $(call slow_libs,$*) \
 	  --lef $(foreach macro,$($*_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
 	  --utilization $(UTILIZATION) --height $($*_HEIGHT) --keepout $($*_KEEPOUT) \
-	  --min-column $($*_MIN_COLUMN) --output $@
+	  --min-column $($*_MIN_COLUMN) $(if $($*_DIE_WIDTH),--die-width $($*_DIE_WIDTH) --max-utilization $(MAX_UTILIZATION)) \
+	  --output $@
 
 # the stock flow on the router, through a stage: flow-STAGE-LEVEL
 FLOW_RESULTS = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
@@ -49,8 +50,10 @@ run_on_stage = STAGE_ODB=$(call FLOW_RESULTS,$(3))/$(2).odb LEVEL_SDC=$(PROJECT_
 # any script of OpenROAD commands on the router
 run_script = $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1)
 
-# equivalence of a level's placed netlist with its RTL, scan held off; with two clocks
-# the guard against pulses is off, and crossings are left to sign-off
+# equivalence of a level's placed netlist with its RTL, scan held off and the scan
+# inputs held at 0 (the top's layout wires the lanes' scan inputs to its ports, where
+# the RTL ties them low); with two clocks the guard against pulses is off, and
+# crossings are left to sign-off
 EQUIV_DIR = $(realpath $(BUILD))/$(1)/equivalence
 equiv-%:
 	rm -rf $(call EQUIV_DIR,$*) && mkdir -p $(call EQUIV_DIR,$*)/inputs
@@ -71,7 +74,7 @@ equiv-%:
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(SPACE),$(COMMA) ,$($*_CLOCKS))]" \
-	  "constants: {scan_en: 0}" \
+	  "constants: {scan_en: 0$(foreach bit,$(shell seq 0 $$(($($*_SCAN_CHAINS) - 1))),$(COMMA) 'scan_in[$(bit)]': 0)}" \
 	  $(if $(word 2,$($*_CLOCKS)),"control_rule: off") \
 	  "hints: ['inputs/stages']" \
 	  "threads: $(THREADS)" \
