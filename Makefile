@@ -22,15 +22,20 @@ rssi_lane_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_b
 rssi_lane_BLACKBOXES :=
 rssi_lane_RESETS := rst_n
 rssi_lane_CLOCKS := clk_core
+rssi_lane_SCAN_CHAINS := 4
 rssi_lane_HEIGHT := 808
 rssi_lane_KEEPOUT := 10
 rssi_lane_MIN_COLUMN := 100
+# the lane's outline, frozen at RTL freeze (run lane_c); later netlists must fit it
+rssi_lane_DIE_WIDTH := 1449.6
+MAX_UTILIZATION := 0.58
 
 rssi_mapper_RTL ?= $(call design_files,rssi_mapper,$(wildcard rtl/*.sv))
 rssi_mapper_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 rssi_mapper_BLACKBOXES := rssi_lane
 rssi_mapper_RESETS := rst_core_n rst_csr_n
 rssi_mapper_CLOCKS := clk_core clk_csr
+rssi_mapper_SCAN_CHAINS := 21
 
 slow_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 lefs = $(TECH_LEFS) $(foreach macro,$($(1)_MACROS),$(SRAM_DIR)/lef/$(macro).lef)

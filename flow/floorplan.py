@@ -56,6 +56,9 @@ def main():
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--keepout", type=float, required=True, help="keep-out around each macro in um")
     parser.add_argument("--min-column", type=float, required=True, help="least logic column beside the macros in um")
+    parser.add_argument("--die-width", type=float, default=None,
+                        help="die width in um, frozen at RTL freeze; the utilization must then stay within --max-utilization")
+    parser.add_argument("--max-utilization", type=float, default=None)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -91,6 +94,15 @@ def main():
     core_height = rows * ROW_HEIGHT
     core_area = (cell_area + scan_area + macro_area) / args.utilization
     sites = math.ceil(core_area / core_height / SITE_WIDTH)
+    if args.die_width is not None:
+        # the frozen outline; the cells must still fit it at the utilization bound
+        sites = round((args.die_width - 2 * MARGIN_X) / SITE_WIDTH)
+        if abs(sites * SITE_WIDTH + 2 * MARGIN_X - args.die_width) > 0.005:
+            sys.exit(f"floorplan.py: a die width of {args.die_width} um is not a whole number of sites")
+        used = (cell_area + scan_area + macro_area) / (sites * SITE_WIDTH * core_height)
+        if args.max_utilization is None or used > args.max_utilization:
+            sys.exit(f"floorplan.py: the frozen width gives {100 * used:.1f}% utilization, over the bound")
+        print(f"frozen width     {args.die_width:.2f} um, {100 * used:.1f}% utilization")
     core_width = sites * SITE_WIDTH
     die_width = core_width + 2 * MARGIN_X
     least = max(width for width, _ in sizes.values()) + args.keepout + args.min_column + 2 * MARGIN_X

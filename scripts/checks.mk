@@ -2,7 +2,7 @@
 include tools/sim.mk
 
 .PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout latency latency-rtl latency-netlist
-.PHONY: flat-timing boundary ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist
+.PHONY: equivalence flat-timing boundary ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_TIMEOUT := 1800
@@ -14,7 +14,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck latency flat-timing ir-sum drain resets boundary
+checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -142,6 +142,30 @@ resets-rtl resets-netlist: resets-%:
 	  --simulator "$(PORT_TESTS_$*_SIM) $(call sim_include,tests/drain) $(call sim_top,rssi_resets_tb)" \
 	  --sources $(PORT_TESTS_$*_SOURCES)
 
+# the unit bench of the register port, coefficient broadcast, context store and gate on the RTL, with
+# every register and memory of the bench and the design starting at zeros, at ones and at three seeds
+CONTROL_DIR := $(CHECKS_DIR)/control
+CONTROL_FILES = $(shell cat tests/control/control.f 2>/dev/null)
+CONTROL_STARTS ?= zeros ones random1 random2 random4
+CONTROL_RUNS = $(addprefix control-,$(CONTROL_STARTS))
+
+.PHONY: control $(CONTROL_RUNS)
+control: $(CONTROL_RUNS)
+
+$(CONTROL_RUNS): control-%:
+	@mkdir -p $(CONTROL_DIR)
+	@test -n "$(CONTROL_FILES)" || { echo "control: no sources in tests/control/control.f"; exit 1; }
+	@ls $(CONTROL_FILES) > /dev/null
+	status=0; timeout $(CHECKS_TIMEOUT) $(SIM_RTL) $(SIM_THREADS) $(call sim_start,control_tb,$*) \
+	  $(CELL_MODELS) $(MEMORY_MODELS) $(CONTROL_FILES) $(call sim_top,control_tb) > $(CONTROL_DIR)/$*.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/sim_log.py --log $(CONTROL_DIR)/$*.log --status $$status --pass-line "BENCH PASS" \
+	  --allow "$(SIM_START_NOTE)" --allow "done \d+: cell \d+ discard [01]( |$$)"
+
+# each level's placed netlist against its RTL, on the layouts that the build holds
+equivalence:
+	$(MAKE) equiv-rssi_lane
+	$(MAKE) equiv-rssi_mapper
+
 # flat timing of the top with each lane's netlist and parasitics, in both modes at the slow and fast corners
 FLAT_STA ?= sta -no_init -no_splash -exit -threads $(THREADS)
 FLAT_MODES := func shift
@@ -170,7 +194,7 @@ flat-timing:
 
 # each lane port against the lane's budget, on the same flat design, in both modes at the slow and
 # fast corners; the flat timing's logs hold only the worst path, so the design is read again
-BOUNDARY_GROUPS := in_* coef_* cfg_* rst_n upd_* stat_* scan_* test_mode
+BOUNDARY_GROUPS := in_sync in_* coef_* cfg_* rst_n upd_* stat_* scan_* test_mode
 
 # In shift the reset synchronizer passes rst_core_n straight to the lanes' rst_n, and
 # the tester holds it inactive. The top bounds that path by set_max_delay alone and

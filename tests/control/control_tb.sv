@@ -31,10 +31,24 @@ module control_tb;
     .rst_out_n (rst_csr_sync_n)
   );
 
+  // a reset low from time 0 has no falling edge, so every flip-flop keeps its start value until a
+  // clk_core edge finds the synchronized reset low. Until then the models stay in reset and the
+  // monitors judge nothing.
+  logic core_reset_seen = 1'b0;
+  logic model_rst_n;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  assign model_rst_n = rst_core_sync_n & core_reset_seen;
+
   // the banks' clear sweep: busy in reset and for a while after it
   int sweep_count;
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  always_ff @(posedge clk_core or negedge model_rst_n) begin
+    if (!model_rst_n) begin
       sweep_busy  <= 1'b1;
       sweep_count <= 0;
     end else if (sweep_count < sweep_cycles) begin
@@ -209,7 +223,7 @@ module control_tb;
       .LANE (lane)
     ) u_lane (
       .clk          (clk_core),
-      .rst_n        (rst_core_sync_n),
+      .rst_n        (model_rst_n),
       .cfg_enable   (lane_active[lane]),
       .coef_step    (coef_step[lane]),
       .coef_data    (coef_data[lane]),
@@ -228,7 +242,7 @@ module control_tb;
 
   control_readout_model u_readout (
     .clk        (clk_core),
-    .rst_n      (rst_core_sync_n),
+    .rst_n      (model_rst_n),
     .done_valid (done_valid),
     .done_ready (done_ready),
     .done_index (done_index),
@@ -326,15 +340,15 @@ module control_tb;
   always @(posedge clk_core) begin
     core_ack_last  <= u_csr.core_ack;
     tag_ready_last <= tag_ready;
-    if (rst_core_sync_n && sweep_busy && u_csr.core_ack && !core_ack_last) begin
+    if (core_reset_seen && rst_core_sync_n && sweep_busy && u_csr.core_ack && !core_ack_last) begin
       errors++;
       $error("request acknowledged during the clear sweep");
     end
-    if (!rst_core_sync_n && ctx_ready) begin
+    if (core_reset_seen && !rst_core_sync_n && ctx_ready) begin
       errors++;
       $error("ctx_ready high in reset");
     end
-    if (rst_core_sync_n && sweep_busy && ctx_ready) begin
+    if (core_reset_seen && rst_core_sync_n && sweep_busy && ctx_ready) begin
       errors++;
       $error("ctx_ready high during the clear sweep");
     end
@@ -346,7 +360,7 @@ module control_tb;
   int closest_steps = 1000;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (step) begin
+    if (core_reset_seen && step) begin
       if (cycle - last_step_time < 10) begin
         errors++;
         $error("steps %0d cycles apart", cycle - last_step_time);
@@ -371,7 +385,7 @@ module control_tb;
   int          done_seen_frame [64];
 
   always @(posedge clk_core) begin
-    if (frame_decided) begin
+    if (core_reset_seen && frame_decided) begin
       frame_number <= frame_number + 1;
     end
     if (tag_ready && !tag_ready_last && sync_flags == 2'b10 && frame_number > 0 && frame_number <= 52) begin
@@ -384,7 +398,7 @@ module control_tb;
       tags_valid[frame_number - 1] <= tag_valid;
       tags_cell[frame_number - 1]  <= tag_cell;
     end
-    if (done_valid && done_ready && done_count < 64) begin
+    if (core_reset_seen && done_valid && done_ready && done_count < 64) begin
       done_seen_index[done_count]   <= done_index;
       done_seen_discard[done_count] <= done_discard;
       done_seen_frames[done_count]  <= done_frames;
