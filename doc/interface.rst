@@ -407,7 +407,10 @@ fall, does not execute it again. A request that the host lowers during the
 reset ends at the next edge. No request is captured while ``rst_csr_n`` is
 low, nor before the port's two synchronizers hold valid values again, two
 ``clk_csr`` edges after it rises. The core executes no request while it sees
-``rst_csr_n`` low. At power-up the flag is unknown until the first rising
+``rst_csr_n`` low. ``csr_ack`` rises only at an edge at which ``csr_req``
+is high, so a request that the host lowers after the reset, having seen
+``csr_ack`` high for it before, is not acknowledged again. At power-up the
+flag is unknown until the first rising
 edge of ``clk_csr`` at which ``csr_req`` is low, so the host holds
 ``csr_req`` low for at least one ``clk_csr`` edge while ``rst_csr_n`` is low
 at power-up, with ``clk_csr`` running.

@@ -92,10 +92,12 @@ module rssi_csr (
     end
   end
 
+  // the acknowledge rises only while the request is still high, so that a request that the
+  // host lowered after a register-port reset is not acknowledged a second time
   always_ff @(posedge clk_csr or negedge rst_csr_n) begin
     if (!rst_csr_n) begin
       csr_ack <= 1'b0;
-    end else if (request && ack_seen) begin
+    end else if (request && ack_seen && csr_req) begin
       csr_ack <= 1'b1;
     end else if (!ack_seen) begin
       csr_ack <= 1'b0;

@@ -23,7 +23,8 @@ lane's 1,449.6 x 805.14 um (run lane_c) and the top's 5,926.56 x 1,568.70 um
 Changes after the freeze
 ------------------------
 
-Release 1.1 changes one unit of the RTL, for the reason given with it.
+Release 1.1 changes one unit of the RTL, in two steps, each for the reason
+given with it.
 
 ``rssi_csr``, register port request flag
   Reason: the reset bench (``make resets``, case ``csr``) failed on the RTL
@@ -44,3 +45,14 @@ Release 1.1 changes one unit of the RTL, for the reason given with it.
   Effects: the interface reference and the specification state the flag's
   power-up and reset behaviour. The four-state check passes on the RTL.
   The lanes are unchanged.
+
+``rssi_csr``, register port acknowledge
+  Reason: the reset bench's case ``csr-held-lowered`` failed on the first
+  change. A request held through a ``rst_csr_n`` pulse and then lowered by
+  the host, which had seen ``csr_ack`` high for it before the reset, was
+  acknowledged again at the edge at which the port first sampled
+  ``csr_req`` low; the host took that acknowledge for its next request.
+
+  Change: ``csr_ack`` rises only at an edge at which ``csr_req`` is high.
+  All eleven cases of the reset bench and both drain cases then pass on
+  the RTL.

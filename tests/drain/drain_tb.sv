@@ -86,6 +86,7 @@ module rssi_drain_tb;
     load_coefficients(0);
     csr_expect(COEF_ADDR, 32'd0, "after the coefficients");
     for (int index = 0; index < context_count; index++) ctx_write(contexts[index]);
+    stop_stream();
     csr_write_word(CTRL, 32'hF1);
     start_epoch(0, longint'(frames) * FRAME_SAMPLES);
 

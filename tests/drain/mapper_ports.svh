@@ -126,10 +126,13 @@
     #(csr_period_ns * 0.2);
   endtask
 
-  // sample stream: a sample every 652 / 128 cycles, which lane L takes L cycles after lane 0
+  // sample stream: a sample every 652 / 128 cycles, which lane L takes L cycles after lane 0, or every
+  // lane in the same cycle while the lanes are aligned
   logic [31:0]      prng [4];
   int               sample_shift;
   logic             streaming;
+  logic             lanes_aligned;
+  logic [3:0]       lanes_driven;
   longint           stream_index;
   longint           stream_limit;
   longint           stream_base_index;
@@ -165,6 +168,8 @@
 
   initial begin
     streaming = 1'b0;
+    lanes_aligned = 1'b0;
+    lanes_driven = 4'hF;
     stream_index = 0;
     stream_limit = 0;
     sync_index = -1;
@@ -173,7 +178,7 @@
     for (int frame = 0; frame < MAX_FRAMES; frame++) frame_end_cycle[frame] = -1;
   end
 
-  // lane 3 takes a sample made at edge k at edge k + 4
+  // lane 3 takes a sample made at edge k at edge k + 4, or at edge k + 1 while the lanes are aligned
   always @(posedge clk_core) begin
     logic [3:0][31:0] iq;
     logic [3:0]       valid;
@@ -187,7 +192,7 @@
         prng[lane] = xorshift(prng[lane]);
         iq[lane] = sample_word(prng[lane]);
       end
-      valid = 4'hF;
+      valid = lanes_driven;
       sync = stream_index == sync_index;
       if (stream_index % FRAME_SAMPLES == FRAME_SAMPLES - 1 && stream_index / FRAME_SAMPLES < MAX_FRAMES)
         frame_end_cycle[stream_index / FRAME_SAMPLES] = cycle + 4;
@@ -207,15 +212,39 @@
   always_comb begin
     lane_sync = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      lane_iq[lane] = pipe_iq[lane][lane];
-      lane_valid[lane] = pipe_valid[lane][lane];
-      lane_sync = lane_sync | pipe_sync[lane][lane];
+      int stage;
+      stage = lanes_aligned ? 0 : lane;
+      lane_iq[lane] = pipe_iq[stage][lane];
+      lane_valid[lane] = pipe_valid[stage][lane];
+      lane_sync = lane_sync | pipe_sync[stage][lane];
     end
   end
 
-  // a stream of an epoch's samples from its seeds, sample 0 marked as sample zero
+  // every lane is driven with a sample in the first cycle after a core reset ends, the cycle that the
+  // first clk_core edge after the rise of rst_core_n closes
+  logic core_reset_ended;
+
+  initial core_reset_ended = 1'b0;
+
+  always @(posedge rst_core_n) core_reset_ended = 1'b1;
+
+  always @(posedge clk_core) begin
+    if (core_reset_ended) begin
+      core_reset_ended = 1'b0;
+      if (lane_valid !== 4'hF)
+        fail($sformatf("lanes driven with valid %b in the first cycle after the core reset, expected 1111", lane_valid));
+      else
+        $display("lanes 0 to 3 driven with a sample in the first cycle after the core reset");
+    end
+  end
+
+  // a stream of an epoch's samples from its seeds, sample 0 marked as sample zero; the lanes take them
+  // apart again, so the stream must have stopped
   task automatic start_epoch(input int epoch, input longint samples);
     core_tick();
+    if (streaming || pipe_valid[0] || pipe_valid[1] || pipe_valid[2] || pipe_valid[3])
+      fail("an epoch's stream started while samples were still being sent");
+    lanes_aligned = 1'b0;
     for (int lane = 0; lane < 4; lane++) prng[lane] = lane_seed(epoch, lane);
     for (int frame = 0; frame < MAX_FRAMES; frame++) frame_end_cycle[frame] = -1;
     stream_index = 0;
@@ -229,6 +258,18 @@
   task automatic stop_stream();
     streaming = 1'b0;
     repeat (8) core_tick();
+  endtask
+
+  // called just after an edge, with the core reset released just after the next edge: the stream goes
+  // on, or starts and runs until stopped, so that every lane takes a sample at the edge after that one
+  task automatic stream_across_release();
+    stream_base_index = stream_index;
+    stream_base_cycle = cycle;
+    lanes_aligned = 1'b1;
+    if (!streaming) begin
+      stream_limit = stream_index + (longint'(1) << 40);
+      streaming = 1'b1;
+    end
   endtask
 
   // result stream against the expected beats; res_ready is high at edges with cycle mod period below high
@@ -417,12 +458,16 @@
     csr_wdata = '0;
   end
 
-  // both resets released apart, each a while after its clock starts
+  // both resets released apart, each a while after its clock starts; the samples that the lanes get from
+  // the core's release on are ignored until CTRL.run is set
   task automatic release_resets();
     repeat (5) @(posedge clk_csr);
     #(csr_period_ns * 0.3);
     rst_csr_n = 1'b1;
-    repeat (3) @(posedge clk_core);
+    repeat (2) @(posedge clk_core);
+    #(core_period_ns * 0.2);
+    stream_across_release();
+    @(posedge clk_core);
     #(core_period_ns * 0.3);
     rst_core_n = 1'b1;
   endtask

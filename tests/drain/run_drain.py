@@ -135,7 +135,7 @@ def main():
         failed += not passed
         print(f"{name}: {'PASS' if passed else 'FAIL'} in {seconds:.1f} s, res_ready high {high} of every {period} cycles")
         for line in lines:
-            if line.startswith(("check failed", "drain ")):
+            if line.startswith(("check failed", "drain ", "lanes ")):
                 print(f"    {line}")
         for line in details:
             print(f"    {line}")

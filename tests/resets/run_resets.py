@@ -41,7 +41,23 @@ def scenario_epochs(name):
     ]
 
 
+# a register-port reset in each state of the handshake, each in its own run, with the core running; in
+# held-lowered a request held through the reset is lowered after the release, before csr_ack rises for it
+# again, which the interface neither allows nor forbids
+HANDSHAKE_STATES = ["idle", "raised", "captured", "executed", "acknowledged", "lowered", "renewed", "held-lowered"]
+
+
+def handshake_inputs(out, name):
+    prefix = out / name
+    stimulus.coefficient_file(Path(f"{prefix}.coef.hex"))
+    Path(f"{prefix}.contexts.hex").write_text("")
+    Path(f"{prefix}.beats.hex").write_text("")
+    return [f"+case={prefix}", "+contexts=0", "+epochs=1", "+watchdog=200000"]
+
+
 def expected(out, name, fault):
+    if name.startswith("csr-"):
+        return handshake_inputs(out, name)
     epochs = scenario_epochs(name)
     plusargs = [f"+epochs={len(epochs)}"]
     all_records = []
@@ -85,7 +101,7 @@ def expected(out, name, fault):
     return plusargs
 
 
-SCENARIOS = ["csr", "core", "both"]
+SCENARIOS = ["csr", "core", "both"] + [f"csr-{state}" for state in HANDSHAKE_STATES]
 
 
 def main():
@@ -119,7 +135,7 @@ def main():
         failed += not passed
         print(f"{name}: {'PASS' if passed else 'FAIL'} in {seconds:.1f} s")
         for line in lines:
-            if line.startswith(("check failed", "resets ")):
+            if line.startswith(("check failed", "resets ", "lanes ")):
                 print(f"    {line}")
         if not passed and not any(line.startswith("check failed") for line in lines):
             print(f"    {(verdicts or lines or ['no output'])[-1]}, exit status {code}")
