@@ -31,8 +31,16 @@ vars = { SDC_MODE = "shift" }
 
 # port budgets, derived from the top's: see constraints/rssi_lane.sdc
 [[timing.port]]
-name = "in_*"
-input_ns = [0.0, 3.8]
+name = "in_sync"
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "in_iq*"
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "in_valid"
+input_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = "coef_*"
@@ -44,7 +52,7 @@ input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.255]
+input_ns = [0.0, 5.755]
 
 [[timing.port]]
 name = "upd_*"
@@ -55,9 +63,16 @@ name = "stat_*"
 output_ns = [0.0, 4.255]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+input_ns = [0.0, 6.804]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 6.804]
+
+[[timing.port]]
+name = "scan_en"
 input_ns = [0.0, 3.404]
-output_ns = [0.0, 3.404]
 
 [[timing.port]]
 name = "test_mode"

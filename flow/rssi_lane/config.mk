@@ -27,7 +27,9 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/rssi_lane/macros.tcl
 export MACRO_KEEPOUT = $(LEVEL_KEEPOUT)
 export MACRO_PLACE_HALO = $(MACRO_KEEPOUT) $(MACRO_KEEPOUT)
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/rows.tcl
-export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/rssi_lane/pins.tcl
+# pins fixed where release 1.0 placed them (flow/lane_pins.py), so that the
+# abstract keeps its interface; with a footprint script the flow places no pin
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/rssi_lane/pins_frozen.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
