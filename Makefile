@@ -69,7 +69,7 @@ include tools/tools.mk
 # the top's floorplan and placement targets
 -include flow/rssi_mapper/rules.mk
 
-.PHONY: synth-lane synth-top place-lane cts-lane views-lane checks-lane image-lane early-lane early-top ci-lane ci
+.PHONY: synth-lane synth-top place-lane cts-lane views-lane checks-lane image-lane early-lane early-top ci-lane ci ci-rtl-checks
 .PHONY: route-lane final-lane gds-lane routed-views-lane routed-image-lane signoff-lane
 
 synth-lane: $(BUILD)/synth/rssi_lane/synth.v
@@ -200,7 +200,12 @@ ci-lane:
 	$(MAKE) equiv-rssi_lane
 	$(MAKE) early-lane
 
-ci: model-tests bench-top bench-lane ci-lane early-top
+ci: model-tests bench-top bench-lane ci-lane early-top ci-rtl-checks
+
+# the project's own benches that need no layout: control unit, resets, drain, four-state
+ci-rtl-checks:
+	$(MAKE) control resets-rtl drain-rtl xcheck-rtl
+
 include scripts/checks.mk
 
 # hand-off views of both levels, the default goal: GDS, LEF, Liberty, netlist, SPEF and SDC
