@@ -14,7 +14,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence
+checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -215,6 +215,18 @@ boundary:
 	$(PYTHON) scripts/boundary_budget.py --groups '$(BOUNDARY_GROUPS)' --untimed '$(BOUNDARY_UNTIMED)' \
 	  --out $(CHECKS_DIR)/boundary/summary.tsv \
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/boundary/$(mode)_$(corner).log))
+
+# formal jobs on the register port with yosys and SymbiYosys (tests/formal/jobs.txt): three
+# mutants of rssi_csr.sv that keep its ports under the host rules, and the port's handshake;
+# passes only if every job ends with its expected verdict, PASS or FAIL
+FORMAL_DIR := $(CHECKS_DIR)/formal
+FORMAL_JOB_TIMEOUT ?= 300
+FORMAL_FLAGS ?=
+
+.PHONY: formal
+formal:
+	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/formal/run_formal.py --out $(FORMAL_DIR) --threads $(THREADS) \
+	  --timeout $(FORMAL_JOB_TIMEOUT) $(FORMAL_FLAGS)
 
 # a lane's static drop adds to the top's at its supply pins
 ir-sum:
