@@ -23,6 +23,9 @@ SPLIT_GROWTH = 1.15
 RECEIVE_REGION_WIDTH = 300.0
 RECEIVE_REGION_HEIGHT = 60.0
 RECEIVE_CHANNEL_DENSITY = 35
+FEED_REGION_WIDTH = 480.0
+FEED_REGION_HEIGHT = 18.9
+FEED_REGION_INSET = 3.78
 PIN_LAYER_VERTICAL = "Metal2"
 PIN_LAYER_HORIZONTAL = "Metal3"
 
@@ -338,11 +341,35 @@ def main():
                         (left, receive_y, right, receive_y + RECEIVE_REGION_HEIGHT),
                         rf"^u_xbar\.g_lane\\?\[{slot['index']}\\?\]\.u_lane\."))
 
+    # each lane's coefficient broadcast second stage and its enable register sit
+    # in the receive channel right above the lane's coefficient pins, so that
+    # every lane sees the same short route from its last stage; the route from
+    # the first stage at the store to the second has a whole cycle. The
+    # registers that take the lane's status outputs where they arrive sit there
+    # too, and their routes on to the sequencer, the gate and the registers
+    # have a whole cycle as well.
+    feed_y = lane_top + FEED_REGION_INSET
+    for slot in lanes:
+        left = snap_down(slot["coef_column"] - FEED_REGION_WIDTH / 2, site_width)
+        right = snap_up(left + FEED_REGION_WIDTH, site_width)
+        lane_index = slot["index"]
+        bits = "|".join(str(32 * lane_index + bit) for bit in range(32))
+        regions.append((f"coef_lane{lane_index}",
+                        (left, feed_y, right, feed_y + FEED_REGION_HEIGHT),
+                        rf"^u_coef\.coef_data\\?\[({bits})\\?\]\$_|^u_coef\.coef_step\\?\[{lane_index}\\?\]\$_"
+                        rf"|^u_csr\.lane_active\\?\[{lane_index}\\?\]\$_"
+                        rf"|^u_coef\.ready_q\\?\[{lane_index}\\?\]\$_|^u_coef\.sync_q\\?\[({2 * lane_index}|{2 * lane_index + 1})\\?\]\$_"
+                        rf"|^u_gate\.u_time\.overrun_q\\?\[{lane_index}\\?\]\$_|^u_csr\.overrun_seen\\?\[{lane_index}\\?\]\$_"))
+
     # the receive channel under the banks of the south row takes only what the
     # lanes need; logic that spills into it from the crossbar channel has to
     # cross the row again to reach its bank. The coefficient store's pins face
     # the lanes, so the channel under it stays open for its logic.
+    # The coefficient regions above the lanes stay open too, since the
+    # legalizer could not place a region's cells inside a partial blockage.
     open_spans = [(coef_x - COEF_GAP, coef_x + coef["width"] + COEF_GAP)]
+    open_spans += [(box[0], box[2]) for name, box, _ in regions if name.startswith("coef_lane")]
+    open_spans.sort()
     partial_blockages = []
     left = row_x
     for start, end in open_spans + [(row_x + row_width, row_x + row_width)]:
