@@ -34,6 +34,33 @@ foreach inst [$block getInsts] {
 }
 set fillers [lsort -unique $fillers]
 
+# A register of the top that drives a lane's coefficient or enable input takes
+# the stronger size of its cell: its output then drives the route to the lane
+# within the lane's 2.5 ns budget ("Integration notes", section Lane port
+# budgets), where the weaker size met the timing but not always the budget
+set lane_feed_sized 0
+set stronger [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+foreach lane [$block getInsts] {
+  if {![regexp {^u_lane\d+$} [$lane getName]]} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    if {![regexp {^(coef_data|coef_step|cfg_enable)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        [$driver getInst] swapMaster $stronger
+        incr lane_feed_sized
+      }
+    }
+  }
+}
+if {$lane_feed_sized < 128} {
+  error "eco: $lane_feed_sized registers drive the lanes' coefficient and enable inputs, expected at least 128"
+}
+puts "eco: $lane_feed_sized registers that drive lane inputs take the stronger size"
+
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
