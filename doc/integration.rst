@@ -139,93 +139,106 @@ may take outside the lane. The lane is timed with these budgets as input and
 output delays (``constraints/rssi_lane.sdc``), and the lane's sign-off
 configuration holds the delays of ``func`` to the same values
 (``signoff/rssi_lane.toml``). A budget counts from the mean arrival of the
-clock at the lane's registers. The minimum delay of every budget is 0 ns, so
-the top must not change a lane input before that mean arrival, and must not
-need a lane output to hold after it.
+clock at the lane's registers. Its maximum is what the top may use before the
+lane's registers sample; its minimum is the earliest that the top may change
+an input (a negative minimum lets the top change it that long before the mean
+arrival) and, for an output, how long past the mean arrival the top may need
+it held (0 ns: not at all).
+
+The budgets of release 1.1 are derived from the top's floorplan. Where the
+plan needs more than the specification's port budget leaves, the lane takes
+the difference, and its own sign-off is closed against the wider budget.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - budget in ``func``
+     - budget in ``func``, maximum and minimum
      - budget in ``shift``
      - derived from
-     - what it covers (run top_14)
+   * - ``in_sync``
+     - ``in_sync``
+     - input 4.9 ns, 0 ns
+     - as in ``func``
+     - the specification's 3.4 ns at the top's ``lane_sync`` port, 1.1 ns for
+       the buffered route from that pin at the strip's centre to lanes 0 and
+       3 (2,156 um; 670 um to lanes 1 and 2), and 0.4 ns of margin
    * - ``in_*``
-     - ``in_iq``, ``in_valid``, ``in_sync``
-     - input 3.8 ns
-     - input 3.8 ns
-     - the specification's 3.4 ns for the lane inputs, and 0.4 ns for the
-       port buffer in the south band
-     - the port buffer and the route across the 22.68 um south band below
-       each lane. ``in_sync`` is ``lane_sync``, which runs from its pin at
-       the strip's centre to every lane, 670 um to lanes 1 and 2 and
-       2,156 um to lanes 0 and 3.
+     - ``in_iq``, ``in_valid``
+     - input 4.4 ns, -0.3 ns
+     - as in ``func``
+     - the specification's 3.4 ns at the top's lane ports, 0.4 ns for the
+       port buffer and the route across the 22.68 um south band, and 0.6 ns
+       for the hold delay that the top still adds on these short routes at
+       the slow corner. The minimum of -0.3 ns lets the lane hold the
+       samples with its own delay cells, on paths that have setup slack to
+       spare, where the top's delay cells would take twice their fast-corner
+       delay at the slow corner.
    * - ``coef_*``
      - ``coef_step``, ``coef_data``
-     - input 2.5 ns
-     - input 2.5 ns
-     - the second of the two broadcast stages of ``u_coef``, with 0.6 ns
-       clock to output, 0.9 ns of route and 1.0 ns of clock skew between the
-       levels
-     - the route from that stage to the lane. The two stages together span
-       682 um (lanes 1 and 2) to 2,168 um (lanes 0 and 3) from the
-       coefficient store. No region holds the second stage above its lane,
-       and it lies 24 um to 1,978 um from the lane's pins.
+     - input 2.5 ns, -0.3 ns
+     - as in ``func``
+     - the second of the two broadcast stages of ``u_coef``, held in a region
+       of the receive channel above the lane's coefficient pins (480 um wide,
+       18.9 um high), with 0.6 ns clock to output, 0.9 ns of route and 1.0 ns
+       of clock skew between the levels. Any other load of that stage's
+       outputs, such as the next scan flop, sits behind a buffer beside it.
+       The minimum as for ``in_*``.
    * - ``cfg_*``
      - ``cfg_enable``, ``cfg_pace``
-     - input 2.5 ns
-     - input 2.5 ns
+     - input 2.5 ns, -0.3 ns
+     - as in ``func``
      - the same line of the constraints as ``coef_*``. ``cfg_enable`` is the
-       register ``lane_active`` of the register port ``u_csr``, and
-       ``cfg_pace`` is tied to ``OPEN_WINDOWS``.
-     - the route from ``u_csr`` at the east end, 331 um to lane 3 and
-       4,595 um to lane 0. ``cfg_pace`` is constant.
+       register ``lane_active`` of ``u_csr``, which sits in the same region as
+       the lane's coefficient stage; ``cfg_pace`` is tied to
+       ``OPEN_WINDOWS``.
    * - ``rst_n``
      - ``rst_n``
-     - input 4.255 ns
-     - input 20 ns
-     - half a period for the top's reset tree from the core reset
-       synchronizer ``u_reset_core``
-     - the reset tree from ``u_reset_core``, 856 um from lane 3 and 4,531 um
-       from lane 0. In ``shift`` the synchronizer passes ``rst_core_n``
-       through, and no clocked path reaches ``rst_n``.
+     - input 5.755 ns, 0 ns
+     - input 21.5 ns (no clocked path: the synchronizer passes
+       ``rst_core_n`` through)
+     - half a period for the reset tree from the core reset synchronizer
+       ``u_reset_core``, and 1.5 ns for the route of up to 4.5 mm from the
+       one synchronizer, which serves the whole strip, to the farthest lane.
+       The lanes' pins hang on a branch of their own from a buffer at the
+       strip's centre, so that each lane sees about the same route.
    * - ``upd_*``
      - ``upd_valid``, ``upd_pair``, ``upd_power``
-     - output 4.255 ns
+     - output 4.255 ns, 0 ns
      - output 20 ns
-     - half a period for the route to the E1 receive register and its setup
-     - each lane's receive region over the lane's update pins, 300 um wide
-       (296 um for lanes 1 and 2, whose regions meet halfway between their
-       update columns) and 225.6 um to 285.6 um above the lane
+     - half a period for the route to the E1 receive register and its setup;
+       each lane's receive region lies over its update pins
    * - ``stat_*``
      - ``stat_ready``, ``stat_overrun``, ``stat_sync``
-     - output 4.255 ns
+     - output 4.255 ns, 0 ns
      - output 20 ns
-     - the same line of the constraints as ``upd_*``
-     - ``stat_ready`` and ``stat_sync`` to ``u_coef``'s registers at the
-       strip's centre. ``stat_overrun`` to ``u_gate`` at the west end, 101 um
-       from lane 0 and 4,464 um from lane 3, and to ``u_csr`` at the east end.
-   * - ``scan_*``
-     - ``scan_in``, ``scan_out``, ``scan_en``
-     - 3.404 ns both ways
-     - 16 ns both ways
-     - the top's own budget at its scan ports, 0.4 of the period
-     - the route from the scan ports on the west edge, about 5.3 mm to lane
-       3. ``scan_en`` is held constant in both modes.
-   * - ``test_mode``
-     - ``test_mode``
-     - input 3.404 ns
+     - the same line of the constraints as ``upd_*``. The registers that
+       take these outputs where they arrive (``u_coef``'s ready and sync
+       flags, ``u_gate``'s and ``u_csr``'s overrun flags) sit in the lane's
+       coefficient region, and a delay cell beside each pin holds the output
+       past the mean arrival for them.
+   * - ``scan_in*``, ``scan_out*``
+     - ``scan_in``, ``scan_out``
+     - 6.804 ns both ways, 0 ns
+     - 19.4 ns both ways
+     - the top's own budget at its scan ports, 0.4 of the period, 3.0 ns for
+       the buffered route from the scan ports on the west edge to lane 3
+       (about 5.3 mm), and 0.4 ns of margin
+   * - ``scan_en``, ``test_mode``
+     - ``scan_en``, ``test_mode``
+     - input 3.404 ns, 0 ns
      - input 16 ns
-     - as ``scan_*``
-     - nothing, since ``test_mode`` is held constant in both modes and the
-       lane does not read it
+     - the top's own budget at its scan ports, 0.4 of the period. Both are
+       held constant in both modes, and the lane does not read
+       ``test_mode``.
 
-The sizes of the channels and regions come from the floorplan of run top_14
-(``build/rssi_mapper/floorplan.json``). The distances from a register to a
-lane's pins are measured between placed cells and pins in the layout of run
-top_14, along x and y.
+The sizes of the channels and regions come from the floorplan that
+``flow/floorplan_top.py`` writes (``build/rssi_mapper/floorplan.json``). The
+lane's pins stand where the abstract of release 1.0 put them: the lane's flow
+places them from ``flow/rssi_lane/pins_frozen.tcl``, which
+``flow/lane_pins.py`` wrote from that abstract, so the interface of the lane's
+abstract does not move from release to release.
 
 Check against the top
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1108,9 +1108,12 @@ Port budgets
 The partners' budgets apply to every port of an interface in both
 directions: 3.4 ns for the lane inputs, 3.8 ns for the context link, 4.25 ns
 for the results and 25 ns for the register port, each against the clock of
-its interface. The lane's budgets follow from the top's. A path that crosses a
-lane boundary has 8.255 ns, and the top's share is set by what lies between
-the lane's pins and the nearest top register or port.
+its interface. The lane's budgets follow from the top's floorplan. A path
+that crosses a lane boundary has 8.255 ns, and the top's share is set by what
+lies between the lane's pins and the nearest top register or port; where the
+plan needs more than the partner's budget leaves, the lane takes the
+difference. A negative minimum lets the top change an input that long before
+the mean clock arrival, and the lane holds it with its own delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -1119,27 +1122,40 @@ the lane's pins and the nearest top register or port.
      - lane constraint
      - top's share
      - lane's share
-   * - ``in_iq``, ``in_valid``, ``in_sync``
-     - input delay 3.8 ns
-     - 3.4 ns partner budget and 0.4 ns for the port buffer in the south band
-     - 4.455 ns to the first register
+   * - ``in_sync``
+     - input delay 4.9 ns, minimum 0
+     - 3.4 ns partner budget, 1.1 ns for the route from the strip's centre to
+       lanes 0 and 3, and 0.4 ns of margin
+     - 3.355 ns to the first register
+   * - ``in_iq``, ``in_valid``
+     - input delay 4.4 ns, minimum -0.3 ns
+     - 3.4 ns partner budget, 0.4 ns for the port buffer in the south band,
+       and 0.6 ns for the top's hold delay at the slow corner
+     - 3.855 ns to the first register
    * - ``coef_step``, ``coef_data``, ``cfg_enable``, ``cfg_pace``
-     - input delay 2.5 ns
-     - the second broadcast stage of ``u_coef``, or ``u_csr`` for
-       ``cfg_enable``
+     - input delay 2.5 ns, minimum -0.3 ns
+     - the second broadcast stage of ``u_coef``, or ``lane_active`` of
+       ``u_csr``, in a region above the lane's pins
      - 5.755 ns
    * - ``rst_n``
-     - input delay 4.255 ns (20 ns in ``shift``)
-     - the top's reset tree from ``rssi_reset_sync``
-     - 4.0 ns of reset tree, recovery included
+     - input delay 5.755 ns (21.5 ns in ``shift``)
+     - the top's reset tree from ``rssi_reset_sync``, half a period, and
+       1.5 ns for the route across the strip to the farthest lane
+     - 2.5 ns of reset tree, recovery included
    * - ``upd_*``, ``stat_*``
-     - output delay 4.255 ns (20 ns in ``shift``)
-     - route to the receive region and the register's setup
+     - output delay 4.255 ns (20 ns in ``shift``), minimum 0
+     - route to the receive register and its setup
      - 4.0 ns from the lane's clock pin, output register at the pin
-   * - ``scan_in``, ``scan_out`` (``shift``, 40 ns)
-     - input and output delay 16 ns (3.404 ns in ``func``)
-     - 16 ns
-     - 24 ns less uncertainty
+   * - ``scan_in``, ``scan_out``
+     - input and output delay 0.4 of the period plus 3.4 ns (6.804 ns in
+       ``func``, 19.4 ns in ``shift``)
+     - the top's scan port budget, 0.4 of the period, and 3.4 ns for the
+       route from the west edge to lane 3 with its margin
+     - 1.451 ns in ``func``, 20.6 ns less uncertainty in ``shift``
+   * - ``scan_en``, ``test_mode``
+     - input delay 0.4 of the period
+     - the top's scan port budget
+     - held constant in both modes
 
 The placed timing target is the slow corner within 5% of 8.51 ns at the first
 placement, with scan, clock gates, OCV and uncertainty. Flat timing with
