@@ -67,6 +67,25 @@ global route. Moving E1 into regions at the south edge of the crossbar
 channel, above each lane's update pins, leaves one 44-bit crossing per lane
 over the south row and puts the fan-out inside the channel.
 
+Lane feeds
+----------
+
+Release 1.1 adds, in the receive channel above each lane, a region of
+480 x 18.9 um centred on the lane's coefficient pins. It holds the lane's
+second coefficient broadcast stage (32 data registers and the step flag),
+its ``lane_active`` register from ``u_csr``, and the registers that take the
+lane's status outputs where they arrive (``u_coef``'s ready and sync flags,
+the overrun flags of ``u_gate`` and ``u_csr``). The routes from these
+registers on to the sequencer, the gate and the register port at the strip's
+ends have a whole cycle. The receive channel's partial blockage leaves these
+regions open. After global placement the flow puts the lanes' ``rst_n`` pins
+on a reset branch of their own, from a buffer at the strip's centre, gives
+each status output a delay cell beside its pin, and puts the other loads of
+each broadcast register's output behind a buffer beside it; the ECO stage
+gives those registers and the weak buffers on their routes to the lane the
+stronger size. "Integration notes", section Lane port budgets, gives the
+budgets that these serve and the check against them.
+
 Distances
 ---------
 
