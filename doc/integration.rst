@@ -420,14 +420,14 @@ arc.
        flip-flops and to the two test-mode multiplexers' inputs that ``func``
        leaves unselected. In ``shift`` test mode passes the ports to every
        register with an asynchronous reset.
-     - 6, 3,390
+     - 6, 3,389
    * - top
      - ``set_false_path -hold -from rst_core_n rst_csr_n``
      - both
      - Removal at the synchronizers is settled by their two stages. In
        ``shift`` the tester holds both resets inactive.
      - the same paths
-     - 6, 3,390
+     - 6, 3,389
    * - top
      - ``set_case_analysis 0`` on ``test_mode`` and on ``scan_en``
      - ``func``
@@ -464,7 +464,7 @@ arc.
 
 The endpoints were counted by ``scripts/exception_endpoints.tcl`` with
 OpenROAD on the routed databases (``build/rssi_mapper/6_final.def`` of run
-top_14, with the lane's abstract and slow-corner timing view, and
+top_16, with the lane's abstract and slow-corner timing view, and
 ``build/rssi_lane/6_final.def`` of run lane_c), in each mode. An endpoint
 counts once for each exception whose ``-from``, ``-through`` and ``-to``
 select a path to it. A path that a false path removes is not reported by the
@@ -476,11 +476,12 @@ that domain's reset state into the other domain, so no register of the
 other clock launches it.
 
 Sign-off counts the same exceptions. For the top it counted 10 exceptions
-and 8,820 excepted endpoints (run top_13_signoff2). The 10 are the six
-bounds and false paths and the four case analyses of ``func`` and
-``shift``. The 8,820 endpoints are the sum of the six over both modes,
-1,028 in ``func`` and 7,792 in ``shift``, and the count above on the
-database of run top_14 gives the same figures. The lane's 2 exceptions are
+and 8,818 excepted endpoints (run release_1_1). The 10 are the six bounds
+and false paths and the four case analyses of ``func`` and ``shift``. The
+8,818 endpoints are the sum of the six over both modes, 1,028 in ``func``
+and 7,790 in ``shift``, and the count above on the database of run top_16
+gives the same figures. Release 1.0 had one reset endpoint more in
+``shift``: the register port's request flag no longer has a reset. The lane's 2 exceptions are
 its two case analyses, which cover no path.
 
 No multicycle path and no false path inside one clock exist, so none needs

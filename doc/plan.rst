@@ -587,9 +587,9 @@ Readout rate. The eight beats ``1 + k`` to ``8 + k`` for ``k`` a multiple of
 clears the eight words of the bank before. At most 4W measurements complete
 with one frame, because each needs a window that ends there, so at W = 4 four
 cells on each of the four carriers is the largest drain. The drain test
-measures it on the RTL and on the routed netlists (same figures on both), from
-the last sample of the frame whose decision issues the dones to the last beat
-taken:
+measures it on the RTL and on the routed netlists (same figures on both, run
+release_1_1), from the last sample of the frame whose decision issues the
+dones to the last beat taken:
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +602,7 @@ taken:
      - 2,503 cycles (3.84 frames)
    * - high 2 cycles in 5
      - 4,149 cycles (6.36 frames)
-     - 2,769 cycles (4.25 frames)
+     - 2,768 cycles (4.25 frames)
 
 A record takes about 151 cycles with idle banks, about 2.25 cycles a beat.
 Backpressure at 1 cycle in 2 changes nothing, because the readout is slower
