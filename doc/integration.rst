@@ -254,19 +254,20 @@ the mean clock arrival at that lane's registers. For an output it is the
 part of the period, less the setup uncertainty, that the top needs after
 the last cell inside the lane. The wire across the boundary is counted in
 the top's share, so a figure errs on the safe side by at most that wire's
-delay (0.06 ns or less at the worst pins below, 0.234 ns at most at any
-pin). The check fails when a budget is broken, when a pin carries
+delay (0.117 ns or less at the worst pins below, 0.209 ns at most at any
+pin, run release_1_1). The check fails when a budget is broken, when a pin carries
 no clocked path and the top does not hold it constant (except ``rst_n`` in
 ``shift``, as above), when a mode, corner or group is missing from its
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-In the release run (run release_1_0), on the layouts of runs lane_c and
-top_14 as sign-off exported them, the check fails. Four budgets are broken
-at the slow corner in ``func``, the same but ``rst_n`` in ``shift``, and the
-scan budget at the fast corner too, although every path across the boundary
-has positive flat slack. The table gives the worst figures of each group in
-``func``, each over the four lanes and every bit of the group.
+In the release run (run release_1_1), on the layouts of runs lane_d and
+top_16 as sign-off exported them, the check passes: every lane port is
+within its budget in both modes at both corners, and every path across the
+boundary has positive flat slack. The table gives the worst figures of each
+group in ``func``, each over the four lanes and every bit of the group; the
+minimum's margin is the worse of the slow and fast corners. ``test_mode`` is
+held at 0 in ``func`` (at 1 in ``shift``), and ``scan_en`` likewise.
 
 .. list-table::
    :header-rows: 1
@@ -276,86 +277,80 @@ has positive flat slack. The table gives the worst figures of each group in
      - used by the top, slow corner
      - at pin
      - worst flat setup slack
-     - worst margin to the minimum, fast corner
+     - worst margin to the minimum
      - worst flat hold slack
-   * - ``in_*``
-     - 3.8 ns
-     - 4.480 ns, broken
+   * - ``in_sync``
+     - 4.900 ns, minimum 0.000 ns
+     - 4.680 ns (margin +0.220 ns)
      - ``u_lane3/in_sync``
-     - +0.655 ns
-     - +0.024 ns
-     - +0.125 ns
+     - +1.978 ns
+     - +0.232 ns (fast)
+     - +0.306 ns
+   * - ``in_*``
+     - 4.400 ns, minimum -0.300 ns
+     - 3.599 ns (margin +0.801 ns)
+     - ``u_lane1/in_iq[14]``
+     - +1.286 ns
+     - +0.283 ns (fast)
+     - +0.313 ns
    * - ``coef_*``
-     - 2.5 ns
-     - 3.955 ns, broken
-     - ``u_lane3/coef_data[30]``
-     - +2.485 ns
-     - +0.079 ns
-     - +0.156 ns
+     - 2.500 ns, minimum -0.300 ns
+     - 1.225 ns (margin +1.275 ns)
+     - ``u_lane2/coef_data[14]``
+     - +3.725 ns
+     - +0.349 ns (fast)
+     - +0.444 ns
    * - ``cfg_*``
-     - 2.5 ns
-     - 2.341 ns
-     - ``u_lane0/cfg_enable``
-     - +2.013 ns
-     - +0.129 ns
-     - +0.258 ns
+     - 2.500 ns, minimum -0.300 ns
+     - 0.816 ns (margin +1.684 ns)
+     - ``u_lane1/cfg_enable``
+     - +2.270 ns
+     - +0.367 ns (fast)
+     - +0.578 ns
    * - ``rst_n``
-     - 4.255 ns
-     - 5.059 ns, broken
-     - ``u_lane3/rst_n``
-     - +1.227 ns
-     - +0.864 ns
-     - +1.010 ns
+     - 5.755 ns, minimum 0.000 ns
+     - 4.943 ns (margin +0.812 ns)
+     - ``u_lane0/rst_n``
+     - +1.261 ns
+     - +0.608 ns (fast)
+     - +0.835 ns
    * - ``upd_*``
-     - 4.255 ns
-     - 1.259 ns
+     - 4.255 ns, minimum 0.000 ns
+     - 0.887 ns (margin +3.368 ns)
      - ``u_lane0/upd_power[3]``
-     - +5.615 ns
-     - +0.087 ns
-     - +0.196 ns
+     - +6.063 ns
+     - +0.114 ns (slow)
+     - +0.225 ns
    * - ``stat_*``
-     - 4.255 ns
-     - 3.538 ns
-     - ``u_lane2/stat_overrun``
-     - +3.484 ns
-     - +0.069 ns
-     - +0.336 ns
+     - 4.255 ns, minimum 0.000 ns
+     - 2.031 ns (margin +2.224 ns)
+     - ``u_lane1/stat_sync[1]``
+     - +4.143 ns
+     - +0.334 ns (fast)
+     - +0.491 ns
    * - ``scan_*``
-     - 3.404 ns
-     - 6.403 ns, broken
-     - ``u_lane3/scan_in[2]``
-     - +0.624 ns
-     - +0.054 ns
-     - +0.137 ns
-   * - ``test_mode``
-     - 3.404 ns
-     - held at 0
-     -
-     -
-     -
-     -
+     - 6.804 ns, minimum 0.000 ns
+     - 5.912 ns (margin +0.892 ns)
+     - ``u_lane3/scan_in[0]``
+     - +1.450 ns
+     - +0.066 ns (fast)
+     - +0.174 ns
 
-The breaks have these causes.
+In ``shift`` the figures are the same but for the groups whose budget
+follows the period: the scan pins use 18.508 ns of their 19.4 ns (margin
++0.892 ns), the pair updates 0.887 ns of 20 ns, and ``rst_n`` carries no
+clocked path, since the synchronizer passes ``rst_core_n`` through.
 
-* ``in_*``: the port buffers, the south band and the skew between the
-  top's and the lanes' clock arrivals take more than 0.4 ns. 86 of the 136
-  input pins of the four lanes exceed 3.8 ns, ``in_sync`` by up to 0.680 ns
-  over its route of up to 2.2 mm from the strip's centre.
-* ``coef_*``: the second broadcast stage of some bits lies far from its
-  lane, with no region to hold it there, and the route from it is driven
-  through weak cells. 14 of the 132 pins exceed 2.5 ns.
-* ``rst_n``: the top's reset tree from ``u_reset_core`` reaches two of the
-  lanes after more than half a period.
-* ``scan_*``: the budget is the top's own scan port budget and leaves
-  nothing for the route across the strip, so every scan pin exceeds it, in
-  ``shift`` too (18.999 ns against 16 ns).
+The least margins are those of ``in_sync`` (+0.220 ns over the 2,156 um from
+the strip's centre to lane 3), the scan inputs' minimum at the fast corner
+(+0.066 ns: the top's route from the west edge to lane 0 is short) and the
+pair updates' minimum at the slow corner (+0.114 ns).
 
-``cfg_enable`` comes straight from ``u_csr`` at the east end, with no
-register stage near the lanes, and uses 2.341 ns of its 2.5 ns for lane 0.
-
-Each break means that the lane's own sign-off timed those ports against a
-top faster than the real one. The paths are met all the same,
-since flat timing covers them with both levels' real delays.
+In release 1.0 (run release_1_0) four groups broke their budgets of then:
+``in_*`` 4.480 ns against 3.8 ns at ``u_lane3/in_sync``, ``coef_*``
+3.955 ns against 2.5 ns, ``rst_n`` 5.059 ns against 4.255 ns and ``scan_*``
+6.403 ns against 3.404 ns (18.999 ns against 16 ns in ``shift``). Run top_15
+gives the causes and the changes that removed them.
 
 Timing exceptions
 -----------------

@@ -1,8 +1,8 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_0): the lane of
-run lane_c and the top of run top_14, both rebuilt from a clean checkout,
+The figures below come from the release run (run release_1_1): the lane of
+run lane_d and the top of run top_16, both rebuilt from a clean checkout,
 with each level's netlist and parasitics as sign-off extracted them.
 
 Flat timing
@@ -23,25 +23,25 @@ the real clock arrivals of both levels.
      - worst hold slack
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.059 ns
-     - +0.133 ns
+     - +0.176 ns
+     - +0.227 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.764 ns
-     - +0.021 ns
+     - +2.847 ns
+     - +0.056 ns
    * - ``shift``
      - slow
-     - +1.888 ns
-     - +0.132 ns
+     - +1.494 ns
+     - +0.227 ns
    * - ``shift``
      - fast
-     - +5.897 ns
-     - +0.021 ns
+     - +5.949 ns
+     - +0.056 ns
 
-The worst setup path in ``func`` is inside the top, from the receive
-register of lane 2 to a transit register of the crossbar (E1 to E2). Sign-off
-of the top with the lane as a hardened block read the same +0.059 ns setup
-and +0.021 ns hold.
+Sign-off of the top with the lane as a hardened block read the same
++0.176 ns setup and +0.056 ns hold in ``func``, and +2.546 ns setup in
+``shift``; the flat ``shift`` figure is lower because it times the lanes'
+scan paths with the lanes' own delays across the boundary.
 
 Paths across a lane boundary
 ----------------------------
@@ -60,39 +60,41 @@ The worst flat slack of the paths through each group of lane ports, in
      - setup, slow corner
      - at pin
      - hold, fast corner
-   * - ``in_*``
-     - +0.655 ns
+   * - ``in_sync``
+     - +1.978 ns
      - ``u_lane3/in_sync``
-     - +0.125 ns
+     - +0.306 ns
+   * - ``in_*``
+     - +1.286 ns
+     - ``u_lane1/in_iq[14]``
+     - +0.313 ns
    * - ``coef_*``
-     - +2.485 ns
-     - ``u_lane3/coef_data[30]``
-     - +0.156 ns
+     - +3.725 ns
+     - ``u_lane2/coef_data[14]``
+     - +0.444 ns
    * - ``cfg_*``
-     - +2.013 ns
-     - ``u_lane0/cfg_enable``
-     - +0.258 ns
+     - +2.270 ns
+     - ``u_lane1/cfg_enable``
+     - +0.578 ns
    * - ``rst_n``
-     - +1.227 ns
-     - ``u_lane3/rst_n``
-     - +1.010 ns
+     - +1.261 ns
+     - ``u_lane0/rst_n``
+     - +0.835 ns
    * - ``upd_*``
-     - +5.615 ns
+     - +6.063 ns
      - ``u_lane0/upd_power[3]``
-     - +0.196 ns
+     - +0.225 ns
    * - ``stat_*``
-     - +3.484 ns
-     - ``u_lane2/stat_overrun``
-     - +0.336 ns
+     - +4.143 ns
+     - ``u_lane1/stat_sync[1]``
+     - +0.491 ns
    * - ``scan_*``
-     - +0.624 ns
-     - ``u_lane3/scan_in[2]``
-     - +0.137 ns
+     - +1.450 ns
+     - ``u_lane3/scan_in[0]``
+     - +0.174 ns
 
 Every path across a lane boundary meets, with the real delays of both
-levels. Four groups (``in_*``, ``coef_*``, ``rst_n`` and ``scan_*``) take
-more of the period in the top than the lane's budget allows, so the check
-fails, and the miss is listed as pending.
+levels, and every group stays within the lane's budget.
 
 Accumulate latency
 ------------------
@@ -139,5 +141,5 @@ Readout drain
 -------------
 
 ``make drain`` measures the readout's drain time on the RTL and on the
-routed netlists, with the same figures on both. They are given in
+routed netlists, with the same figures on both (run release_1_1). They are given in
 "RSSI/RSRQ interference mapper", section Measurements, readout and clearing.

@@ -70,4 +70,11 @@ violation after detailed routing, and 10 tracks of global-route overflow
 (``signoff run signoff/rssi_lane.toml --only timing,sdc``): setup +0.532 ns
 (func, slow corner), hold +0.043 ns (fast corner), every check of the two
 groups passed. The whole sign-off of this layout is part of the release run
-(run release_1_1).
+(run release_1_1): SIGNOFF PASS, 29 checks.
+
+Worst paths before and after: the lane's worst setup slack at the slow
+corner went from +1.156 ns (run lane_c) to +0.532 ns, since the wider input
+budgets leave less of the period inside the lane; the worst path through an
+input port is now from ``rst_n`` (+0.694 ns). The worst hold slack at the
+fast corner went from +0.047 ns to +0.043 ns, from ``rst_n`` to
+``phase_upper[14]``. The layout picture is ``doc/images/rssi_lane.png``.

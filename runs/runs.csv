@@ -47,3 +47,9 @@ rssi_mapper,top_14,6_final,0.064,0.000,0.018,1229,0,2148856
 rssi_mapper,top_14_timing,signoff,0.059,0.000,0.021,,,
 rssi_lane,release_1_0,signoff,1.156,0.000,0.047,,0,
 rssi_mapper,release_1_0,signoff,0.059,0.000,0.021,1229,0,2148856
+rssi_lane,lane_d,signoff,0.532,0.000,0.043,10,0,
+rssi_mapper,top_15,5_1_grt,,,,2107,0,
+rssi_mapper,top_16,5_1_grt,0.033,0.000,0.237,1844,0,
+rssi_mapper,top_16,signoff,0.176,0.000,0.056,1844,0,
+rssi_lane,release_1_1,signoff,0.532,0.000,0.043,,0,
+rssi_mapper,release_1_1,signoff,0.176,0.000,0.056,1844,0,

@@ -1,30 +1,30 @@
 name,figure,value
 rssi_lane,bench_frame_cycles,652
 rssi_lane,bench_skipped_windows,0
-rssi_lane,cell_area_um2,407592
+rssi_lane,cell_area_um2,406520
 rssi_lane,core_area_um2,1.15005e+06
 rssi_lane,die_area_um2,1.16713e+06
 rssi_lane,excepted_endpoints,0
 rssi_lane,exceptions,2
-rssi_lane,hold_slack_ns,0.046734
+rssi_lane,hold_slack_ns,0.04311
 rssi_lane,period_ns,8.51
-rssi_lane,power_mw,14.7475
-rssi_lane,setup_slack_ns,1.15631
-rssi_lane,synth_cells,20317
+rssi_lane,power_mw,14.6508
+rssi_lane,setup_slack_ns,0.532026
+rssi_lane,synth_cells,20326
 rssi_lane,timed_endpoints,14078
-rssi_lane,wire_length_um,974437
+rssi_lane,wire_length_um,963713
 rssi_mapper,bench_frame_cycles,652
 rssi_mapper,bench_skipped_windows,0
-rssi_mapper,cell_area_um2,817828
+rssi_mapper,cell_area_um2,812096
 rssi_mapper,core_area_um2,8.73693e+06
 rssi_mapper,die_area_um2,8.78174e+06
-rssi_mapper,excepted_endpoints,8820
+rssi_mapper,excepted_endpoints,8818
 rssi_mapper,exceptions,10
-rssi_mapper,hold_slack_ns,0.021078
+rssi_mapper,hold_slack_ns,0.055556
 rssi_mapper,max_delays_ns,8.51
 rssi_mapper,period_ns,8.51
-rssi_mapper,power_mw,114.21
-rssi_mapper,setup_slack_ns,0.059083
-rssi_mapper,synth_cells,34715
-rssi_mapper,timed_endpoints,37088
-rssi_mapper,wire_length_um,5.42164e+06
+rssi_mapper,power_mw,112.497
+rssi_mapper,setup_slack_ns,0.176192
+rssi_mapper,synth_cells,34671
+rssi_mapper,timed_endpoints,37086
+rssi_mapper,wire_length_um,5.79784e+06

@@ -1,5 +1,5 @@
 Run top_15: the top's share of the lane boundary brought within the lanes' budgets
-=================================================================================
+==================================================================================
 
 Cause
 -----
@@ -93,3 +93,41 @@ Run top_16 is the fifth trial's layout with one more step in the ECO stage
 coefficient and enable inputs take the stronger size of their cell on the
 routed database, and their nets are routed again. That stage leaves global
 routing and placement as they were.
+
+Worst paths before and after
+----------------------------
+
+The worst path through each group of lane ports that broke its budget in
+release 1.0, read by ``make boundary`` at the slow corner in ``func``; the
+figure is the time that the top uses outside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.0 (run release_1_0)
+     - release 1.1 (run release_1_1, layout of run top_16)
+   * - ``in_sync``
+     - 4.480 ns at ``u_lane3/in_sync``, budget 3.8 ns
+     - 4.680 ns at ``u_lane3/in_sync``, budget 4.9 ns
+   * - ``in_iq``, ``in_valid``
+     - 4.175 ns at ``u_lane2/in_iq[3]``, budget 3.8 ns
+     - 3.599 ns at ``u_lane1/in_iq[14]``, budget 4.4 ns
+   * - ``coef_*``
+     - 3.955 ns at ``u_lane3/coef_data[30]``, budget 2.5 ns
+     - 1.225 ns at ``u_lane2/coef_data[14]``, budget 2.5 ns
+   * - ``rst_n``
+     - 5.059 ns at ``u_lane3/rst_n``, budget 4.255 ns
+     - 4.943 ns at ``u_lane0/rst_n``, budget 5.755 ns
+   * - scan pins
+     - 6.403 ns at ``u_lane3/scan_in[2]``, budget 3.404 ns
+     - 5.912 ns at ``u_lane3/scan_in[0]``, budget 6.804 ns
+
+The top's worst setup path at sign-off is +0.176 ns (release 1.0: +0.059 ns,
+from lane 2's receive register to a transit register of the crossbar), from
+the synchronized core reset ``u_reset_core.sync`` to
+``u_gate.u_decide.owed_discard[39]``, a register that the reset clears
+synchronously. Its worst hold is +0.056 ns (+0.021 ns), from
+``u_reset_csr.sync`` to ``u_csr.csr_rdata[3]``. The layout picture of run top_16
+is ``doc/images/rssi_mapper.png``.
+
