@@ -159,6 +159,10 @@ extracts them.
      - +0.069 ns
 
 Sign-off timed the same layout at +0.059 ns on the E1-to-E2 path and
-+0.127 ns on the read-data return (run top_14). The lanes' update outputs to
++0.127 ns on the read-data return (run top_14). The layout of release 1.1
+(run top_16) was not broken down by span; its worst path at sign-off, at
++0.176 ns, runs from the synchronized core reset to a register of the gate
+that the reset clears synchronously, so every span above has at least that
+slack there. The lanes' update outputs to
 E1 cross the lane's boundary, and their slack against the lane's port budget
 is given in "RSSI/RSRQ interference mapper", section Port budgets.
