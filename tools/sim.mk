@@ -16,4 +16,5 @@ sim_include = +incdir+$(1)
 # a two-state run of everything under a module, starting every register and memory at zeros, ones or
 # values drawn from a seed (randomN); the simulator's note on the trial is then the one line of its own
 sim_start = --two-state=$(patsubst random%,random:%,$(patsubst zeros,0,$(patsubst ones,1,$(2)))) --two-state-module $(1)
-SIM_START_NOTE := ^poppy: note: --two-state is a trial in this release$$
+# a design with clock gates runs at plain pace, and the note then says so
+SIM_START_NOTE := ^poppy: note: --two-state is a trial( in this release|: it runs at plain pace \(--two-state-fast tries the fast forms\))$$
