@@ -14,7 +14,8 @@ module rssi_bank #(
   output logic                                rd_ready,
   output logic                                rd_data_valid,
   output logic [63:0]                         rd_data,
-  output logic                                sweep_busy
+  output logic                                sweep_busy,
+  input  logic                                scan_en
 );
 
   localparam int W = OPEN_WINDOWS;
@@ -58,6 +59,12 @@ module rssi_bank #(
   logic              active_pending;
   logic              readout_take;
 
+  logic              sweep_clk;
+  logic              request_clk;
+  logic              due_clk;
+  logic              clear_clk;
+  logic              rdata_clk;
+
   // lowest open slot of the new and of the active request
   assign new_request = req_valid & (|req_tag_valid);
   assign new_pick = req_tag_valid & (~req_tag_valid + 1'b1);
@@ -81,16 +88,22 @@ module rssi_bank #(
   assign readout_take = rd_valid & rd_ready;
 
   // clear sweep after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  // gates of flops with a reset also open in reset, so that a reset held low from the start reaches them in simulation too
+  rssi_clock_gate u_sweep_gate (
+    .clk       (clk),
+    .enable    (sweep_busy_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy_q <= 1'b1;
       sweep_count_q <= '0;
-    end else if (sweep_busy_q) begin
-      if (sweep_count_q[9]) begin
-        sweep_busy_q <= 1'b0;
-      end else begin
-        sweep_count_q <= sweep_count_q + 1'b1;
-      end
+    end else if (sweep_count_q[9]) begin
+      sweep_busy_q <= 1'b0;
+    end else begin
+      sweep_count_q <= sweep_count_q + 1'b1;
     end
   end
 
@@ -107,13 +120,18 @@ module rssi_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_request) begin
-      active_cell_q <= req_tag_cell;
-      active_lane_q <= req_lane;
-      active_row_q <= req_pair[5:3];
-      power_q <= req_power;
-    end
+  rssi_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (new_request),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    active_cell_q <= req_tag_cell;
+    active_lane_q <= req_lane;
+    active_row_q <= req_pair[5:3];
+    power_q <= req_power;
   end
 
   // memory pin register, one access a cycle: sweep, write-back, new read, queued read, clear, readout
@@ -176,13 +194,26 @@ module rssi_bank #(
     end
   end
 
-  // write-back falls due two cycles after its read
+  // write-back falls due two cycles after its read; its address is read only while it is due
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due_valid_q <= 1'b0;
-      due_addr_q <= '0;
     end else begin
       due_valid_q <= pin_req_q & pin_rmw_q & ~pin_write_q;
+    end
+  end
+
+  rssi_clock_gate u_due_gate (
+    .clk       (clk),
+    .enable    ((pin_req_q & pin_rmw_q & ~pin_write_q) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (due_clk)
+  );
+
+  always_ff @(posedge due_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_addr_q <= '0;
+    end else begin
       due_addr_q <= pin_addr_q;
     end
   end
@@ -191,12 +222,25 @@ module rssi_bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_valid_q <= 1'b0;
-      clear_addr_q <= '0;
     end else if (readout_take) begin
       clear_valid_q <= 1'b1;
-      clear_addr_q <= rd_addr;
     end else if (~sweep_busy_q & ~due_valid_q & ~new_request & ~active_pending) begin
       clear_valid_q <= 1'b0;
+    end
+  end
+
+  rssi_clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (readout_take | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr_q <= '0;
+    end else begin
+      clear_addr_q <= rd_addr;
     end
   end
 
@@ -211,8 +255,15 @@ module rssi_bank #(
     end
   end
 
-  // E5: read data flops at the macro's data pins
-  always_ff @(posedge clk) begin
+  // E5: read data flops at the macro's data pins, loaded in the cycle after a read, the only cycle their input changes
+  rssi_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (due_valid_q | readout_mem_q),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     rdata_q <= mem_rdata;
   end
 

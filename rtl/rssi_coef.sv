@@ -12,7 +12,8 @@ module rssi_coef (
   output logic            step_last,
   output logic [1:0]      step_sync,
   output logic [3:0]      coef_step,
-  output logic [3:0][31:0] coef_data
+  output logic [3:0][31:0] coef_data,
+  input  logic            scan_en
 );
 
   // cycles from one step to the earliest next one
@@ -44,6 +45,13 @@ module rssi_coef (
 
   logic [3:0]       near_step;
   logic [3:0][31:0] near_data;
+  logic             read_done;
+  logic             near_load;
+  logic             far_load;
+
+  logic             write_clk;
+  logic             wdata_clk;
+  logic             word_clk;
 
   // lane status and register inputs, registered where they arrive
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,7 +68,15 @@ module rssi_coef (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the write address and data are read only in the cycle after coef_write
+  rssi_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (coef_write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_addr_q <= coef_write_addr;
     write_data_q <= coef_write_data;
   end
@@ -158,7 +174,14 @@ module rssi_coef (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (write_q),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     mem_wdata <= write_data_q;
   end
 
@@ -171,8 +194,22 @@ module rssi_coef (
     .rdata (mem_rdata)
   );
 
-  // read data flops at the memory pins
+  // read data flops at the memory pins, loaded in the cycle after a read, the only cycle their input changes
+  // the broadcast stages follow one cycle apart; no reset, so that a read just before a reset still reaches coef_data
   always_ff @(posedge clk) begin
+    read_done <= mem_req & ~mem_write;
+    near_load <= read_done;
+    far_load  <= near_load;
+  end
+
+  rssi_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (read_done),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     read_word <= mem_rdata;
   end
 
@@ -189,10 +226,32 @@ module rssi_coef (
     end
   end
 
-  // broadcast, two stages for every lane
-  always_ff @(posedge clk) begin
-    near_data <= {4{read_word}};
-    coef_data <= near_data;
+  // broadcast, two stages for every lane, each stage gated beside its registers
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic near_clk;
+    logic far_clk;
+
+    rssi_clock_gate u_near_gate (
+      .clk       (clk),
+      .enable    (near_load),
+      .scan_en   (scan_en),
+      .gated_clk (near_clk)
+    );
+
+    rssi_clock_gate u_far_gate (
+      .clk       (clk),
+      .enable    (far_load),
+      .scan_en   (scan_en),
+      .gated_clk (far_clk)
+    );
+
+    always_ff @(posedge near_clk) begin
+      near_data[lane] <= read_word;
+    end
+
+    always_ff @(posedge far_clk) begin
+      coef_data[lane] <= near_data[lane];
+    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module rssi_csr (
   output logic [31:0] csr_rdata,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        sweep_busy,
   input  logic        history_refilled,
   input  logic        timebase_valid,
@@ -60,6 +61,8 @@ module rssi_csr (
   logic [3:0][31:0]  overrun_count;
   logic [31:0]       frame_count;
   logic              running;
+  logic              write_clk;
+  logic              read_clk;
 
   // register port side
   rssi_sync u_core_alive (
@@ -190,11 +193,16 @@ module rssi_csr (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (write_now) begin
-      coef_write_addr <= coef_addr;
-      coef_write_data <= hold_wdata;
-    end
+  rssi_clock_gate u_write_gate (
+    .clk       (clk_core),
+    .enable    (write_now),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    coef_write_addr <= coef_addr;
+    coef_write_data <= hold_wdata;
   end
 
   // event inputs, registered where they arrive
@@ -223,6 +231,7 @@ module rssi_csr (
       .rst_n     (rst_core_n),
       .clear     (slot_skip_clear[lane]),
       .increment (slot_skip_seen[lane]),
+      .scan_en   (scan_en),
       .count     (slot_skip_count[lane])
     );
 
@@ -231,6 +240,7 @@ module rssi_csr (
       .rst_n     (rst_core_n),
       .clear     (read_skip_clear[lane]),
       .increment (read_skip_seen[lane]),
+      .scan_en   (scan_en),
       .count     (read_skip_count[lane])
     );
 
@@ -239,6 +249,7 @@ module rssi_csr (
       .rst_n     (rst_core_n),
       .clear     (overrun_clear[lane]),
       .increment (overrun_seen[lane]),
+      .scan_en   (scan_en),
       .count     (overrun_count[lane])
     );
   end
@@ -248,6 +259,7 @@ module rssi_csr (
     .rst_n     (rst_core_n),
     .clear     (1'b0),
     .increment (frame_seen),
+    .scan_en   (scan_en),
     .count     (frame_count)
   );
 
@@ -278,10 +290,17 @@ module rssi_csr (
   end
 
   // a write returns zero on csr_rdata
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  rssi_clock_gate u_read_gate (
+    .clk       (clk_core),
+    .enable    (execute | ~rst_core_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_data <= 32'd0;
-    end else if (execute) begin
+    end else begin
       read_data <= hold_write ? 32'd0 : read_value;
     end
   end

@@ -21,6 +21,7 @@ module rssi_gate_decide #(
   input  logic                               issue_data_valid,
   input  logic [10:0]                        issue_rsrp,
   input  logic                               done_ready,
+  input  logic                               scan_en,
   output logic                               done_valid,
   output logic [5:0]                         done_index,
   output logic                               done_discard,
@@ -68,7 +69,22 @@ module rssi_gate_decide #(
   logic             queue_push;
   logic             queue_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic             clear_clk;
+  logic             slot_clk;
+  logic             issue_clk;
+  logic             done_clk;
+  logic             hold_clk;
+  logic [63:0]      hold_next;
+
+  // loaded only when it changes
+  rssi_clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    ((|(clear_busy ^ clear_busy_q)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy_q <= 64'd0;
     end else begin
@@ -157,53 +173,74 @@ module rssi_gate_decide #(
   assign window_end   = in_in_ref & in_last;
   assign complete_end = window_end & ~waiting & ~in_adjacent & (in_count != 5'd0) & (windows_next >= {1'b0, in_count});
 
-  // cell state update
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open          <= 64'd0;
-      open_adjacent <= 64'd0;
-    end else if (in_valid) begin
-      open[in_index]          <= in_in_ref & ~in_last;
-      open_adjacent[in_index] <= in_adjacent;
-    end
-  end
+  // cell state update; each cell's registers take a clock only when the walk decides it, its done
+  // is issued or its context is written
+  for (genvar c = 0; c < 64; c++) begin : g_cell
+    logic       cell_walk;
+    logic       cell_issue;
+    logic       cell_written;
+    logic       cell_clk;
+    logic       open_q;
+    logic       adjacent_q;
+    logic [9:0] frames_q;
+    logic [5:0] windows_q;
+    logic       owed_q;
+    logic       owed_next_q;
+    logic       discard_q;
+    logic       rewritten_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frames  <= '0;
-      windows <= '0;
-    end else if (in_valid) begin
-      frames[in_index]  <= frames_next;
-      windows[in_index] <= windows_next;
-    end else if (issue_load) begin
-      frames[issue_cell]  <= 10'd0;
-      windows[issue_cell] <= 6'd0;
-    end
-  end
+    assign cell_walk    = in_valid & (in_index == 6'(c));
+    assign cell_issue   = ~in_valid & issue_load & (issue_cell == 6'(c));
+    assign cell_written = written & (written_index == 6'(c));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      owed         <= 64'd0;
-      owed_next    <= 64'd0;
-      owed_discard <= 64'd0;
-    end else if (in_valid) begin
-      owed[in_index]         <= owed_now;
-      owed_next[in_index]    <= complete_end;
-      owed_discard[in_index] <= owed_discard[in_index] | discard_owed;
-    end else if (issue_load) begin
-      owed[issue_cell]         <= 1'b0;
-      owed_discard[issue_cell] <= 1'b0;
-    end
-  end
+    rssi_clock_gate u_cell_gate (
+      .clk       (clk),
+      .enable    (cell_walk | cell_issue | cell_written | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (cell_clk)
+    );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rewritten <= 64'd0;
-    end else if (written) begin
-      rewritten[written_index] <= 1'b1;
-    end else if (in_valid) begin
-      rewritten[in_index] <= 1'b0;
+    always_ff @(posedge cell_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_q      <= 1'b0;
+        adjacent_q  <= 1'b0;
+        frames_q    <= 10'd0;
+        windows_q   <= 6'd0;
+        owed_q      <= 1'b0;
+        owed_next_q <= 1'b0;
+        discard_q   <= 1'b0;
+        rewritten_q <= 1'b0;
+      end else begin
+        if (cell_walk) begin
+          open_q      <= in_in_ref & ~in_last;
+          adjacent_q  <= in_adjacent;
+          frames_q    <= frames_next;
+          windows_q   <= windows_next;
+          owed_q      <= owed_now;
+          owed_next_q <= complete_end;
+          discard_q   <= discard_q | discard_owed;
+        end else if (cell_issue) begin
+          frames_q  <= 10'd0;
+          windows_q <= 6'd0;
+          owed_q    <= 1'b0;
+          discard_q <= 1'b0;
+        end
+        if (cell_written) begin
+          rewritten_q <= 1'b1;
+        end else if (!written && cell_walk) begin
+          rewritten_q <= 1'b0;
+        end
+      end
     end
+
+    assign open[c]          = open_q;
+    assign open_adjacent[c] = adjacent_q;
+    assign frames[c]        = frames_q;
+    assign windows[c]       = windows_q;
+    assign owed[c]          = owed_q;
+    assign owed_next[c]     = owed_next_q;
+    assign owed_discard[c]  = discard_q;
+    assign rewritten[c]     = rewritten_q;
   end
 
   // slots; windows that ended with the last frame and rewritten cells free theirs when the walk starts
@@ -215,7 +252,14 @@ module rssi_gate_decide #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rssi_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (walk_prep | in_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid   <= '0;
       slot_cell    <= '0;
@@ -223,7 +267,7 @@ module rssi_gate_decide #(
     end else if (walk_prep) begin
       slot_valid   <= slot_valid & ~slot_release & ~slot_rewritten;
       slot_release <= '0;
-    end else if (in_valid) begin
+    end else begin
       for (int j = 0; j < W; j++) begin
         if (held[j] && (rewrite || ended_early)) begin
           slot_valid[carrier][j] <= 1'b0;
@@ -279,10 +323,27 @@ module rssi_gate_decide #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_index[queue_tail] <= in_index;
+  // queue entries in gated groups of eight
+  for (genvar g = 0; g < 8; g++) begin : g_queue
+    logic            queue_clk;
+    logic [7:0][5:0] entries;
+
+    rssi_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (queue_push & (queue_tail[5:3] == 3'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      for (int e = 0; e < 8; e++) begin
+        if (queue_tail[2:0] == 3'(e)) begin
+          entries[e] <= in_index;
+        end
+      end
     end
+
+    assign queue_index[8 * g +: 8] = entries;
   end
 
   // dones leave between walks; the cell's context is read for its RSRP
@@ -290,14 +351,21 @@ module rssi_gate_decide #(
   assign issue_start = (queue_count != 7'd0) & ~walk_busy & ~issue_busy & ~done_valid & ~write_claim;
   assign issue_load  = issue_data_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rssi_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue_start | issue_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_busy <= 1'b0;
       issue_cell <= 6'd0;
     end else if (issue_start) begin
       issue_busy <= 1'b1;
       issue_cell <= issue_index;
-    end else if (issue_load) begin
+    end else begin
       issue_busy <= 1'b0;
     end
   end
@@ -312,14 +380,21 @@ module rssi_gate_decide #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rssi_clock_gate u_done_gate (
+    .clk       (clk),
+    .enable    (issue_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_index   <= 6'd0;
       done_discard <= 1'b0;
       done_frames  <= 12'd0;
       done_windows <= 8'd0;
       done_rsrp    <= 11'd0;
-    end else if (issue_load) begin
+    end else begin
       done_index   <= issue_cell;
       done_discard <= owed_discard[issue_cell];
       done_frames  <= {2'd0, frames[issue_cell]};
@@ -345,11 +420,20 @@ module rssi_gate_decide #(
   end
 
   // registered for the context store; the walk holds writes back one cycle longer to cover it
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign hold_next = owed | owed_next | done_hold;
+
+  rssi_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    ((|(hold_next ^ cell_hold)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_hold <= 64'd0;
     end else begin
-      cell_hold <= owed | owed_next | done_hold;
+      cell_hold <= hold_next;
     end
   end
 

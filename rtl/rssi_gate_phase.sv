@@ -8,6 +8,7 @@ module rssi_gate_phase (
   input  logic        in_lane_active,
   input  logic [3:0][21:0] centre_base,
   input  logic        blocked,
+  input  logic        scan_en,
   output logic        out_valid,
   output logic [5:0]  out_index,
   output logic        out_in_ref,
@@ -21,6 +22,12 @@ module rssi_gate_phase (
   localparam int LENGTH       = 822;
   localparam int FRAME        = 128;
   localparam logic [10:0] SLOT_UNITS = 11'd45;
+
+  logic a_clk;
+  logic b_clk;
+  logic c_clk;
+  logic d_clk;
+  logic out_clk;
 
   // stage a: the centre less the cell's offset, plus 0 to 3 cycles of the timebase
   logic                    a_valid;
@@ -52,7 +59,15 @@ module rssi_gate_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage's data loads only with a valid entry
+  rssi_clock_gate u_a_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
     a_index      <= in_index;
     for (int k = 0; k < 4; k++) begin
       a_candidate[k] <= candidate[k][18:0];
@@ -113,7 +128,14 @@ module rssi_gate_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_b_gate (
+    .clk       (clk),
+    .enable    (a_valid),
+    .scan_en   (scan_en),
+    .gated_clk (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
     b_index      <= a_index;
     b_units      <= b_next;
     b_fine       <= a_distance[7:0];
@@ -153,7 +175,14 @@ module rssi_gate_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_c_gate (
+    .clk       (clk),
+    .enable    (b_valid),
+    .scan_en   (scan_en),
+    .gated_clk (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
     c_index      <= b_index;
     c_units      <= c_next;
     c_fine       <= b_fine;
@@ -185,7 +214,14 @@ module rssi_gate_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_d_gate (
+    .clk       (clk),
+    .enable    (c_valid),
+    .scan_en   (scan_en),
+    .gated_clk (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
     d_index      <= c_index;
     d_in_slot    <= (c_units < SLOT_UNITS);
     d_numerology <= c_numerology;
@@ -195,7 +231,7 @@ module rssi_gate_phase (
   end
 
   for (genvar i = 1; i <= 14; i++) begin : g_starts
-    always_ff @(posedge clk) begin
+    always_ff @(posedge d_clk) begin
       d_past[i]      <= (position >= 14'(FIRST_LENGTH + LENGTH * (i - 1)));
       d_next_past[i] <= (position >= 14'(FIRST_LENGTH + LENGTH * (i - 1) - FRAME));
     end
@@ -244,7 +280,14 @@ module rssi_gate_phase (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (d_valid),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_index    <= d_index;
     out_in_ref   <= d_eligible & d_in_slot & reference;
     out_last     <= last;

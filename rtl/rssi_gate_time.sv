@@ -6,6 +6,7 @@ module rssi_gate_time (
   input  logic [1:0]  step_sync,
   input  logic [3:0]  lane_active,
   input  logic [3:0]  stat_overrun,
+  input  logic        scan_en,
   output logic        frame_start,
   output logic [3:0][21:0] frame_base,
   output logic        frame_blocked,
@@ -39,6 +40,12 @@ module rssi_gate_time (
   logic [18:0]      centre_synced;
   logic [9:0]       refill;
   logic             timebase_next;
+  logic             step_clk;
+  logic             sum_clk;
+  logic             first_clk;
+  logic             time_clk;
+  logic             centre_clk;
+  logic             base_clk;
 
   // step notice and lane status, registered where they arrive
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,12 +77,21 @@ module rssi_gate_time (
 
   // samples dropped by each lane since the last step
   for (genvar lane = 0; lane < 4; lane++) begin : g_drops
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic drops_clk;
+
+    rssi_clock_gate u_drops_gate (
+      .clk       (clk),
+      .enable    (step_q | (overrun_q[lane] & (drops[lane] != 19'h7FFFF)) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (drops_clk)
+    );
+
+    always_ff @(posedge drops_clk or negedge rst_n) begin
       if (!rst_n) begin
         drops[lane] <= 19'd0;
       end else if (step_q) begin
         drops[lane] <= {18'd0, overrun_q[lane]};
-      end else if (overrun_q[lane] && drops[lane] != 19'h7FFFF) begin
+      end else begin
         drops[lane] <= drops[lane] + 19'd1;
       end
     end
@@ -106,31 +122,69 @@ module rssi_gate_time (
   end
 
   // timebase of the step's first sample; the sync flags of the step arrive eight cycles after it
-  always_ff @(posedge clk or negedge rst_n) begin
+  rssi_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  rssi_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (stage[2] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  rssi_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (stage[3] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  rssi_clock_gate u_time_gate (
+    .clk       (clk),
+    .enable    (stage[8] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (time_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_step <= 19'd0;
-      sum       <= 20'd0;
-      first     <= 20'd0;
-      time_now  <= 20'd0;
-      refill    <= 10'd0;
     end else begin
-      if (step_q) begin
-        drop_step <= drop_max;
-      end
-      if (stage[2]) begin
-        sum <= time_now + {1'b0, drop_step};
-      end
-      if (stage[2] && (drop_step != 19'd0 || lanes_changed)) begin
+      drop_step <= drop_max;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum    <= 20'd0;
+      refill <= 10'd0;
+    end else begin
+      sum <= time_now + {1'b0, drop_step};
+      if (drop_step != 19'd0 || lanes_changed) begin
         refill <= 10'd1;
-      end else if (stage[2] && refill != HISTORY_STEPS) begin
+      end else if (refill != HISTORY_STEPS) begin
         refill <= refill + 10'd1;
       end
-      if (stage[3]) begin
-        first <= first_reduced;
-      end
-      if (stage[8]) begin
-        time_now <= next_time;
-      end
+    end
+  end
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 20'd0;
+    end else begin
+      first <= first_reduced;
+    end
+  end
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_now <= 20'd0;
+    end else begin
+      time_now <= next_time;
     end
   end
 
@@ -166,20 +220,36 @@ module rssi_gate_time (
   end
 
   // the centre plus 0 to 3 cycles of the timebase, so that a cell's distance takes one subtraction
-  always_ff @(posedge clk or negedge rst_n) begin
+  rssi_clock_gate u_centre_gate (
+    .clk       (clk),
+    .enable    ((stage[4] & last_q) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (centre_clk)
+  );
+
+  rssi_clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    ((stage[8] & last_q) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge centre_clk or negedge rst_n) begin
     if (!rst_n) begin
-      centre_plain  <= 19'd0;
+      centre_plain <= 19'd0;
+    end else begin
+      centre_plain <= centre[18:0];
+    end
+  end
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_blocked <= 1'b1;
       frame_base    <= '0;
     end else begin
-      if (stage[4] && last_q) begin
-        centre_plain <= centre[18:0];
-      end
-      if (stage[8] && last_q) begin
-        frame_blocked <= (refill != HISTORY_STEPS) | ~timebase_next;
-        for (int k = 0; k < 4; k++) begin
-          frame_base[k] <= {3'd0, centre_synced} + 22'(k * 460800);
-        end
+      frame_blocked <= (refill != HISTORY_STEPS) | ~timebase_next;
+      for (int k = 0; k < 4; k++) begin
+        frame_base[k] <= {3'd0, centre_synced} + 22'(k * 460800);
       end
     end
   end

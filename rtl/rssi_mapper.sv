@@ -229,7 +229,8 @@ module rssi_mapper #(
     .step_last       (step_last),
     .step_sync       (step_sync),
     .coef_step       (coef_step),
-    .coef_data       (coef_data)
+    .coef_data       (coef_data),
+    .scan_en         (scan_en)
   );
 
   rssi_ctx u_ctx (
@@ -248,7 +249,8 @@ module rssi_mapper #(
     .read_data     (ctx_read_data),
     .cell_known    (cell_known),
     .written       (ctx_written),
-    .written_index (ctx_written_index)
+    .written_index (ctx_written_index),
+    .scan_en       (scan_en)
   );
 
   rssi_gate #(
@@ -256,6 +258,7 @@ module rssi_mapper #(
   ) u_gate (
     .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
+    .scan_en           (scan_en),
     .step              (step),
     .step_last         (step_last),
     .step_sync         (step_sync),
@@ -294,6 +297,7 @@ module rssi_mapper #(
   ) u_xbar (
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
+    .scan_en       (scan_en),
     .upd_valid     (upd_valid),
     .upd_pair      (upd_pair),
     .upd_power     (upd_power),
@@ -324,7 +328,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[0]),
     .rd_data_valid (rd_data_valid[0]),
     .rd_data       (rd_data[0]),
-    .sweep_busy    (bank_sweep_busy[0])
+    .sweep_busy    (bank_sweep_busy[0]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -343,7 +348,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[1]),
     .rd_data_valid (rd_data_valid[1]),
     .rd_data       (rd_data[1]),
-    .sweep_busy    (bank_sweep_busy[1])
+    .sweep_busy    (bank_sweep_busy[1]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -362,7 +368,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[2]),
     .rd_data_valid (rd_data_valid[2]),
     .rd_data       (rd_data[2]),
-    .sweep_busy    (bank_sweep_busy[2])
+    .sweep_busy    (bank_sweep_busy[2]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -381,7 +388,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[3]),
     .rd_data_valid (rd_data_valid[3]),
     .rd_data       (rd_data[3]),
-    .sweep_busy    (bank_sweep_busy[3])
+    .sweep_busy    (bank_sweep_busy[3]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -400,7 +408,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[4]),
     .rd_data_valid (rd_data_valid[4]),
     .rd_data       (rd_data[4]),
-    .sweep_busy    (bank_sweep_busy[4])
+    .sweep_busy    (bank_sweep_busy[4]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -419,7 +428,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[5]),
     .rd_data_valid (rd_data_valid[5]),
     .rd_data       (rd_data[5]),
-    .sweep_busy    (bank_sweep_busy[5])
+    .sweep_busy    (bank_sweep_busy[5]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -438,7 +448,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[6]),
     .rd_data_valid (rd_data_valid[6]),
     .rd_data       (rd_data[6]),
-    .sweep_busy    (bank_sweep_busy[6])
+    .sweep_busy    (bank_sweep_busy[6]),
+    .scan_en       (scan_en)
   );
 
   rssi_bank #(
@@ -457,7 +468,8 @@ module rssi_mapper #(
     .rd_ready      (rd_ready[7]),
     .rd_data_valid (rd_data_valid[7]),
     .rd_data       (rd_data[7]),
-    .sweep_busy    (bank_sweep_busy[7])
+    .sweep_busy    (bank_sweep_busy[7]),
+    .scan_en       (scan_en)
   );
 
   rssi_readout u_readout (
@@ -480,7 +492,8 @@ module rssi_mapper #(
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
-    .res_last      (res_last)
+    .res_last      (res_last),
+    .scan_en       (scan_en)
   );
 
   // register port
@@ -495,6 +508,7 @@ module rssi_mapper #(
     .csr_rdata        (csr_rdata),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_sync_n),
+    .scan_en          (scan_en),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
     .timebase_valid   (timebase_valid),

@@ -18,7 +18,8 @@ module rssi_readout (
   output logic                res_valid,
   input  logic                res_ready,
   output logic [63:0]         res_data,
-  output logic                res_last
+  output logic                res_last,
+  input  logic                scan_en
 );
 
   localparam int BUFFER_DEPTH = 4;
@@ -63,9 +64,20 @@ module rssi_readout (
   logic [63:0]        returned_data;
   logic               pipeline_empty;
   logic               buffer_pop;
+  logic               finish_clear;
+  logic               capture_load;
+
+  logic               request_clk;
+  logic               done_clk;
+  logic               clear_clk;
+  logic               frames_clk;
+  logic               capture_clk;
+  logic               log_clk;
+  logic               db_clk;
 
   logic               frames_zero;
   logic [12:0]        frames_lg;
+  logic [1:0]         frames_load_q;
   logic               frames_zero_q;
   logic [12:0]        frames_lg_q;
   logic [16:0]        frames_db_q;
@@ -135,7 +147,6 @@ module rssi_readout (
       state_q <= IDLE;
       word_q <= '0;
       bank_q <= '0;
-      rd_valid_q <= '0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -158,11 +169,6 @@ module rssi_readout (
               state_q <= FINISH;
             end
           end
-          if (next_present) begin
-            rd_valid_q <= 8'b1 << (take_word ? next_bank : bank_q);
-          end else begin
-            rd_valid_q <= '0;
-          end
         end
         FINISH: begin
           // the bank takes no word while its last clear is pending, so ready here means it is written
@@ -171,6 +177,25 @@ module rssi_readout (
           end
         end
       endcase
+    end
+  end
+
+  // word requests
+  // gates of flops with a reset also open in reset, so that a reset held low from the start reaches them in simulation too
+  rssi_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    ((state_q == READ) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid_q <= '0;
+    end else if (next_present) begin
+      rd_valid_q <= 8'b1 << (take_word ? next_bank : bank_q);
+    end else begin
+      rd_valid_q <= '0;
     end
   end
 
@@ -183,22 +208,36 @@ module rssi_readout (
   end
 
   // cell of the current done
-  always_ff @(posedge clk) begin
-    if (take_done) begin
-      cell_q <= done_index;
-      discard_q <= done_discard;
-      frames_q <= done_frames;
-      windows_q <= done_windows;
-      rsrp_q <= done_rsrp;
-    end
+  rssi_clock_gate u_done_gate (
+    .clk       (clk),
+    .enable    (take_done),
+    .scan_en   (scan_en),
+    .gated_clk (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    cell_q <= done_index;
+    discard_q <= done_discard;
+    frames_q <= done_frames;
+    windows_q <= done_windows;
+    rsrp_q <= done_rsrp;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign finish_clear = (state_q == FINISH) & rd_ready[bank_q];
+
+  rssi_clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (take_done | finish_clear | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy_q <= '0;
     end else if (take_done) begin
       clear_busy_q[done_index] <= 1'b1;
-    end else if ((state_q == FINISH) & rd_ready[bank_q]) begin
+    end else begin
       clear_busy_q[cell_q] <= 1'b0;
     end
   end
@@ -271,7 +310,19 @@ module rssi_readout (
 
   assign frames_product = frames_lg_q * 12'd3083;
 
+  // frames_q changes only with a done, so both stages settle in the two cycles after it
   always_ff @(posedge clk) begin
+    frames_load_q <= {frames_load_q[0], take_done};
+  end
+
+  rssi_clock_gate u_frames_gate (
+    .clk       (clk),
+    .enable    (|frames_load_q),
+    .scan_en   (scan_en),
+    .gated_clk (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk) begin
     frames_zero_q <= frames_zero;
     frames_lg_q <= frames_lg;
     frames_db_q <= frames_zero_q ? -17'sd32768 : {2'b00, frames_product[24:10]};
@@ -291,13 +342,23 @@ module rssi_readout (
       capture_header_q <= 1'b0;
       capture_last_q <= 1'b0;
     end else begin
-      capture_valid_q <= inject_header | (any_returned & ~discard_q);
+      capture_valid_q <= inject_header | capture_load;
       capture_header_q <= inject_header;
       capture_last_q <= any_returned & (returned_q == 6'd63);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data stages load only for words that go on as result beats
+  assign capture_load = any_returned & ~discard_q;
+
+  rssi_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (capture_load),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_data_q <= returned_data;
   end
 
@@ -322,7 +383,14 @@ module rssi_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_log_gate (
+    .clk       (clk),
+    .enable    (capture_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
     log_zero_q <= bin_zero;
     log_lg_q <= bin_lg;
   end
@@ -347,7 +415,14 @@ module rssi_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  rssi_clock_gate u_db_gate (
+    .clk       (clk),
+    .enable    (log_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (db_clk)
+  );
+
+  always_ff @(posedge db_clk) begin
     db_zero_q <= log_zero_q;
     for (int i = 0; i < 2; i++) begin
       db_difference_q[i] <= bin_difference[i][27:10];
@@ -396,7 +471,8 @@ module rssi_readout (
     .res_valid (res_valid),
     .res_ready (res_ready),
     .res_data  (res_data),
-    .res_last  (res_last)
+    .res_last  (res_last),
+    .scan_en   (scan_en)
   );
 
   // interface checks

@@ -10,19 +10,21 @@ module rssi_readout_fifo #(
   output logic        res_valid,
   input  logic        res_ready,
   output logic [63:0] res_data,
-  output logic        res_last
+  output logic        res_last,
+  input  logic        scan_en
 );
 
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][63:0] data_q;
-  logic [DEPTH-1:0]       last_q;
+  logic [63:0]            data_q [DEPTH];
+  logic                   last_q [DEPTH];
   logic [PTR_BITS-1:0]    write_ptr_q;
   logic [PTR_BITS-1:0]    read_ptr_q;
   logic [PTR_BITS:0]      count_q;
   logic                   out_valid_q;
   logic [63:0]            out_data_q;
   logic                   out_last_q;
+  logic                   out_clk;
 
   // the output register refills whenever it is empty or its beat is taken
   assign pop = (count_q != '0) & (~out_valid_q | res_ready);
@@ -47,25 +49,53 @@ module rssi_readout_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data_q[write_ptr_q] <= push_data;
-      last_q[write_ptr_q] <= push_last;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic        entry_last;
+
+    rssi_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push & (write_ptr_q == PTR_BITS'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= push_data;
+      entry_last <= push_last;
     end
+
+    assign data_q[i] = entry_data;
+    assign last_q[i] = entry_last;
   end
 
   // output register at the result port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
-      out_last_q <= 1'b0;
-      out_data_q <= '0;
     end else if (pop) begin
       out_valid_q <= 1'b1;
-      out_last_q <= last_q[read_ptr_q];
-      out_data_q <= data_q[read_ptr_q];
     end else if (res_ready) begin
       out_valid_q <= 1'b0;
+    end
+  end
+
+  // gates of flops with a reset also open in reset, so that a reset held low from the start reaches them in simulation too
+  rssi_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (pop | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+      out_data_q <= '0;
+    end else begin
+      out_last_q <= last_q[read_ptr_q];
+      out_data_q <= data_q[read_ptr_q];
     end
   end
 

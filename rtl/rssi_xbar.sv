@@ -3,6 +3,7 @@ module rssi_xbar #(
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
   input  logic [3:0]                             upd_valid,
   input  logic [3:0][5:0]                        upd_pair,
   input  logic [3:0][43:0]                       upd_power,
@@ -41,6 +42,7 @@ module rssi_xbar #(
     ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .upd_valid     (upd_valid[l]),
       .upd_pair      (upd_pair[l]),
       .upd_power     (upd_power[l]),
@@ -74,6 +76,7 @@ module rssi_xbar #(
     logic [43:0]        select_power;
     logic [W-1:0]       select_tag_valid;
     logic [W-1:0][3:0]  select_tag_cell;
+    logic               transit_clk;
 
     always_comb begin
       select_lane = '0;
@@ -98,14 +101,19 @@ module rssi_xbar #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (|hit[b]) begin
-        transit_lane_q[b] <= select_lane;
-        transit_pair_q[b] <= select_pair;
-        transit_power_q[b] <= select_power;
-        transit_tag_valid_q[b] <= select_tag_valid;
-        transit_tag_cell_q[b] <= select_tag_cell;
-      end
+    rssi_clock_gate u_transit_gate (
+      .clk       (clk),
+      .enable    (|hit[b]),
+      .scan_en   (scan_en),
+      .gated_clk (transit_clk)
+    );
+
+    always_ff @(posedge transit_clk) begin
+      transit_lane_q[b] <= select_lane;
+      transit_pair_q[b] <= select_pair;
+      transit_power_q[b] <= select_power;
+      transit_tag_valid_q[b] <= select_tag_valid;
+      transit_tag_cell_q[b] <= select_tag_cell;
     end
 
     one_lane_per_bank: assert property (@(posedge clk) disable iff (!rst_n)

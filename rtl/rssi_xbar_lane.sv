@@ -3,6 +3,7 @@ module rssi_xbar_lane #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         upd_valid,
   input  logic [5:0]                   upd_pair,
   input  logic [43:0]                  upd_power,
@@ -26,6 +27,8 @@ module rssi_xbar_lane #(
   logic [W-1:0][3:0]            tags_cell_q;
 
   logic                         first;
+  logic                         receive_clk;
+  logic                         tags_clk;
 
   // E1: receive register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,7 +39,15 @@ module rssi_xbar_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // held while no update arrives, since every reader qualifies it with the valid
+  rssi_clock_gate u_receive_gate (
+    .clk       (clk),
+    .enable    (upd_valid),
+    .scan_en   (scan_en),
+    .gated_clk (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk) begin
     receive_pair_q <= upd_pair;
     receive_power_q <= upd_power;
   end
@@ -52,11 +63,16 @@ module rssi_xbar_lane #(
   assign out_tag_cell = first ? tag_cell : tags_cell_q;
 
   // frame tags, taken with pair 0
-  always_ff @(posedge clk) begin
-    if (receive_valid_q & first) begin
-      tags_valid_q <= tag_valid;
-      tags_cell_q <= tag_cell;
-    end
+  rssi_clock_gate u_tags_gate (
+    .clk       (clk),
+    .enable    (receive_valid_q & first),
+    .scan_en   (scan_en),
+    .gated_clk (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk) begin
+    tags_valid_q <= tag_valid;
+    tags_cell_q <= tag_cell;
   end
 
   pair_zero_tags_ready: assert property (@(posedge clk) disable iff (!rst_n)

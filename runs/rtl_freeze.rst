@@ -56,3 +56,42 @@ given with it.
   Change: ``csr_ack`` rises only at an edge at which ``csr_req`` is high.
   All eleven cases of the reset bench and both drain cases then pass on
   the RTL.
+
+Release 1.2 changes the top's units for workload power, with the power
+analysis of release 1.1 (run power_1_1) as the reason. The lanes are
+unchanged.
+
+Clock gates at the top
+  Reason: the top had no clock gate, so its 7,016 flip-flops took every
+  clock edge, although they load a new value in 3.6% of the workload's
+  cycles on average (run power_1_1). The top's flip-flops and clock tree
+  were 49.2 mW of the mapper's 112.5 mW.
+
+  Change: 190 instances of ``rssi_clock_gate``, with their test enable on
+  ``scan_en`` as in the lanes, clock the register groups that hold in most
+  cycles. Each group loads exactly when it loaded before. The gate's enable
+  is the group's old load condition, and the ``always_ff`` keeps only the
+  select between its sources. Groups that loaded every cycle whatever their
+  valid (the crossbar's receive registers, the gate's phase pipeline, the
+  banks' read data and write-back address, the readout's data stages, the
+  context and coefficient read data and the coefficient broadcast) now load
+  only with a valid entry, which every reader qualifies. Two registers that
+  loaded every cycle from a rarely changing source (``clear_busy_q`` and
+  ``cell_hold`` in the gate's decision unit) load only when the source
+  differs. The gate's 64 cell states each have a gate of their own, and the
+  done queue has one gate for every eight entries. A gate whose registers
+  have an asynchronous reset is also open while the reset is asserted, so
+  that a reset held from power-up reaches them in simulation, where the
+  clock edge is what runs the reset branch. Four enable flops were added in
+  the context and coefficient stores (a read in the last cycle, and its two
+  delayed copies for the broadcast stages). They have no reset, so that a
+  read just before a core reset still reaches the broadcast registers as
+  before.
+
+  Effects: every run of the top-level testbench, the four-state check, the
+  drain and reset benches and the control unit bench pass on the RTL with
+  the same results as before. The control unit bench and the accumulate
+  path unit bench connect ``scan_en`` low and take the clock gate's model.
+  The scan chains keep every flip-flop but the synchronizers' first
+  stages. ``make power-intent`` holds each gate's enabled share of the
+  workload's cycles to the budget in ``tests/power/gate_budget.txt``.

@@ -1,3 +1,5 @@
+../../rtl/rssi_clock_gate.sv
+clock_gate_model.sv
 ../../rtl/rssi_sram_sp512x64.sv
 ../../rtl/rssi_xbar_lane.sv
 ../../rtl/rssi_xbar.sv

@@ -58,6 +58,7 @@ module tb_accum #(
   ) u_xbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .upd_valid     (upd_valid),
     .upd_pair      (upd_pair),
     .upd_power     (upd_power),
@@ -89,7 +90,8 @@ module tb_accum #(
       .rd_ready      (rd_ready[b]),
       .rd_data_valid (rd_data_valid[b]),
       .rd_data       (rd_data[b]),
-      .sweep_busy    (bank_sweep_busy[b])
+      .sweep_busy    (bank_sweep_busy[b]),
+      .scan_en       (1'b0)
     );
 
     // write pins of the macro
@@ -121,7 +123,8 @@ module tb_accum #(
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
-    .res_last      (res_last)
+    .res_last      (res_last),
+    .scan_en       (1'b0)
   );
 
   // edge count, read the same way by every process at an edge

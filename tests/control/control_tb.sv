@@ -121,6 +121,7 @@ module control_tb;
     .csr_rdata        (csr_rdata),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_sync_n),
+    .scan_en          (1'b0),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
     .timebase_valid   (timebase_valid),
@@ -148,7 +149,8 @@ module control_tb;
     .step_last       (step_last),
     .step_sync       (step_sync),
     .coef_step       (coef_step),
-    .coef_data       (coef_data)
+    .coef_data       (coef_data),
+    .scan_en         (1'b0)
   );
 
   rssi_ctx u_ctx (
@@ -167,7 +169,8 @@ module control_tb;
     .read_data     (ctx_read_data),
     .cell_known    (cell_known),
     .written       (ctx_written),
-    .written_index (ctx_written_index)
+    .written_index (ctx_written_index),
+    .scan_en       (1'b0)
   );
 
   rssi_gate #(
@@ -175,6 +178,7 @@ module control_tb;
   ) u_gate (
     .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
+    .scan_en           (1'b0),
     .step              (step),
     .step_last         (step_last),
     .step_sync         (step_sync),
