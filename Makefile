@@ -205,7 +205,7 @@ ci: model-tests bench-top bench-lane ci-lane early-top ci-rtl-checks
 # the project's own benches and proofs that need no layout: control unit, resets, drain,
 # four-state, and the register port's proofs
 ci-rtl-checks:
-	$(MAKE) control resets-rtl drain-rtl xcheck-rtl formal
+	$(MAKE) control resets-rtl drain-rtl xcheck-rtl formal power-intent
 
 include scripts/checks.mk
 

@@ -14,7 +14,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal
+checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -233,3 +233,32 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py --block $(BUILD)/signoff/rssi_lane/report.json --top $(BUILD)/signoff/rssi_mapper/report.json
 
 FORCE:
+
+# the sign-off's workload power by unit and kind, the top's register groups' load shares on the
+# workload, and each clock gate's enabled share against its budget in tests/power/gate_budget.txt;
+# POWER_BUILD holds the sign-off and the routed layouts, and POWER_RTL is a folder in place of rtl/
+POWER_DIR ?= $(BUILD)/power
+POWER_BUILD ?= $(BUILD)
+POWER_RTL ?=
+# a gate's path under the top, which the harness holds open to see the check fail
+POWER_FORCE_GATE ?=
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+  $(POWER_BUILD)/rssi_lane/views/rssi_lane_typ_1p20V_25C.lib
+
+.PHONY: power-breakdown power-activity power-intent
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --out $(POWER_DIR)/breakdown --liberty $(POWER_LIBS) \
+	  --top-power $(POWER_BUILD)/signoff/rssi_mapper/power/instances.tsv \
+	  --top-report $(POWER_BUILD)/signoff/rssi_mapper/report.json --top-def $(POWER_BUILD)/rssi_mapper/6_final.def \
+	  --lane-power $(POWER_BUILD)/signoff/rssi_lane/power/instances.tsv \
+	  --lane-report $(POWER_BUILD)/signoff/rssi_lane/report.json --lane-def $(POWER_BUILD)/rssi_lane/6_final.def
+
+power-activity: power-breakdown
+	$(PYTHON) scripts/power_activity.py --out $(POWER_DIR)/activity --threads $(THREADS) \
+	  --power $(POWER_DIR)/breakdown/rssi_mapper_instances.tsv $(if $(POWER_RTL),--rtl $(POWER_RTL))
+
+power-intent:
+	$(PYTHON) scripts/power_intent.py --budget tests/power/gate_budget.txt --out $(POWER_DIR)/intent \
+	  --threads $(THREADS) $(if $(POWER_RTL),--rtl $(POWER_RTL)) $(if $(POWER_FORCE_GATE),--force-gate $(POWER_FORCE_GATE))
