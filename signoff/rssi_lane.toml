@@ -94,3 +94,8 @@ reason = "scan flops are swapped in after the floorplan and the four chains are 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset arrives synchronized from the top, so the lane has no use for test mode; the port keeps the test interface alike at both levels"
+
+# workload power no higher than release 1.1's 14.651 mW
+[[goal]]
+figure = "power_mw"
+max = 14.651
