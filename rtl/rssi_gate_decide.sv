@@ -70,6 +70,8 @@ module rssi_gate_decide #(
   logic             queue_pop;
 
   logic             clear_clk;
+  logic             cell_clk;
+  logic             queue_clk;
   logic             slot_clk;
   logic             issue_clk;
   logic             done_clk;
@@ -173,13 +175,20 @@ module rssi_gate_decide #(
   assign window_end   = in_in_ref & in_last;
   assign complete_end = window_end & ~waiting & ~in_adjacent & (in_count != 5'd0) & (windows_next >= {1'b0, in_count});
 
-  // cell state update; each cell's registers take a clock only when the walk decides it, its done
-  // is issued or its context is written
+  // cell state update; the cells' registers take a clock only when the walk decides a cell, a done
+  // is issued or a context is written. One gate serves all 64 cells, since each cell's registers
+  // spread over the decision tables' bit slices.
+  rssi_clock_gate u_cell_gate (
+    .clk       (clk),
+    .enable    (in_valid | issue_load | written | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (cell_clk)
+  );
+
   for (genvar c = 0; c < 64; c++) begin : g_cell
     logic       cell_walk;
     logic       cell_issue;
     logic       cell_written;
-    logic       cell_clk;
     logic       open_q;
     logic       adjacent_q;
     logic [9:0] frames_q;
@@ -192,13 +201,6 @@ module rssi_gate_decide #(
     assign cell_walk    = in_valid & (in_index == 6'(c));
     assign cell_issue   = ~in_valid & issue_load & (issue_cell == 6'(c));
     assign cell_written = written & (written_index == 6'(c));
-
-    rssi_clock_gate u_cell_gate (
-      .clk       (clk),
-      .enable    (cell_walk | cell_issue | cell_written | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (cell_clk)
-    );
 
     always_ff @(posedge cell_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -323,27 +325,15 @@ module rssi_gate_decide #(
     end
   end
 
-  // queue entries in gated groups of eight
-  for (genvar g = 0; g < 8; g++) begin : g_queue
-    logic            queue_clk;
-    logic [7:0][5:0] entries;
+  rssi_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (queue_push),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
 
-    rssi_clock_gate u_queue_gate (
-      .clk       (clk),
-      .enable    (queue_push & (queue_tail[5:3] == 3'(g))),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk)
-    );
-
-    always_ff @(posedge queue_clk) begin
-      for (int e = 0; e < 8; e++) begin
-        if (queue_tail[2:0] == 3'(e)) begin
-          entries[e] <= in_index;
-        end
-      end
-    end
-
-    assign queue_index[8 * g +: 8] = entries;
+  always_ff @(posedge queue_clk) begin
+    queue_index[queue_tail] <= in_index;
   end
 
   // dones leave between walks; the cell's context is read for its RSRP

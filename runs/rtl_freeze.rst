@@ -67,7 +67,7 @@ Clock gates at the top
   cycles on average (run power_1_1). The top's flip-flops and clock tree
   were 49.2 mW of the mapper's 112.5 mW.
 
-  Change: 190 instances of ``rssi_clock_gate``, with their test enable on
+  Change: 120 instances of ``rssi_clock_gate``, with their test enable on
   ``scan_en`` as in the lanes, clock the register groups that hold in most
   cycles. Each group loads exactly when it loaded before. The gate's enable
   is the group's old load condition, and the ``always_ff`` keeps only the
@@ -78,8 +78,12 @@ Clock gates at the top
   only with a valid entry, which every reader qualifies. Two registers that
   loaded every cycle from a rarely changing source (``clear_busy_q`` and
   ``cell_hold`` in the gate's decision unit) load only when the source
-  differs. The gate's 64 cell states each have a gate of their own, and the
-  done queue has one gate for every eight entries. A gate whose registers
+  differs. The gate's 64 cell states share one gate, and the done queue
+  has one. A first version gave each cell state a gate of its own and the
+  queue one for every eight entries (190 gates). Each cell's registers are
+  spread over the decision tables' bit slices in the crossbar channel, so
+  those 72 gated nets each spanned the channel, and their trees took the
+  channel's routing tracks (run top_17). A gate whose registers
   have an asynchronous reset is also open while the reset is asserted, so
   that a reset held from power-up reaches them in simulation, where the
   clock edge is what runs the reset branch. Four enable flops were added in
