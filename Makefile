@@ -54,6 +54,9 @@ define content_stamp
 @sha256sum $(1) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
+# kept, or the next call finds the stamp gone and synthesizes again
+.PRECIOUS: $(STAMPS)/%.sha
+
 $(STAMPS)/synth-%.sha: FORCE
 	$(call content_stamp,$($*_RTL) constraints/$*.sdc tools/synth.tcl)
 
