@@ -178,3 +178,5 @@ if { $delayed != 16 } {
   error "lane feeds: $delayed lane status outputs delayed, expected 16"
 }
 puts "lane feeds: $delayed lane status outputs delayed beside their pins"
+
+source $::env(TOP_FLOW_DIR)/clock_gate_place.tcl
