@@ -73,11 +73,12 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export MEMORY_CLOCK_LEAD = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 
-# global route: layer reserves, then the lane antenna diodes
+# global route: layer reserves, the lane antenna diodes, then the lane feeds' sizes
 export ROUTE_ADJUST_METAL2 = 0.65
 export ROUTE_ADJUST_METAL3 = 0.35
 export ROUTE_ADJUST_UPPER = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_route_global.tcl
 
 # fill without the platform's decap cells, which break the kit's Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
