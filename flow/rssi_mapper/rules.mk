@@ -30,7 +30,7 @@ top_on_stage = STAGE_ODB=$(TOP_RESULTS)/$(2).odb LEVEL_SDC=$(PROJECT_DIR)/constr
 	ROUTE_ADJUST_METAL2=0.65 ROUTE_ADJUST_METAL3=0.35 ROUTE_ADJUST_UPPER=0.15 \
 	$(call run_script,$(1))
 
-.PHONY: place-top cts-top grt-top route-top eco-top final-top gds-top routed-image-top checks-top image-top early-top-placed
+.PHONY: place-top cts-top grt-top route-top eco-top final-top gds-top routed-image-top checks-top image-top early-top-placed clock-tree-top
 
 # the top's own floorplan script, in place of the lanes' pattern rule
 $(TOP_BUILD)/floorplan.mk: $(BUILD)/synth/rssi_mapper/synth.v flow/floorplan_top.py $(LANE_VIEWS)/rssi_lane.lef
@@ -114,6 +114,13 @@ gds-top:
 # a picture of the routed top for the documents
 routed-image-top:
 	$(MAKE) image-top IMAGE_STAGE=6_final IMAGE_ROUTED=1 IMAGE_OUT=doc/images/rssi_mapper.png
+
+# the clock tree of a saved stage by branch: gates, buffers free and gated, sinks, depth
+TREE_STAGE ?= 6_final
+clock-tree-top:
+	STAGE_ODB=$(TOP_RESULTS)/$(TREE_STAGE).odb CLOCK_PORTS="clk_core clk_csr" \
+	  $(call run_script,flow/common/clock_tree.tcl) > $(TOP_BUILD)/clock_tree_$(TREE_STAGE).log 2>&1
+	grep "^clock tree" $(TOP_BUILD)/clock_tree_$(TREE_STAGE).log
 
 CHECK_STAGE ?= 3_place
 checks-top:
