@@ -54,8 +54,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # resets are asserted asynchronously and released through their synchronizers, so the
-# raw ports keep a bound of one core period and no removal check
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_core_n rst_csr_n}]
+# raw ports keep a bound of one core period and no removal check. In shift, test mode
+# takes the synchronizers out of the path and the tester moves the resets only at its
+# own rate, so the bound is one shift period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_csr_n}]
 # removal at the synchronizers is settled by their two stages, not by the port's timing
 set_false_path -hold -from [get_ports {rst_core_n rst_csr_n}]
 
