@@ -36,6 +36,12 @@ proc clock_port {net} {
   return ""
 }
 
+# a flop behind a clock gate, whose branch the tree may clock apart from the rest
+proc gated {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -93,6 +99,26 @@ foreach {clock count} $::env(SCAN_CHAINS) {
       lappend strip [list $row $key $inst]
     }
     set strip [lsort -integer -index 0 [lsort -integer -index 1 $strip]]
+
+    # Where SCAN_ENDS_FREE is set, each end of the chain is the nearest flop that
+    # takes every clock edge: the ends are port registers, and those must be
+    # clocked within the port skew limit of the mean, which a gated branch can miss.
+    if {[info exists ::env(SCAN_ENDS_FREE)] && $::env(SCAN_ENDS_FREE)} {
+      set free {}
+      for {set index 0} {$index < [llength $strip]} {incr index} {
+        if {![gated [lindex $strip $index 2]]} {
+          lappend free $index
+        }
+      }
+      if {[llength $free] < 2} {
+        error "scan stitch: chain $chain has [llength $free] flops without a clock gate, needs two for its ends"
+      }
+      set head [lindex $strip [lindex $free 0]]
+      set tail [lindex $strip [lindex $free end]]
+      set strip [lreplace $strip [lindex $free end] [lindex $free end]]
+      set strip [lreplace $strip [lindex $free 0] [lindex $free 0]]
+      set strip [concat [list $head] $strip [list $tail]]
+    }
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach member $strip {

@@ -51,6 +51,7 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_insert.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = clk_core 4 clk_csr 1
 export SCAN_FIRST_CHAIN = 16
+export SCAN_ENDS_FREE = 1
 
 # placement
 export PLACE_DENSITY = 0.50
