@@ -405,16 +405,19 @@ arc.
      - the same paths
      - 34, 33
    * - top
-     - ``set_max_delay 8.51 -ignore_clock_latency -from rst_core_n
-       rst_csr_n``
+     - ``set_max_delay -ignore_clock_latency -from rst_core_n rst_csr_n``,
+       8.51 ns in ``func`` and 40 ns in ``shift``
      - both
      - The resets are asserted asynchronously and released through their
-       synchronizers, so the raw ports keep only a bound of one core period,
-       in ``shift`` as well.
+       synchronizers, so the raw ports keep only a bound of one core period.
+       In ``shift`` test mode takes the synchronizers out of the path and the
+       tester moves the resets only at its own rate, so the bound is one
+       shift period.
      - in ``func`` to the asynchronous resets of the four synchronizer
        flip-flops and to the two test-mode multiplexers' inputs that ``func``
        leaves unselected. In ``shift`` test mode passes the ports to every
-       register with an asynchronous reset.
+       register with an asynchronous reset, and to the enables of the clock
+       gates that open while their registers are in reset.
      - 6, 3,389
    * - top
      - ``set_false_path -hold -from rst_core_n rst_csr_n``

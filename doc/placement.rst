@@ -81,9 +81,12 @@ ends have a whole cycle. The receive channel's partial blockage leaves these
 regions open. After global placement the flow puts the lanes' ``rst_n`` pins
 on a reset branch of their own, from a buffer at the strip's centre, gives
 each status output a delay cell beside its pin, and puts the other loads of
-each broadcast register's output behind a buffer beside it; the ECO stage
-gives those registers and the weak buffers on their routes to the lane the
-stronger size. "Integration notes", section Lane port budgets, gives the
+each broadcast register's output behind a buffer beside it. At the end of
+global route, after the router's repairs, those registers and the weak
+buffers on their routes to the lane take the stronger size, so that detailed
+routing sees them at their final size. Release 1.2 also moves each of the
+top's clock gates, after global placement, to the median of its registers,
+and legalization places it beside them. "Integration notes", section Lane port budgets, gives the
 budgets that these serve and the check against them.
 
 Distances
