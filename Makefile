@@ -206,7 +206,7 @@ ci-lane:
 ci: model-tests bench-top bench-lane ci-lane early-top ci-rtl-checks
 
 # the project's own benches and proofs that need no layout: control unit, resets, drain,
-# four-state, and the register port's proofs
+# four-state, the formal jobs and the clock gates' enabled shares
 ci-rtl-checks:
 	$(MAKE) control resets-rtl drain-rtl xcheck-rtl formal power-intent
 
