@@ -14,7 +14,8 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach macro,$(ALL_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
-checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown
+checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown \
+  survivor-cases
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -160,6 +161,14 @@ $(CONTROL_RUNS): control-%:
 	  $(CELL_MODELS) $(MEMORY_MODELS) $(CONTROL_FILES) $(call sim_top,control_tb) > $(CONTROL_DIR)/$*.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/sim_log.py --log $(CONTROL_DIR)/$*.log --status $$status --pass-line "BENCH PASS" \
 	  --allow "$(SIM_START_NOTE)" --allow "done \d+: cell \d+ discard [01]( |$$)"
+
+# the top's testbench on the cases in tests/survivors; SURVIVOR_RTL is a folder in place of rtl/
+SURVIVOR_RTL ?=
+
+.PHONY: survivor-cases
+survivor-cases:
+	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/survivors/run_survivors.py --out $(CHECKS_DIR)/survivors \
+	  --threads $(THREADS) $(if $(SURVIVOR_RTL),--rtl $(SURVIVOR_RTL))
 
 # each level's placed netlist against its RTL, on the layouts that the build holds
 equivalence:
