@@ -150,6 +150,7 @@ module csr_harness (
     .csr_rdata        (csr_rdata),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .scan_en          (1'b0),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
     .timebase_valid   (timebase_valid),
@@ -187,8 +188,9 @@ module csr_harness (
 
 `ifdef CORE_CLEAR_WHILE_ALIVE
   // The mutant differs from rssi_csr only in core_ack's clear condition. core_ack reaches
-  // the rest of the design through execute, which only clk_core flops read, and through
-  // u_ack_sync, which samples it at clk_csr edges and is held clear while rst_csr_n is low.
+  // the rest of the design through execute, which only clk_core flops and the latches of
+  // clock gates, open while clk_core is low, read, and through u_ack_sync, which samples it
+  // at clk_csr edges and is held clear while rst_csr_n is low.
   // If execute agrees at every clk_core edge and core_ack at every clk_csr edge out of the
   // port's reset, the mutant's ports equal rssi_csr's. shadow.svh holds the mutant's execute
   // and core_ack flop, taken from the mutated copy of the RTL with both renamed.
