@@ -78,6 +78,13 @@ def main():
         short_edges = int(short.group(1))
     full_pct = float(full[-1])
 
+    # the routes after the repairs: their overflow line replaces the first route's table
+    repaired = re.search(r"by (\d+) tracks?", final[-1])
+    if repaired:
+        overflow = int(repaired.group(1))
+    elif "exceed" in final[-1]:
+        sys.exit(f"check_top_congestion: unparsed final overflow line: {final[-1]}")
+
     cells = defaultdict(lambda: [0, 0, Counter()])
     text = Path(args.report).read_text() if Path(args.report).exists() else ""
     for entry in re.finditer(r"violation type: (\w+) congestion\s+srcs: (.*?)\n\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s+"
