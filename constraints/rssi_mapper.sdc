@@ -37,9 +37,11 @@ set_timing_derate -late -net_delay 1.05
 
 # test controls by mode
 if {$sdc_mode eq "shift"} {
-  # shifting: test mode passes the resets through, and the scan enable selects the chains
+  # shifting: test mode passes the resets through, the tester holds both inactive, and the
+  # scan enable selects the chains
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports {rst_core_n rst_csr_n}]
 } elseif {$sdc_mode eq "func"} {
   # functional: both test controls are held inactive
   set_case_analysis 0 [get_ports test_mode]
@@ -54,12 +56,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # resets are asserted asynchronously and released through their synchronizers, so the
-# raw ports keep a bound of one core period and no removal check. In shift, test mode
-# takes the synchronizers out of the path and the tester moves the resets only at its
-# own rate, so the bound is one shift period.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_csr_n}]
-# removal at the synchronizers is settled by their two stages, not by the port's timing
-set_false_path -hold -from [get_ports {rst_core_n rst_csr_n}]
+# raw ports keep a bound of one core period and no removal check; in shift they are constant
+if {$sdc_mode ne "shift"} {
+  set_max_delay 8.51 -ignore_clock_latency -from [get_ports {rst_core_n rst_csr_n}]
+  # removal at the synchronizers is settled by their two stages, not by the port's timing
+  set_false_path -hold -from [get_ports {rst_core_n rst_csr_n}]
+}
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -358,7 +358,8 @@ Timing exceptions
 The two clocks are asynchronous. The only paths between them are those of
 the register port's handshake, and four statements of the top's constraints
 bound them. Apart from those, the constraints hold no exception but the
-bound on the raw reset ports and the test controls' constants. Neither
+bound on the raw reset ports and the constants of the test controls and,
+in ``shift``, of the resets. Neither
 level has a multicycle path, a minimum delay, a clock group or a disabled
 arc.
 
@@ -405,27 +406,20 @@ arc.
      - the same paths
      - 34, 33
    * - top
-     - ``set_max_delay -ignore_clock_latency -from rst_core_n rst_csr_n``,
-       8.51 ns in ``func`` and 40 ns in ``shift``
-     - both
+     - ``set_max_delay 8.51 -ignore_clock_latency -from rst_core_n
+       rst_csr_n``
+     - ``func``
      - The resets are asserted asynchronously and released through their
        synchronizers, so the raw ports keep only a bound of one core period.
-       In ``shift`` test mode takes the synchronizers out of the path and the
-       tester moves the resets only at its own rate, so the bound is one
-       shift period.
-     - in ``func`` to the asynchronous resets of the four synchronizer
-       flip-flops and to the two test-mode multiplexers' inputs that ``func``
-       leaves unselected. In ``shift`` test mode passes the ports to every
-       register with an asynchronous reset, and to the enables of the clock
-       gates that open while their registers are in reset.
-     - 6, 3,389
+     - to the asynchronous resets of the four synchronizer flip-flops and to
+       the two test-mode multiplexers' inputs that ``func`` leaves unselected
+     - 6, none
    * - top
      - ``set_false_path -hold -from rst_core_n rst_csr_n``
-     - both
-     - Removal at the synchronizers is settled by their two stages. In
-       ``shift`` the tester holds both resets inactive.
+     - ``func``
+     - Removal at the synchronizers is settled by their two stages.
      - the same paths
-     - 6, 3,389
+     - 6, none
    * - top
      - ``set_case_analysis 0`` on ``test_mode`` and on ``scan_en``
      - ``func``
@@ -435,11 +429,14 @@ arc.
        scan flip-flops and the lanes' ``scan_en``.
      - register pins held, 4 by ``test_mode`` and 7,014 by ``scan_en``
    * - top
-     - ``set_case_analysis 1`` on ``test_mode`` and on ``scan_en``
+     - ``set_case_analysis 1`` on ``test_mode``, ``scan_en``, ``rst_core_n``
+       and ``rst_csr_n``
      - ``shift``
-     - shifting, with the resets passed through
-     - the same pins
-     - the same 4 and 7,014 pins
+     - Shifting, with the resets passed through. The tester holds both
+       resets inactive while it shifts, so no register is reset and no clock
+       gate's reset term opens it in this mode.
+     - the same pins, and every register's asynchronous reset
+     - the same 4 and 7,014 pins, and the reset pins
    * - top
      - ``set_case_analysis 0`` on ``test_mode``
      - ``flow`` only

@@ -91,12 +91,6 @@ modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_csr_n"]
-modes = ["shift"]
-reason = "test mode passes the reset ports straight through, and the tester holds them inactive while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request", "u_csr.core_ack", "u_reset_core.sync", "u_reset_csr.sync"]
 reason = "register port handshake: request and acknowledge levels, and each domain's reset state, cross through two-stage synchronizers"
