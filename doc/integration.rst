@@ -254,15 +254,15 @@ the mean clock arrival at that lane's registers. For an output it is the
 part of the period, less the setup uncertainty, that the top needs after
 the last cell inside the lane. The wire across the boundary is counted in
 the top's share, so a figure errs on the safe side by at most that wire's
-delay (0.117 ns or less at the worst pins below, 0.209 ns at most at any
-pin, run release_1_1). The check fails when a budget is broken, when a pin carries
+delay (0.201 ns or less at the worst pins below, 0.247 ns at most at any
+pin, run release_1_2). The check fails when a budget is broken, when a pin carries
 no clocked path and the top does not hold it constant (except ``rst_n`` in
 ``shift``, as above), when a mode, corner or group is missing from its
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-In the release run (run release_1_1), on the layouts of runs lane_d and
-top_16 as sign-off exported them, the check passes: every lane port is
+In the release run (run release_1_2), on the layouts of runs lane_d and
+top_17 as sign-off exported them, the check passes: every lane port is
 within its budget in both modes at both corners, and every path across the
 boundary has positive flat slack. The table gives the worst figures of each
 group in ``func``, each over the four lanes and every bit of the group; the
@@ -281,70 +281,72 @@ held at 0 in ``func`` (at 1 in ``shift``), and ``scan_en`` likewise.
      - worst flat hold slack
    * - ``in_sync``
      - 4.900 ns, minimum 0.000 ns
-     - 4.680 ns (margin +0.220 ns)
-     - ``u_lane3/in_sync``
-     - +1.978 ns
-     - +0.232 ns (fast)
-     - +0.306 ns
+     - 4.721 ns (margin +0.179 ns)
+     - ``u_lane0/in_sync``
+     - +1.888 ns
+     - +0.150 ns (fast)
+     - +0.208 ns
    * - ``in_*``
      - 4.400 ns, minimum -0.300 ns
-     - 3.599 ns (margin +0.801 ns)
-     - ``u_lane1/in_iq[14]``
-     - +1.286 ns
-     - +0.283 ns (fast)
-     - +0.313 ns
+     - 3.726 ns (margin +0.674 ns)
+     - ``u_lane2/in_iq[14]``
+     - +1.125 ns
+     - +0.369 ns (fast)
+     - +0.391 ns
    * - ``coef_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.225 ns (margin +1.275 ns)
+     - 1.840 ns (margin +0.660 ns)
      - ``u_lane2/coef_data[14]``
-     - +3.725 ns
-     - +0.349 ns (fast)
-     - +0.444 ns
+     - +3.222 ns
+     - +0.534 ns (fast)
+     - +0.611 ns
    * - ``cfg_*``
      - 2.500 ns, minimum -0.300 ns
-     - 0.816 ns (margin +1.684 ns)
-     - ``u_lane1/cfg_enable``
-     - +2.270 ns
-     - +0.367 ns (fast)
-     - +0.578 ns
+     - 1.085 ns (margin +1.415 ns)
+     - ``u_lane2/cfg_enable``
+     - +1.920 ns
+     - +0.506 ns (fast)
+     - +0.697 ns
    * - ``rst_n``
      - 5.755 ns, minimum 0.000 ns
-     - 4.943 ns (margin +0.812 ns)
+     - 5.646 ns (margin +0.109 ns)
      - ``u_lane0/rst_n``
-     - +1.261 ns
-     - +0.608 ns (fast)
-     - +0.835 ns
+     - +0.582 ns
+     - +1.226 ns (fast)
+     - +1.438 ns
    * - ``upd_*``
      - 4.255 ns, minimum 0.000 ns
-     - 0.887 ns (margin +3.368 ns)
-     - ``u_lane0/upd_power[3]``
-     - +6.063 ns
-     - +0.114 ns (slow)
-     - +0.225 ns
+     - 1.907 ns (margin +2.348 ns)
+     - ``u_lane3/upd_power[2]``
+     - +5.296 ns
+     - +0.039 ns (fast)
+     - +0.149 ns
    * - ``stat_*``
      - 4.255 ns, minimum 0.000 ns
-     - 2.031 ns (margin +2.224 ns)
-     - ``u_lane1/stat_sync[1]``
-     - +4.143 ns
-     - +0.334 ns (fast)
-     - +0.491 ns
+     - 2.402 ns (margin +1.853 ns)
+     - ``u_lane2/stat_ready``
+     - +3.946 ns
+     - +0.196 ns (fast)
+     - +0.316 ns
    * - ``scan_*``
      - 6.804 ns, minimum 0.000 ns
-     - 5.912 ns (margin +0.892 ns)
-     - ``u_lane3/scan_in[0]``
-     - +1.450 ns
-     - +0.066 ns (fast)
-     - +0.174 ns
+     - 5.961 ns (margin +0.843 ns)
+     - ``u_lane3/scan_in[3]``
+     - +1.104 ns
+     - +0.163 ns (fast)
+     - +0.220 ns
 
 In ``shift`` the figures are the same but for the groups whose budget
 follows the period: the scan pins use 18.508 ns of their 19.4 ns (margin
 +0.892 ns), the pair updates 0.887 ns of 20 ns, and ``rst_n`` carries no
 clocked path, since the synchronizer passes ``rst_core_n`` through.
 
-The least margins are those of ``in_sync`` (+0.220 ns over the 2,156 um from
-the strip's centre to lane 3), the scan inputs' minimum at the fast corner
-(+0.066 ns: the top's route from the west edge to lane 0 is short) and the
-pair updates' minimum at the slow corner (+0.114 ns).
+The least margins are those of the pair updates' minimum at the fast corner
+(+0.039 ns), ``rst_n`` (+0.109 ns) and ``in_sync`` (+0.179 ns over the
+route from the strip's centre). The top's registers arrive 0.28 ns after
+the lanes' own registers in release 1.2 (run top_17), where they arrived
+0.16 ns before in release 1.1; this took the pair updates' minimum from
++0.114 ns to +0.039 ns.
 
 In release 1.0 (run release_1_0) four groups broke their budgets of then:
 ``in_*`` 4.480 ns against 3.8 ns at ``u_lane3/in_sync``, ``coef_*``
@@ -470,14 +472,12 @@ test mode passes each reset port straight to the flip-flop that carries
 that domain's reset state into the other domain, so no register of the
 other clock launches it.
 
-Sign-off counts the same exceptions. For the top it counted 10 exceptions
-and 8,818 excepted endpoints (run release_1_1). The 10 are the six bounds
-and false paths and the four case analyses of ``func`` and ``shift``. The
-8,818 endpoints are the sum of the six over both modes, 1,028 in ``func``
-and 7,790 in ``shift``, and the count above on the database of run top_16
-gives the same figures. Release 1.0 had one reset endpoint more in
-``shift``: the register port's request flag no longer has a reset. The lane's 2 exceptions are
-its two case analyses, which cover no path.
+Sign-off counts the same exceptions. For the top it counted 11 exceptions
+and 2,056 excepted endpoints in release 1.2 (run release_1_2), against 10
+and 8,818 in release 1.1 (run release_1_1), whose counts the table and the
+script above give. In ``shift`` the reset ports are now constant, so the
+reset bound and its false path no longer cover the reset pins there. The
+lane's 2 exceptions are its two case analyses, which cover no path.
 
 No multicycle path and no false path inside one clock exist, so none needs
 a proof or an assertion of its own. The exceptions between the clocks rest

@@ -588,7 +588,7 @@ clears the eight words of the bank before. At most 4W measurements complete
 with one frame, because each needs a window that ends there, so at W = 4 four
 cells on each of the four carriers is the largest drain. The drain test
 measures it on the RTL and on the routed netlists (same figures on both, run
-release_1_1), from the last sample of the frame whose decision issues the
+release_1_2), from the last sample of the frame whose decision issues the
 dones to the last beat taken:
 
 .. list-table::
@@ -1034,8 +1034,8 @@ signals up to TopMetal1 and uses TopMetal2 for supply only. Every memory gets
 Metal5 straps across its Metal4 supply pins. The static IR-drop limit of 3%
 per rail is split as 1.5% inside a lane and 1.5% in the top, since a lane's
 drop adds to the top's drop at its supply pins. The sign-off runs measured
-0.026% inside the lane and 0.129% in the top, 0.155% summed on VDD and
-0.156% on VSS (run release_1_1).
+0.028% inside the lane and 0.079% in the top, 0.099% summed on VDD and
+0.107% on VSS (run release_1_2).
 
 Clocking and timing budgets
 ---------------------------
@@ -1162,8 +1162,8 @@ placement, with scan, clock gates, OCV and uncertainty. Flat timing with
 extracted parasitics across both levels is the final check of these budgets.
 The flat timing of both levels (``make flat-timing``), with each lane's
 netlist and SPEF read into the top's, found no negative slack in either mode
-at the slow or fast corner (run release_1_1). In ``func`` it read +0.176 ns
-setup at the slow corner and +0.056 ns hold at the fast corner. The paths
+at the slow or fast corner (run release_1_2). In ``func`` it read +0.254 ns
+setup at the slow corner and +0.037 ns hold at the fast corner. The paths
 across the lane boundaries all meet with the real clock arrivals of both
 levels, and the top stays within every lane port's budget ("Integration
 notes", section Lane port budgets).

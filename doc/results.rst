@@ -1,8 +1,8 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_1): the lane of
-run lane_d and the top of run top_16, both rebuilt from a clean checkout,
+The figures below come from the release run (run release_1_2): the lane as
+in release 1.1 and the top of run top_17, both rebuilt from a clean checkout,
 with each level's netlist and parasitics as sign-off extracted them.
 
 Flat timing
@@ -23,25 +23,25 @@ the real clock arrivals of both levels.
      - worst hold slack
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.176 ns
-     - +0.227 ns
+     - +0.254 ns
+     - +0.108 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.847 ns
-     - +0.056 ns
+     - +2.795 ns
+     - +0.037 ns
    * - ``shift``
      - slow
-     - +1.494 ns
-     - +0.227 ns
+     - +3.807 ns
+     - +0.108 ns
    * - ``shift``
      - fast
-     - +5.949 ns
-     - +0.056 ns
+     - +6.851 ns
+     - +0.037 ns
 
 Sign-off of the top with the lane as a hardened block read the same
-+0.176 ns setup and +0.056 ns hold in ``func``, and +2.546 ns setup in
-``shift``; the flat ``shift`` figure is lower because it times the lanes'
-scan paths with the lanes' own delays across the boundary.
++0.254 ns setup and +0.037 ns hold in ``func``, and the same +3.807 ns setup
+in ``shift``. In ``shift`` both reset ports are held inactive, and the worst
+``shift`` paths lie inside the top.
 
 Paths across a lane boundary
 ----------------------------
@@ -61,37 +61,37 @@ The worst flat slack of the paths through each group of lane ports, in
      - at pin
      - hold, fast corner
    * - ``in_sync``
-     - +1.978 ns
-     - ``u_lane3/in_sync``
-     - +0.306 ns
+     - +1.888 ns
+     - ``u_lane0/in_sync``
+     - +0.208 ns
    * - ``in_*``
-     - +1.286 ns
-     - ``u_lane1/in_iq[14]``
-     - +0.313 ns
+     - +1.125 ns
+     - ``u_lane2/in_iq[14]``
+     - +0.391 ns
    * - ``coef_*``
-     - +3.725 ns
+     - +3.222 ns
      - ``u_lane2/coef_data[14]``
-     - +0.444 ns
+     - +0.611 ns
    * - ``cfg_*``
-     - +2.270 ns
-     - ``u_lane1/cfg_enable``
-     - +0.578 ns
+     - +1.920 ns
+     - ``u_lane2/cfg_enable``
+     - +0.697 ns
    * - ``rst_n``
-     - +1.261 ns
+     - +0.582 ns
      - ``u_lane0/rst_n``
-     - +0.835 ns
+     - +1.438 ns
    * - ``upd_*``
-     - +6.063 ns
-     - ``u_lane0/upd_power[3]``
-     - +0.225 ns
+     - +5.296 ns
+     - ``u_lane3/upd_power[2]``
+     - +0.149 ns
    * - ``stat_*``
-     - +4.143 ns
-     - ``u_lane1/stat_sync[1]``
-     - +0.491 ns
+     - +3.946 ns
+     - ``u_lane2/stat_ready``
+     - +0.316 ns
    * - ``scan_*``
-     - +1.450 ns
-     - ``u_lane3/scan_in[0]``
-     - +0.174 ns
+     - +1.104 ns
+     - ``u_lane3/scan_in[3]``
+     - +0.220 ns
 
 Every path across a lane boundary meets, with the real delays of both
 levels, and every group stays within the lane's budget.
@@ -141,5 +141,5 @@ Readout drain
 -------------
 
 ``make drain`` measures the readout's drain time on the RTL and on the
-routed netlists, with the same figures on both (run release_1_1). They are given in
+routed netlists, with the same figures on both (run release_1_2). They are given in
 "RSSI/RSRQ interference mapper", section Measurements, readout and clearing.

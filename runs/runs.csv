@@ -55,3 +55,5 @@ rssi_lane,release_1_1,signoff,0.532,0.000,0.043,,0,
 rssi_mapper,release_1_1,signoff,0.176,0.000,0.056,1844,0,
 rssi_mapper,top_17,5_1_grt,0.079,0.000,-0.021,2016,,
 rssi_mapper,top_17,6_final,0.178,0.000,0.044,2016,0,
+rssi_lane,release_1_2,signoff,0.532,0.000,0.043,,0,
+rssi_mapper,release_1_2,signoff,0.254,0.000,0.037,2141,0,

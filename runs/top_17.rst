@@ -1,5 +1,5 @@
 Run top_17: the top with clock gates, from placement to sign-off timing
-=====================================================================
+=======================================================================
 
 Cause
 -----
@@ -35,11 +35,19 @@ Changes
   the first routed layout the ECO moved their neighbours in the lane feed
   regions, and its detailed route ended with 547 violations and 222 shorts
   that stopped extraction (RCX-0577).
-* Constraints: in ``shift`` the raw reset ports are bounded by one shift
-  period (40 ns) instead of one core period. Test mode takes the
-  synchronizers out of the path there, and the gates' reset terms made the
-  reset reach their enables too: recovery failed by 1.283 ns (757 of 3,379
-  endpoints) and the enable of ``u_ctx.u_apply_gate`` by 0.947 ns.
+* Constraints: in ``shift`` both reset ports are held inactive by case
+  analysis, as the tester holds them while it shifts, and the bound of one
+  core period on the raw reset ports applies in ``func`` alone. Test mode
+  takes the synchronizers out of the reset path in ``shift``, and the flow,
+  which times ``func``, never repairs the port's path to the reset pins. The
+  gates' reset terms made that path reach their enables too: recovery failed
+  by 1.283 ns (757 of 3,379 endpoints) and the enable of
+  ``u_ctx.u_apply_gate`` by 0.947 ns. A first fix bounded the ports by one
+  shift period (40 ns) in ``shift``. It met the timing but broke the
+  specification's longest max delay of 8.51 ns, which the sign-off's
+  ``sdc`` check failed in the first release run (run release_1_2); on that
+  layout the port's path to the reset pins measured 10.215 ns against the
+  8.3 ns that the bound leaves.
 * Scan: each end of a top chain is the nearest flop that takes every clock
   edge (``SCAN_ENDS_FREE``). The first flop of chain 17,
   ``u_bank4.rdata_q[2]``, sat behind the bank's read-data gate, whose
@@ -50,8 +58,9 @@ Trials
 ------
 
 Each trial ran placement, clock tree and global route on the same lane
-views. Overflow is in tracks over the router's reserves, and slacks are the
-flow's at the slow corner.
+views. Overflow is in tracks over the router's reserves, that of the first
+global route as the congestion gate read it then, and slacks are the flow's
+at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -81,20 +90,21 @@ flow's at the slow corner.
      - 2,629
      - 1,514
      - +0.449, +0.116
-   * - the same with the reset bound and chain ends above (what ``make``
-       builds)
+   * - the same with the scan chains' ends above (what ``make`` builds,
+       run release_1_2)
      - 168
      - 1,851
-     - 2,016 (0.1%)
+     - 2,016 (0.1%); 2,141 after the repairs
      - +0.079, -0.021
 
 The last two were routed. Detailed routing ended with no violation on both,
 and after the ECO's setup repair the flow's extracted timing read +0.183 and
 +0.178 ns at the slow corner. The sign-off's ``slack``, ``clocks``,
 ``electrical`` and ``power`` checks then ran on each. The first failed the
-shift-mode reset bound and the port skew above. The last passed all four:
-setup +0.254 ns, hold +0.037 ns, port skew 0.312 ns, clock slew 73.9 ps,
-and 14.194 mW for the top's own cells and memories, the lanes aside. Scan
+shift-mode reset bound and the port skew above. The last passed all four,
+with the reset bound of one shift period and again with the resets held
+inactive in ``shift``: setup +0.254 ns, hold +0.037 ns, port skew 0.312 ns,
+clock slew 73.9 ps, and 14.194 mW for the top's own cells and memories, the lanes aside. Scan
 shift through all 21 chains, the four-state, latency, drain and reset
 checks on its netlists, and the equivalence of its placed netlist with the
 RTL passed as well.
@@ -131,7 +141,7 @@ buffer switches only in the cycles in which its gate is open.
 
    * - ``clk_core`` tree
      - release 1.1
-     - release 1.2 (trial with the reset bound and chain ends)
+     - release 1.2 (run release_1_2, the same layout)
    * - clock gates
      - 0
      - 120
