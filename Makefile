@@ -55,7 +55,7 @@ define content_stamp
 endef
 
 # kept, or the next call finds the stamp gone and synthesizes again
-.PRECIOUS: $(STAMPS)/%.sha
+.PRECIOUS: $(STAMPS)/synth-%.sha
 
 $(STAMPS)/synth-%.sha: FORCE
 	$(call content_stamp,$($*_RTL) constraints/$*.sdc tools/synth.tcl)
