@@ -2,7 +2,7 @@
 include tools/sim.mk
 
 .PHONY: checks scan scan-lane scan-top xcheck xcheck-rtl xcheck-synth xcheck-layout latency latency-rtl latency-netlist
-.PHONY: equivalence flat-timing boundary ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist
+.PHONY: equivalence flat-timing boundary ir-sum drain drain-rtl drain-netlist resets resets-rtl resets-netlist accum
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_TIMEOUT := 1800
@@ -15,7 +15,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
 checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown \
-  survivor-cases
+  survivor-cases accum
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -161,6 +161,20 @@ $(CONTROL_RUNS): control-%:
 	  $(CELL_MODELS) $(MEMORY_MODELS) $(CONTROL_FILES) $(call sim_top,control_tb) > $(CONTROL_DIR)/$*.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/sim_log.py --log $(CONTROL_DIR)/$*.log --status $$status --pass-line "BENCH PASS" \
 	  --allow "$(SIM_START_NOTE)" --allow "done \d+: cell \d+ discard [01]( |$$)"
+
+# the accumulate path unit bench at five seeds, each seed in its own folder
+ACCUM_DIR := $(CHECKS_DIR)/accum
+ACCUM_SEEDS ?= 1 2 3 4 5
+ACCUM_RUNS = $(addprefix accum-seed,$(ACCUM_SEEDS))
+
+.PHONY: $(ACCUM_RUNS)
+accum: $(ACCUM_RUNS)
+
+$(ACCUM_RUNS): accum-seed%:
+	@mkdir -p $(ACCUM_DIR)/seed_$*
+	SEED=$* BUILD_DIR=$(abspath $(ACCUM_DIR)/seed_$*) timeout $(CHECKS_TIMEOUT) sh tests/accum/run.sh \
+	  > $(ACCUM_DIR)/seed_$*/run.log 2>&1 || { tail -20 $(ACCUM_DIR)/seed_$*/run.log; echo "accum: seed $* failed"; exit 1; }
+	@grep -h "^accum: \|passed, .* failed$$" $(ACCUM_DIR)/seed_$*/run.log | sed 's/^/seed $*: /'
 
 # the top's testbench on the cases in tests/survivors; SURVIVOR_RTL is a folder in place of rtl/
 SURVIVOR_RTL ?=

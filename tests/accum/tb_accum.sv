@@ -593,13 +593,19 @@ module tb_accum #(
     end
     edge_count = 0;
     ready_mode = 0;
-    rst_n = 1'b0;
     upd_valid = '0;
     upd_pair = '0;
     upd_power = '0;
     tag_ready = 1'b0;
     tag_valid = '0;
     tag_cell = '0;
+
+    // power-on reset
+    // a reset that is low from time zero has no falling edge, so registers with an
+    // asynchronous reset would keep their random start value up to the first clock edge
+    rst_n = 1'b1;
+    #1;
+    rst_n = 1'b0;
     step(3);
     rst_n = 1'b1;
 
