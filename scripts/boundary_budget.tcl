@@ -1,5 +1,5 @@
 # inputs from the environment, as for the flat timing
-foreach name {FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_TOP_SPEF FLAT_SDC FLAT_CORNER SDC_MODE BOUNDARY_LANE_SDC BOUNDARY_LANES} {
+foreach name {FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_TOP_SPEF FLAT_SDC FLAT_CORNER SDC_MODE BOUNDARY_LANE_SDC BOUNDARY_LANES BOUNDARY_WORST_PATH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "BOUNDARY ERROR: $name is not set"
     exit 1
@@ -11,6 +11,16 @@ if {![info exists ::env(FLAT_BLOCK_SPEFS)] || [llength $::env(FLAT_BLOCK_SPEFS)]
 }
 set mode $::env(SDC_MODE)
 set corner $::env(FLAT_CORNER)
+
+# the worst path across the boundary, setup at the slow corner and hold at the fast
+switch -glob $corner {
+  slow_* { set worst_side max }
+  fast_* { set worst_side min }
+  default {
+    puts "BOUNDARY ERROR: $corner is neither a slow nor a fast corner, so no worst path is chosen"
+    exit 1
+  }
+}
 
 set missing {}
 foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC) $::env(BOUNDARY_LANE_SDC)] {
@@ -303,4 +313,34 @@ foreach lane $::env(BOUNDARY_LANES) {
     }
   }
 }
+
+# worst path through any lane pin
+set lane_pins {}
+foreach lane $::env(BOUNDARY_LANES) {
+  foreach pin [get_pins $lane/*] {
+    if {[lindex [split [get_full_name $pin] /] end] ne $clock_port} {
+      lappend lane_pins $pin
+    }
+  }
+}
+set worst_ends [find_timing_paths -through $lane_pins -path_delay $worst_side -group_path_count 1 -sort_by_slack]
+if {![llength $worst_ends]} {
+  puts "BOUNDARY ERROR: $mode $corner: no $worst_side path through a lane pin"
+  exit 1
+}
+
+# This is what report_checks does, for the first path end alone. The lane
+# ports show as hierarchical pins and the wires as input pins.
+set report_options {-format full_clock_expanded -fields {slew cap fanout input_pin hierarchical_pins}}
+sta::parse_report_path_options boundary report_options full 1
+if {[catch {
+  sta::redirect_file_begin $::env(BOUNDARY_WORST_PATH)
+  sta::report_path_ends [lrange $worst_ends 0 0]
+  sta::redirect_file_end
+} error]} {
+  puts "BOUNDARY ERROR: writing $::env(BOUNDARY_WORST_PATH): $error"
+  exit 1
+}
+puts [format "BOUNDARY WORST %s %s %s slack %.3f %s" $mode $corner $worst_side \
+  [ns [[lindex $worst_ends 0] slack]] $::env(BOUNDARY_WORST_PATH)]
 puts "BOUNDARY END $mode $corner lanes [llength $::env(BOUNDARY_LANES)] checks $checked"

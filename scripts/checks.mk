@@ -227,13 +227,14 @@ BOUNDARY_LANE_SDC ?= constraints/rssi_lane.sdc
 
 boundary:
 	@mkdir -p $(CHECKS_DIR)/boundary
-	rm -f $(CHECKS_DIR)/boundary/*.log
+	rm -f $(CHECKS_DIR)/boundary/*.log $(CHECKS_DIR)/boundary/*_worst_path.rpt
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  SDC_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_TOP=rssi_mapper FLAT_SDC=constraints/rssi_mapper.sdc \
 	  FLAT_LIBS="$(call flat_libs,$(corner))" FLAT_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" \
 	  FLAT_TOP_SPEF=$(call FLAT_TOP_SPEF,$(corner)) \
 	  FLAT_BLOCK_SPEFS="$(foreach lane,$(FLAT_LANES),$(lane) $(call FLAT_LANE_SPEF,$(corner)))" \
 	  BOUNDARY_LANE_SDC=$(BOUNDARY_LANE_SDC) BOUNDARY_LANES="$(FLAT_LANES)" \
+	  BOUNDARY_WORST_PATH=$(CHECKS_DIR)/boundary/$(mode)_$(corner)_worst_path.rpt \
 	  timeout $(CHECKS_TIMEOUT) $(FLAT_STA) scripts/boundary_budget.tcl > $(CHECKS_DIR)/boundary/$(mode)_$(corner).log 2>&1;)) true
 	$(PYTHON) scripts/boundary_budget.py --groups '$(BOUNDARY_GROUPS)' --untimed '$(BOUNDARY_UNTIMED)' \
 	  --out $(CHECKS_DIR)/boundary/summary.tsv \
