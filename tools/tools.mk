@@ -2,6 +2,9 @@ SYNTH_EXE := gatesyn
 PNR_EXE := $(shell command -v laypnr)
 EQUIV_EXE := eqcheck
 
+# the router keeps the clock trunk's nets on the layers that this hook names
+export CLOCK_TRUNK_HOOK := $(CURDIR)/tools/clock_trunk_layers.tcl
+
 .SECONDEXPANSION:
 
 # synthesis of one level, slow corner, with its hardened levels as black boxes
