@@ -18,7 +18,7 @@ proc count_branch { net depth gated } {
       dict incr tree gates
       dict incr tree ${kind}_gate_pins
       count_branch [[$inst findITerm GCLK] getNet] [expr { $depth + 1 }] 1
-    } elseif { [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master] } {
+    } elseif { [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master] } {
       dict incr tree ${kind}_buffers
       dict incr tree cell_$master
       set out [expr { [$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y] }]

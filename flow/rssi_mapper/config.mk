@@ -15,7 +15,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LANE_VIEWS ?= $(PROJECT_DIR)/build/rssi_lane/views
 LANE_LEF ?= $(LANE_VIEWS)/rssi_lane.lef
-LANE_SLOW_LIB ?= $(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib
+export LANE_SLOW_LIB ?= $(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib
 LANE_FAST_LIB ?= $(LANE_VIEWS)/rssi_lane_fast_1p32V_m40C.lib
 LANE_TYP_LIB ?= $(LANE_VIEWS)/rssi_lane_typ_1p20V_25C.lib
 LANE_GDS ?= $(PROJECT_DIR)/build/rssi_lane/6_final.gds
@@ -64,11 +64,37 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_padding.tcl
 export GATE_PAD_DEPTH = 6
 export GATE_PAD_SITES = 2
 
-# clock tree: the lanes' clock pins are balanced against the insertion delay in
-# their views, the SDC is read again once the tree is built, and each memory's
-# clock pin is set about 0.4 ns ahead of the registers before timing repair
+# clock: an H-tree trunk along the crossbar channel and every level below its
+# taps built by flow/rssi_mapper/clock_trunk.tcl, then balanced after the
+# tree and again after global routing; the tree builder builds clk_csr alone
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CLOCK_BRANCHES = designed
+export CLOCK_RECEIVE_TAPS = 0
+
+# groups of registers behind one gate or gate copy, its leaves, the taps' branches
+export CLOCK_GROUP_MAX = 64
+export CLOCK_GROUP_SPAN = 1200
+export CLOCK_LEAF_SPAN = 250
+export CLOCK_TAP_SPAN = 600
+export CLOCK_SPAN_ACROSS = 2
+export CLOCK_TAP_CELL = sg13g2_buf_8
+export CLOCK_BRANCH_CELL = sg13g2_buf_8
+export CLOCK_FREE_CELL = sg13g2_buf_2
+export CLOCK_LEAF_CELL = sg13g2_buf_4
+export CLOCK_WIDE_SPAN = 120
+export CLOCK_WIDE_CELL = sg13g2_buf_8
+
+# balance at the slow corner
+export CLOCK_BALANCE_TOLERANCE = 0.03
+export CLOCK_BALANCE_MAX = 6
+export CLOCK_BALANCE_CELL = sg13g2_buf_4
+export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd2_1 0.26 sg13g2_dlygate4sd1_1 0.18
+export CLOCK_BALANCE_DELAY_MARGIN = 0.1
+export CLOCK_LEAF_SLEW = 0.15
+
+# the SDC is read again once the tree is built, and each memory's clock pin is
+# set about 0.4 ns ahead of the registers before timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export MEMORY_CLOCK_LEAD = 0.4

@@ -6,6 +6,9 @@ source $::env(TOP_FLOW_DIR)/../common/extraction.tcl
 kit_cut_resistances
 estimate_parasitics -placement
 
+set ::env(CLOCK_BALANCE_STAGE) placement
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+
 proc ::slow_arrival { pin } {
   with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
   if { ![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late] } {
@@ -78,7 +81,7 @@ proc ::lead_memory { block iterm target } {
 }
 
 set block [ord::get_db_block]
-set mean [mean_clock_arrival clk_core slow]
+set mean $::clock_register_mean
 set target [expr { $mean - $::env(MEMORY_CLOCK_LEAD) }]
 set memories {}
 foreach inst [$block getInsts] {

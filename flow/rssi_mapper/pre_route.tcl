@@ -10,3 +10,8 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 
 source $::env(TOP_FLOW_DIR)/lane_antenna.tcl
+
+# the repair after global routing keeps a tenth of each slew limit in hand:
+# long nets of weak cells that meet the limit on the global route's wires can
+# miss it by a few picoseconds once extracted
+set ::env(SLEW_MARGIN) 10

@@ -115,12 +115,22 @@ gds-top:
 routed-image-top:
 	$(MAKE) image-top IMAGE_STAGE=6_final IMAGE_ROUTED=1 IMAGE_OUT=doc/images/rssi_mapper.png
 
-# the clock tree of a saved stage by branch: gates, buffers free and gated, sinks, depth
+# the clock tree of a saved stage: buffers, gates and sinks by branch; the
+# distribution of clk_core (levels, arrivals at the slow corner, the lanes'
+# registers, slew) on the stage's wires, extracted once routed; and the routed
+# wire of clk_core's nets by layer from the stage's DEF
 TREE_STAGE ?= 6_final
+TREE_PARASITICS = $(if $(filter 5_route 6_final,$(TREE_STAGE)),extracted,placement)
 clock-tree-top:
 	STAGE_ODB=$(TOP_RESULTS)/$(TREE_STAGE).odb CLOCK_PORTS="clk_core clk_csr" \
 	  $(call run_script,flow/common/clock_tree.tcl) > $(TOP_BUILD)/clock_tree_$(TREE_STAGE).log 2>&1
 	grep "^clock tree" $(TOP_BUILD)/clock_tree_$(TREE_STAGE).log
+	PROJECT_DIR=$(PROJECT_DIR) LANE_LIB=$(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib \
+	  PARASITICS=$(TREE_PARASITICS) PARASITICS_DIR=$(TOP_BUILD)/parasitics/clock_$(TREE_STAGE) \
+	  CLOCK_NETS=$(TOP_BUILD)/clock_nets_$(TREE_STAGE).txt CLOCK_ARRIVALS=$(TOP_BUILD)/clock_arrivals_$(TREE_STAGE).txt \
+	  $(call top_on_stage,flow/rssi_mapper/clock_report.tcl,$(TREE_STAGE)) > $(TOP_BUILD)/clock_report_$(TREE_STAGE).log 2>&1
+	grep "^clock report" $(TOP_BUILD)/clock_report_$(TREE_STAGE).log
+	$(PYTHON) scripts/clock_wire.py --def $(TOP_BUILD)/$(TREE_STAGE).def --nets $(TOP_BUILD)/clock_nets_$(TREE_STAGE).txt
 
 CHECK_STAGE ?= 3_place
 checks-top:
