@@ -6,13 +6,17 @@ include = ["signoff/rssi_mapper.limits.toml", "signoff/rssi_mapper.common.toml"]
 [decks]
 extra_rules = false
 
-# workload power of release 1.2: the mapper 20% below release 1.1's 112.5 mW,
-# and the top's own clock tree and flip-flops at most half of its 49.2 mW
+# workload power of release 1.3: no more than release 1.2's figures, with the
+# top's own clock tree at most its 4.508 mW of release 1.2
 [[goal]]
 figure = "power_mw"
-max = 90.0
+max = 72.8
 
 [[goal]]
 figure = "clock_register_power_mw"
 value = "clock_power_mw + sequential_power_mw"
-max = 24.6
+max = 9.61
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.508
