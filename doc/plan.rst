@@ -1040,17 +1040,109 @@ drop adds to the top's drop at its supply pins. The sign-off runs measured
 Clocking and timing budgets
 ---------------------------
 
-``clk_core`` enters at the north midpoint. The top's tree drives the top's
-registers, its ten memories and the four lanes' clock pins on their north
-edges. Each lane's internal tree is built with the lane, and the top's tree
-is balanced against the lane's insertion delay, so that the registers on
-either side of a lane boundary (E0 and E1, the broadcast stage and the lane's
-coefficient register) see the same clock. ``clk_csr`` enters on the east edge
-and clocks only the flip-flops of the register port. The lane's insertion
-delay at the slow corner is 1.75 ns with 0.15 ns of skew (run lane_c). In
-run top_8 the lanes' clock pins arrive 1.11 to 1.23 ns after the top's
-source, balanced against the lane's view, so the lanes' registers see the
-clock between 0.43 ns before and 0.12 ns after the top's registers.
+``clk_core`` enters at the north midpoint. The top's distribution drives the
+top's registers, its ten memories, its clock gates and the four lanes' clock
+pins on their north edges. Each lane's internal tree is built with the lane,
+and the top is balanced against the lane's insertion delay, so that the
+registers on either side of a lane boundary (E0 and E1, the broadcast stage
+and the lane's coefficient register) see the same clock. ``clk_csr`` enters
+on the east edge and clocks only the flip-flops of the register port, through
+a tree of the tree builder. The lane's insertion delay at the slow corner is
+1.46 ns from its clock pin to the mean of its registers, and its view gives
+1.50 to 1.52 ns to its latest register at the slews that the top drives.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The distribution follows the floorplan. Most of the top's registers lie in
+the crossbar channel between the two bank rows, and the lanes stand
+symmetric about the strip's centre, so ``clk_core`` runs as an H-tree along
+the middle of the crossbar channel (1,167.9 um, halfway between the bank
+rows), centred on the four lane clock pins. Positions along the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nodes (um)
+     - wire to each child
+   * - root
+     - 2,844.5, under the port
+     - 424 um down to level 0
+   * - 0
+     - 2,963.3
+     - 1,370.9 um to level 1 and to the lane drivers
+   * - 1
+     - 1,592.4 and 4,334.2, the middle of each lane pair
+     - 742.8 um
+   * - lane drivers
+     - beside level 1
+     - 742.8 um along the strip and 328 um down to each lane's pin
+   * - 2
+     - 849.6, 2,335.2, 3,591.4 and 5,077.0, over the lanes' clock pins
+     - 371.4 um
+   * - 3 (taps)
+     - 478.2, 1,221.0, 1,963.8, 2,706.6, 3,220.0, 3,962.8, 4,705.6 and
+       5,448.4
+     - the tap's column of the strip, about 740 um wide
+
+The 22 trunk cells are ``sg13g2_buf_16`` at fixed places. The trunk's nets
+carry a rule of twice the width and spacing, and the router keeps them on
+Metal5 along the strip and TopMetal1 across it. The lanes' pins hang one
+level above the taps, which gives them part of the lead that their own
+insertion delay takes. The middle lanes' pins, and the receive channel under
+the south bank row, are reached only through the 40 um corridors beside the
+coefficient store, so routes that cross the bank row detour by 400 to 800
+um.
+
+Below each tap every register lies at the same depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - drives
+   * - tap branch
+     - ``sg13g2_buf_8``
+     - up to eight gates, groups or memories within 600 um
+   * - gate
+     - ``sg13g2_slgcp_1``, or ``sg13g2_buf_2`` for ungated registers
+     - its branch buffer
+   * - gate branch
+     - ``sg13g2_buf_8``
+     - up to eight leaves
+   * - leaf
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8`` over 120 um
+     - up to eight registers within 250 um
+
+The gate cell has one size and drives 4.6 ns/pF, so it drives only its
+branch buffer. A gate's registers are split into groups that fill at most
+eight leaves and span at most 1,200 um, distance across the strip counted
+twice, and no group spans the south bank row. Every further group gets a
+copy of the gate with the same enable and test enable. The ungated registers
+form groups in the same way. A tap takes at most 64 sinks; a full tap hands
+the sinks nearest a neighbour to it. The memories hang on the tap branches,
+two cells above the registers, which is about the lead of 0.4 ns that
+memory timing asks for (section Memory timing).
+
+The lanes' registers lie 1.5 ns behind their pins, and the top's registers
+about 1.0 ns behind the level 2 nodes, so each tap gets about 0.5 ns of
+delay in front of it, a ``sg13g2_dlygate4sd*`` cell and buffers. The taps,
+the branches and the lanes are balanced to a common target at the slow
+corner twice, on the placement's wires after the tree is built and on the
+global route's wires: an early branch gets a weaker buffer or a delay cell
+in front, a late one stronger leaves, and an early tap or lane more delay.
+Hold is repaired after the second balance.
+
+Expected at the slow corner: about 1,650 buffers (22 trunk, 60 tap branch,
+22 group, 310 gate branch, 1,160 leaf and about 60 for balance), 11 to 13
+levels from the port to a register, and the top's registers at the lanes'
+mean. A balanced tree with the library's fanout limit of eight needs at
+least 1,027 buffers over the 120 gates of the netlist alone; one more level
+of buffers after each gate and a set of partial leaves for each gate copy
+come on top, so the distribution needs more than one buffer for every seven
+sinks. The measured figures are in run top_18 and run release_1_3.
 
 Memory timing
 ~~~~~~~~~~~~~
