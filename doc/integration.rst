@@ -254,15 +254,14 @@ the mean clock arrival at that lane's registers. For an output it is the
 part of the period, less the setup uncertainty, that the top needs after
 the last cell inside the lane. The wire across the boundary is counted in
 the top's share, so a figure errs on the safe side by at most that wire's
-delay (0.201 ns or less at the worst pins below, 0.247 ns at most at any
-pin, run release_1_2). The check fails when a budget is broken, when a pin carries
+delay (0.113 ns or less at the worst pins below, run release_1_3). The check fails when a budget is broken, when a pin carries
 no clocked path and the top does not hold it constant (except ``rst_n`` in
 ``shift``, as above), when a mode, corner or group is missing from its
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-In the release run (run release_1_2), on the layouts of runs lane_d and
-top_17 as sign-off exported them, the check passes: every lane port is
+In the release run (run release_1_3), on the layouts of runs lane_d and
+top_18 as sign-off exported them, the check passes: every lane port is
 within its budget in both modes at both corners, and every path across the
 boundary has positive flat slack. The table gives the worst figures of each
 group in ``func``, each over the four lanes and every bit of the group; the
@@ -281,72 +280,73 @@ held at 0 in ``func`` (at 1 in ``shift``), and ``scan_en`` likewise.
      - worst flat hold slack
    * - ``in_sync``
      - 4.900 ns, minimum 0.000 ns
-     - 4.721 ns (margin +0.179 ns)
-     - ``u_lane0/in_sync``
-     - +1.888 ns
-     - +0.150 ns (fast)
-     - +0.208 ns
+     - 4.836 ns (margin +0.064 ns)
+     - ``u_lane3/in_sync``
+     - +1.833 ns
+     - +0.245 ns (fast)
+     - +0.311 ns
    * - ``in_*``
      - 4.400 ns, minimum -0.300 ns
-     - 3.726 ns (margin +0.674 ns)
+     - 3.711 ns (margin +0.689 ns)
      - ``u_lane2/in_iq[14]``
-     - +1.125 ns
-     - +0.369 ns (fast)
-     - +0.391 ns
+     - +1.180 ns
+     - +0.356 ns (fast)
+     - +0.385 ns
    * - ``coef_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.840 ns (margin +0.660 ns)
-     - ``u_lane2/coef_data[14]``
-     - +3.222 ns
-     - +0.534 ns (fast)
-     - +0.611 ns
+     - 2.166 ns (margin +0.334 ns)
+     - ``u_lane2/coef_data[4]``
+     - +3.245 ns
+     - +0.588 ns (fast)
+     - +0.641 ns
    * - ``cfg_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.085 ns (margin +1.415 ns)
+     - 1.394 ns (margin +1.106 ns)
      - ``u_lane2/cfg_enable``
-     - +1.920 ns
-     - +0.506 ns (fast)
-     - +0.697 ns
+     - +1.595 ns
+     - +0.599 ns (fast)
+     - +0.777 ns
    * - ``rst_n``
      - 5.755 ns, minimum 0.000 ns
-     - 5.646 ns (margin +0.109 ns)
-     - ``u_lane0/rst_n``
-     - +0.582 ns
-     - +1.226 ns (fast)
-     - +1.438 ns
+     - 5.607 ns (margin +0.148 ns)
+     - ``u_lane3/rst_n``
+     - +0.630 ns
+     - +1.184 ns (fast)
+     - +1.383 ns
    * - ``upd_*``
      - 4.255 ns, minimum 0.000 ns
-     - 1.907 ns (margin +2.348 ns)
-     - ``u_lane3/upd_power[2]``
-     - +5.296 ns
-     - +0.039 ns (fast)
-     - +0.149 ns
+     - 0.878 ns (margin +3.377 ns)
+     - ``u_lane2/upd_power[20]``
+     - +6.003 ns
+     - +0.054 ns (fast)
+     - +0.185 ns
    * - ``stat_*``
      - 4.255 ns, minimum 0.000 ns
-     - 2.402 ns (margin +1.853 ns)
-     - ``u_lane2/stat_ready``
-     - +3.946 ns
-     - +0.196 ns (fast)
-     - +0.316 ns
+     - 1.958 ns (margin +2.297 ns)
+     - ``u_lane1/stat_ready``
+     - +4.489 ns
+     - +0.059 ns (fast)
+     - +0.211 ns
    * - ``scan_*``
      - 6.804 ns, minimum 0.000 ns
-     - 5.961 ns (margin +0.843 ns)
-     - ``u_lane3/scan_in[3]``
-     - +1.104 ns
-     - +0.163 ns (fast)
-     - +0.220 ns
+     - 6.026 ns (margin +0.778 ns)
+     - ``u_lane3/scan_out[0]``
+     - +1.205 ns
+     - +0.176 ns (fast)
+     - +0.245 ns
 
 In ``shift`` the figures are the same but for the groups whose budget
-follows the period: the scan pins use 18.508 ns of their 19.4 ns (margin
-+0.892 ns), the pair updates 0.887 ns of 20 ns, and ``rst_n`` carries no
+follows the period: the scan pins use 18.622 ns of their 19.4 ns (margin
++0.778 ns), the pair updates 0.878 ns of 20 ns, and ``rst_n`` carries no
 clocked path, since the synchronizer passes ``rst_core_n`` through.
 
 The least margins are those of the pair updates' minimum at the fast corner
-(+0.039 ns), ``rst_n`` (+0.109 ns) and ``in_sync`` (+0.179 ns over the
-route from the strip's centre). The top's registers arrive 0.28 ns after
-the lanes' own registers in release 1.2 (run top_17), where they arrived
-0.16 ns before in release 1.1; this took the pair updates' minimum from
-+0.114 ns to +0.039 ns.
+(+0.054 ns), the status outputs' minimum (+0.059 ns) and ``in_sync``
+(+0.064 ns over the route from the strip's centre). The top's registers
+arrive 0.44 ns after the lanes' own registers at the slow corner in
+release 1.3 (run top_18), where they arrived 0.16 ns before in release 1.1;
+release 1.1 left the pair updates' minimum +0.114 ns, release 1.2 +0.039
+ns.
 
 In release 1.0 (run release_1_0) four groups broke their budgets of then:
 ``in_*`` 4.480 ns against 3.8 ns at ``u_lane3/in_sync``, ``coef_*``

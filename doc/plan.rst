@@ -1142,7 +1142,14 @@ mean. A balanced tree with the library's fanout limit of eight needs at
 least 1,027 buffers over the 120 gates of the netlist alone; one more level
 of buffers after each gate and a set of partial leaves for each gate copy
 come on top, so the distribution needs more than one buffer for every seven
-sinks. The measured figures are in run top_18 and run release_1_3.
+sinks. Measured in the release run (run release_1_3): 1,695 buffers (18
+trunk, 262 ungated, 1,415 behind gates) and 289 gates and copies, 10 to 14
+levels, 248.0 mm of routed wire, 0.357 ns of skew over the top's registers
+and a latency of 2.689 ns by the sign-off, the top's registers 0.44 ns
+after the lanes' registers, and 5.715 mW of clock tree power on the
+workload. The receive channel's clock cells do not fit in the channel, and
+detailed routing adds about 0.2 ns to the top's tree that neither balance
+sees (run top_18).
 
 Memory timing
 ~~~~~~~~~~~~~

@@ -1,9 +1,10 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_2): the lane as
-in release 1.1 and the top of run top_17, both rebuilt from a clean checkout,
-with each level's netlist and parasitics as sign-off extracted them.
+The figures below come from the release run (run release_1_3): the lane as
+in release 1.1 and the top with the clock distribution of run top_18, both
+rebuilt from a clean checkout, with each level's netlist and parasitics as
+sign-off extracted them.
 
 Flat timing
 -----------
@@ -23,24 +24,23 @@ the real clock arrivals of both levels.
      - worst hold slack
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.254 ns
-     - +0.108 ns
+     - +0.152 ns
+     - +0.175 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.795 ns
-     - +0.037 ns
+     - +2.892 ns
+     - +0.030 ns
    * - ``shift``
      - slow
-     - +3.807 ns
-     - +0.108 ns
+     - +3.820 ns
+     - +0.175 ns
    * - ``shift``
      - fast
-     - +6.851 ns
-     - +0.037 ns
+     - +6.847 ns
+     - +0.030 ns
 
 Sign-off of the top with the lane as a hardened block read the same
-+0.254 ns setup and +0.037 ns hold in ``func``, and the same +3.807 ns setup
-in ``shift``. In ``shift`` both reset ports are held inactive, and the worst
++0.152 ns setup and +0.030 ns hold in ``func``. In ``shift`` both reset ports are held inactive, and the worst
 ``shift`` paths lie inside the top.
 
 Paths across a lane boundary
@@ -61,37 +61,37 @@ The worst flat slack of the paths through each group of lane ports, in
      - at pin
      - hold, fast corner
    * - ``in_sync``
-     - +1.888 ns
-     - ``u_lane0/in_sync``
-     - +0.208 ns
+     - +1.833 ns
+     - ``u_lane3/in_sync``
+     - +0.311 ns
    * - ``in_*``
-     - +1.125 ns
+     - +1.180 ns
      - ``u_lane2/in_iq[14]``
-     - +0.391 ns
+     - +0.385 ns
    * - ``coef_*``
-     - +3.222 ns
-     - ``u_lane2/coef_data[14]``
-     - +0.611 ns
+     - +3.245 ns
+     - ``u_lane2/coef_data[4]``
+     - +0.641 ns
    * - ``cfg_*``
-     - +1.920 ns
+     - +1.595 ns
      - ``u_lane2/cfg_enable``
-     - +0.697 ns
+     - +0.777 ns
    * - ``rst_n``
-     - +0.582 ns
-     - ``u_lane0/rst_n``
-     - +1.438 ns
+     - +0.630 ns
+     - ``u_lane3/rst_n``
+     - +1.383 ns
    * - ``upd_*``
-     - +5.296 ns
-     - ``u_lane3/upd_power[2]``
-     - +0.149 ns
+     - +6.003 ns
+     - ``u_lane2/upd_power[20]``
+     - +0.185 ns
    * - ``stat_*``
-     - +3.946 ns
-     - ``u_lane2/stat_ready``
-     - +0.316 ns
+     - +4.489 ns
+     - ``u_lane1/stat_ready``
+     - +0.211 ns
    * - ``scan_*``
-     - +1.104 ns
-     - ``u_lane3/scan_in[3]``
-     - +0.220 ns
+     - +1.205 ns
+     - ``u_lane3/scan_out[0]``
+     - +0.245 ns
 
 Every path across a lane boundary meets, with the real delays of both
 levels, and every group stays within the lane's budget.
@@ -141,5 +141,5 @@ Readout drain
 -------------
 
 ``make drain`` measures the readout's drain time on the RTL and on the
-routed netlists, with the same figures on both (run release_1_2). They are given in
+routed netlists, with the same figures on both (run release_1_3). They are given in
 "RSSI/RSRQ interference mapper", section Measurements, readout and clearing.
