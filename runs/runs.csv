@@ -57,3 +57,7 @@ rssi_mapper,top_17,5_1_grt,0.079,0.000,-0.021,2016,,
 rssi_mapper,top_17,6_final,0.178,0.000,0.044,2016,0,
 rssi_lane,release_1_2,signoff,0.532,0.000,0.043,,0,
 rssi_mapper,release_1_2,signoff,0.254,0.000,0.037,2141,0,
+rssi_mapper,top_18,5_1_grt,0.152,0.000,0.128,1263,,
+rssi_mapper,top_18,6_final,0.099,0.000,0.026,1263,0,
+rssi_lane,release_1_3,signoff,0.532,0.000,0.043,,0,
+rssi_mapper,release_1_3,signoff,0.152,0.000,0.030,1263,0,
