@@ -64,8 +64,15 @@ LEVEL_FLOW_FILES = $(wildcard flow/common/* flow/$(1)/*) constraints/$(1).sdc
 $(STAMPS)/layout-rssi_lane.sha: $(BUILD)/synth/rssi_lane/synth.v FORCE
 	$(call content_stamp,$< flow/floorplan.py $(call LEVEL_FLOW_FILES,rssi_lane))
 
-$(STAMPS)/layout-rssi_mapper.sha: $(BUILD)/synth/rssi_mapper/synth.v $(BUILD)/rssi_lane/6_final.gds FORCE
-	$(call content_stamp,$< $(BUILD)/rssi_lane/6_final.def $(LANE_VIEWS)/rssi_lane.lef flow/floorplan_top.py $(call LEVEL_FLOW_FILES,rssi_mapper))
+# the construction of the top's clk_core: tree (release 1.2's, the default) or
+# designed (flow/rssi_mapper/config.mk); a change of it builds the top again
+export CLOCK_DISTRIBUTION ?= tree
+$(STAMPS)/clock-distribution.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CLOCK_DISTRIBUTION) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(STAMPS)/layout-rssi_mapper.sha: $(BUILD)/synth/rssi_mapper/synth.v $(BUILD)/rssi_lane/6_final.gds $(STAMPS)/clock-distribution.txt FORCE
+	$(call content_stamp,$< $(BUILD)/rssi_lane/6_final.def $(LANE_VIEWS)/rssi_lane.lef $(STAMPS)/clock-distribution.txt flow/floorplan_top.py $(call LEVEL_FLOW_FILES,rssi_mapper))
 
 include tools/tools.mk
 

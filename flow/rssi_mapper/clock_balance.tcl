@@ -3,13 +3,17 @@
 # early branches get weaker buffers or a buffer in front, late ones stronger
 # leaves, and early taps and lanes buffers in front of them. On the wires of
 # global routing (global_routing), which detour round the bank rows, the taps
-# and lanes are balanced again, and late branches get stronger cells.
+# and lanes are balanced again, and late branches get stronger cells. On the
+# extracted wires of the routed top (routed) each tap's delay cells are sized
+# until its registers meet the lanes' registers, and nothing else changes.
 set block [ord::get_db_block]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-set ::clock_balance_insert 1
+set routed [expr { $::env(CLOCK_BALANCE_STAGE) eq "routed" }]
+set ::clock_balance_insert [expr { !$routed }]
 
 proc ::late_rise { pin } {
-  with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+  set scene [expr { $::env(CLOCK_BALANCE_STAGE) eq "routed" ? {} : {-scene slow} }]
+  with_output_to_variable text { report_arrival {*}$scene -digits 6 $pin }
   if { ![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late] } {
     error "clock balance: no rising clock arrival at [get_full_name $pin]"
   }
@@ -135,106 +139,108 @@ proc ::leaf_slew { inst } {
   }
   return $worst
 }
-set stronger_leaves 0
-foreach inst [$block getInsts] {
-  if { ![string match *_leaf*_buffer [$inst getName]] } {
-    continue
-  }
-  foreach size {sg13g2_buf_8 sg13g2_buf_16} {
-    if { [::leaf_slew $inst] <= $::env(CLOCK_LEAF_SLEW) } {
-      break
-    }
-    set now [lsearch {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [[$inst getMaster] getName]]
-    if { $now >= [lsearch {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $size] } {
+if { !$routed } {
+  set stronger_leaves 0
+  foreach inst [$block getInsts] {
+    if { ![string match *_leaf*_buffer [$inst getName]] } {
       continue
     }
-    ::resize $inst $size
-    incr stronger_leaves
-  }
-}
-puts "clock balance: $stronger_leaves leaves made stronger for their edges"
-
-# Each branch under a gate, or under a group of ungated registers, is sized
-# towards the late end of its tap: an early branch's buffer gets weaker one
-# size at a time, and a late branch's leaves get stronger, while the mean of
-# its registers lies outside CLOCK_BALANCE_TOLERANCE of the tap's target, the
-# mean that nine in ten of its registers reach.
-set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set branches [dict create]
-foreach inst [$block getInsts] {
-  if { [string match *_branch_buffer [$inst getName]] } {
-    set registers [::registers_behind [[$inst findITerm X] getNet]]
-    if { [llength $registers] } {
-      dict lappend branches [::tap_of $inst] [list $inst $registers [::mean_arrival $registers]]
-    }
-  }
-}
-set slower 0
-set faster 0
-set delays 0
-dict for {tap members} $branches {
-  set means {}
-  foreach member $members {
-    lassign $member inst registers mean
-    foreach register $registers {
-      lappend means $mean
-    }
-  }
-  set means [lsort -real $means]
-  set target [lindex $means [expr { int([llength $means] * 0.9) }]]
-  foreach member $members {
-    lassign $member inst registers mean
-    set early [expr { $::env(CLOCK_BALANCE_STAGE) eq "placement" }]
-    while { $early && $mean < $target - $tolerance } {
-      set size [lsearch $sizes [[$inst getMaster] getName]]
-      if { $size <= 0 } {
+    foreach size {sg13g2_buf_8 sg13g2_buf_16} {
+      if { [::leaf_slew $inst] <= $::env(CLOCK_LEAF_SLEW) } {
         break
       }
-      ::resize $inst [lindex $sizes [expr { $size - 1 }]]
-      set before $mean
-      set mean [::mean_arrival $registers]
+      set now [lsearch {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [[$inst getMaster] getName]]
+      if { $now >= [lsearch {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $size] } {
+        continue
+      }
+      ::resize $inst $size
+      incr stronger_leaves
+    }
+  }
+  puts "clock balance: $stronger_leaves leaves made stronger for their edges"
+
+  # Each branch under a gate, or under a group of ungated registers, is sized
+  # towards the late end of its tap: an early branch's buffer gets weaker one
+  # size at a time, and a late branch's leaves get stronger, while the mean of
+  # its registers lies outside CLOCK_BALANCE_TOLERANCE of the tap's target, the
+  # mean that nine in ten of its registers reach.
+  set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match *_branch_buffer [$inst getName]] } {
+      set registers [::registers_behind [[$inst findITerm X] getNet]]
+      if { [llength $registers] } {
+        dict lappend branches [::tap_of $inst] [list $inst $registers [::mean_arrival $registers]]
+      }
+    }
+  }
+  set slower 0
+  set faster 0
+  set delays 0
+  dict for {tap members} $branches {
+    set means {}
+    foreach member $members {
+      lassign $member inst registers mean
+      foreach register $registers {
+        lappend means $mean
+      }
+    }
+    set means [lsort -real $means]
+    set target [lindex $means [expr { int([llength $means] * 0.9) }]]
+    foreach member $members {
+      lassign $member inst registers mean
+      set early [expr { $::env(CLOCK_BALANCE_STAGE) eq "placement" }]
+      while { $early && $mean < $target - $tolerance } {
+        set size [lsearch $sizes [[$inst getMaster] getName]]
+        if { $size <= 0 } {
+          break
+        }
+        ::resize $inst [lindex $sizes [expr { $size - 1 }]]
+        set before $mean
+        set mean [::mean_arrival $registers]
+        if { $mean > $target + $tolerance } {
+          ::resize $inst [lindex $sizes $size]
+          set mean $before
+          break
+        }
+        incr slower
+      }
+
+      set leaves {}
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if { [$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
+          lappend leaves [$iterm getInst]
+        }
+      }
+
+      # far too early: a delay buffer in front of the branch buffer
+      set count 0
+      while { $early && $mean < $target - $::env(CLOCK_BALANCE_DELAY_MARGIN) && $count < 2 } {
+        ::delay_in_front $block [$inst findITerm A] "[$inst getName]_delay_$::env(CLOCK_BALANCE_STAGE)_$count" \
+          [::delay_cell [expr { $target - $mean }]]
+        global_connect
+        estimate_parasitics -placement
+        set mean [::mean_arrival $registers]
+        incr count
+        incr delays
+      }
+
+      # late: stronger leaves, then a stronger branch buffer
       if { $mean > $target + $tolerance } {
-        ::resize $inst [lindex $sizes $size]
-        set mean $before
-        break
+        foreach leaf $leaves {
+          ::resize $leaf sg13g2_buf_8
+          incr faster
+        }
+        set mean [::mean_arrival $registers]
       }
-      incr slower
-    }
-
-    set leaves {}
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] } {
-        lappend leaves [$iterm getInst]
-      }
-    }
-
-    # far too early: a delay buffer in front of the branch buffer
-    set count 0
-    while { $early && $mean < $target - $::env(CLOCK_BALANCE_DELAY_MARGIN) && $count < 2 } {
-      ::delay_in_front $block [$inst findITerm A] "[$inst getName]_delay_$::env(CLOCK_BALANCE_STAGE)_$count" \
-        [::delay_cell [expr { $target - $mean }]]
-      global_connect
-      estimate_parasitics -placement
-      set mean [::mean_arrival $registers]
-      incr count
-      incr delays
-    }
-
-    # late: stronger leaves, then a stronger branch buffer
-    if { $mean > $target + $tolerance } {
-      foreach leaf $leaves {
-        ::resize $leaf sg13g2_buf_8
+      if { $mean > $target + $tolerance } {
+        ::resize $inst sg13g2_buf_16
         incr faster
       }
-      set mean [::mean_arrival $registers]
-    }
-    if { $mean > $target + $tolerance } {
-      ::resize $inst sg13g2_buf_16
-      incr faster
     }
   }
+  puts "clock balance: $slower buffers under the gates made weaker, $faster stronger, $delays delay buffers"
 }
-puts "clock balance: $slower buffers under the gates made weaker, $faster stronger, $delays delay buffers"
 
 # the taps: the register mean behind each trunk tap buffer
 set taps {}
@@ -265,6 +271,14 @@ foreach inst [$block getInsts] {
 set target 0.0
 foreach tap $taps {
   set target [expr { max($target, [lindex $tap 2]) }]
+}
+
+# routed: the lanes' registers' mean is the target
+if { $routed } {
+  set target 0.0
+  foreach lane $lanes {
+    set target [expr { $target + [lindex $lane 2] / [llength $lanes] }]
+  }
 }
 # After global routing the lanes keep their drivers: a delay cell at a lane's
 # pin lands where the full receive channel leaves room, which can be across
@@ -307,7 +321,7 @@ proc ::delay_pin { block iterm name mean target } {
     }
     return [list $count $shift]
   }
-  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set sizes {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   foreach cell [::delay_chain $iterm] {
     while { abs($mean + $shift - $target) > $tolerance } {
       set size [lsearch $sizes [[$cell getMaster] getName]]
@@ -345,7 +359,9 @@ foreach lane $lanes {
 }
 puts [format "clock balance: target %.3f ns, %d changes" $target $added]
 detailed_placement
-estimate_parasitics -$::env(CLOCK_BALANCE_STAGE)
+if { !$routed } {
+  estimate_parasitics -$::env(CLOCK_BALANCE_STAGE)
+}
 
 # the registers' mean arrival, which the memories' lead counts from
 set registers {}

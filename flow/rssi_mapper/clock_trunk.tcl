@@ -21,7 +21,9 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::trunk_cell sg13g2_buf_16
+# the trunk's cell by node kind (root, 0, 1, lane, 2, tap), sg13g2_buf_16
+# where CLOCK_TRUNK_CELLS names none
+set ::trunk_cells [expr { [info exists ::env(CLOCK_TRUNK_CELLS)] ? $::env(CLOCK_TRUNK_CELLS) : {} }]
 
 proc ::trunk_um { dbu } {
   return [ord::dbu_to_microns $dbu]
@@ -51,8 +53,15 @@ proc ::trunk_site { block x y } {
   return [list $sx [$box yMin] [$best getOrient]]
 }
 
-proc ::trunk_buffer { block name x y input } {
-  set master [[ord::get_db] findMaster $::trunk_cell]
+proc ::trunk_buffer { block name x y input kind } {
+  set cell sg13g2_buf_16
+  if { [dict exists $::trunk_cells $kind] } {
+    set cell [dict get $::trunk_cells $kind]
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if { $master eq "NULL" } {
+    error "clock trunk: no cell $cell for the trunk's $kind nodes"
+  }
   set inst [odb::dbInst_create $block $master $name]
   lassign [::trunk_site $block $x $y] sx sy orient
   $inst setOrient $orient
@@ -255,17 +264,83 @@ proc ::build_level { block net cell span suffix } {
   return $index
 }
 
-# Each gate's registers are split into groups, and each further group gets a
-# copy of the gate beside it, with the same enable and test enable. A gated
-# branch then drives at most one level of leaves over a short distance, and
-# every gated register lies one gate and one leaf below the tap's tree.
+# Where each gate sits, by CLOCK_GATE_PLACE:
+#   registers  every gate among its registers. Its registers are split into
+#              groups, and each further group gets a copy of the gate beside
+#              it, with the same enable and test enable. A gated branch then
+#              drives at most one level of leaves over a short distance.
+#   share      by the share of cycles in which the gate is enabled, its row
+#              of the gate budget table (CLOCK_GATE_SHARES): a gate enabled in
+#              less than CLOCK_GATE_NEAR_SHARE of the cycles sits at a tap,
+#              so that the long wires to its registers are gated and toggle
+#              only in that share. Its groups of registers go to their nearest
+#              taps, and the gate or a copy sits at each such tap for every
+#              eight groups, with a buffer beside it that drives a branch
+#              buffer amid each group.
+#              A gate enabled more often sits among its registers as above.
+# Every gated register lies one gate, one branch buffer and one leaf below the
+# tap's tree either way.
+proc ::glob_quote { pattern } {
+  return [string map {[ \\[ ] \\]} $pattern]
+}
+set ::gate_shares {}
+if { $::env(CLOCK_GATE_PLACE) eq "share" } {
+  set handle [open $::env(CLOCK_GATE_SHARES)]
+  gets $handle
+  while { [gets $handle line] >= 0 } {
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    lassign $line pattern share
+    if { ![string is double -strict $share] } {
+      error "clock trunk: no share in the line '$line' of $::env(CLOCK_GATE_SHARES)"
+    }
+    lappend ::gate_shares [::glob_quote $pattern] $share
+  }
+  close $handle
+} elseif { $::env(CLOCK_GATE_PLACE) ne "registers" } {
+  error "clock trunk: CLOCK_GATE_PLACE is registers or share, not $::env(CLOCK_GATE_PLACE)"
+}
+proc ::gate_share { name } {
+  regsub {\.u_gate$} [string map {\\ {}} $name] {} unit
+  foreach {pattern share} $::gate_shares {
+    if { [string match $pattern $unit] } {
+      return $share
+    }
+  }
+  error "clock trunk: no row of $::env(CLOCK_GATE_SHARES) for the gate $name"
+}
+# a copy of a gate, with the same enable and test enable, for some of its registers
+proc ::gate_copy { block gate source gated index members } {
+  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+  foreach pin [$gate getITerms] {
+    set name [[$pin getMTerm] getName]
+    if { $name in {GATE SCE} && [$pin getNet] ne "NULL" } {
+      [$copy findITerm $name] connect [$pin getNet]
+    }
+  }
+  [$copy findITerm CLK] connect $source
+  set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach member $members {
+    set sink [lindex $member 0]
+    $sink disconnect
+    $sink connect $net
+  }
+  return [list $copy $net]
+}
 set clones 0
 set cloned_gates 0
+set near_gates 0
+set all_gates 0
+set ::gate_groups [dict create]
 foreach iterm [$source getITerms] {
   set gate [$iterm getInst]
   if { ![$iterm isInputSignal] || ![string match sg13g2_slgcp* [[$gate getMaster] getName]] } {
     continue
   }
+  incr all_gates
   set gated [[$gate findITerm GCLK] getNet]
   set members {}
   foreach sink [$gated getITerms] {
@@ -275,27 +350,43 @@ foreach iterm [$source getITerms] {
     }
   }
   set groups [::split_sinks $members $::env(CLOCK_GROUP_MAX) $::env(CLOCK_GROUP_SPAN)]
+
+  # at the taps: the groups by their nearest tap, one gate or copy for each
+  # eight groups at each tap
+  if { $::env(CLOCK_GATE_PLACE) eq "share" && [::gate_share [$gate getName]] < $::env(CLOCK_GATE_NEAR_SHARE) } {
+    set by_tap [dict create]
+    foreach group $groups {
+      dict lappend by_tap [::nearest_tap [::median [lmap member $group { lindex $member 1 }]]] $group
+    }
+    set index 0
+    foreach tap [lsort -integer [dict keys $by_tap]] {
+      set tap_groups [dict get $by_tap $tap]
+      for { set first 0 } { $first < [llength $tap_groups] } { incr first $::env(CTS_CLUSTER_SIZE) } {
+        set chunk [lrange $tap_groups $first [expr { $first + $::env(CTS_CLUSTER_SIZE) - 1 }]]
+        set target $gate
+        set net $gated
+        if { $index > 0 } {
+          lassign [::gate_copy $block $gate $source $gated $index [concat {*}$chunk]] target net
+          incr clones
+        }
+        $target setLocation [lindex $::level3 $tap] $spine_y
+        $target setPlacementStatus PLACED
+        dict set ::gate_groups [$net getName] $chunk
+        incr index
+      }
+    }
+    if { $index > 1 } {
+      incr cloned_gates
+    }
+    incr near_gates
+    continue
+  }
+
   set index 0
   foreach group $groups {
-    if { $index == 0 } {
-      set target $gate
-    } else {
-      set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      foreach pin [$gate getITerms] {
-        set name [[$pin getMTerm] getName]
-        if { $name in {GATE SCE} && [$pin getNet] ne "NULL" } {
-          [$target findITerm $name] connect [$pin getNet]
-        }
-      }
-      [$target findITerm CLK] connect $source
-      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
-      $net setSigType CLOCK
-      [$target findITerm GCLK] connect $net
-      foreach member $group {
-        set sink [lindex $member 0]
-        $sink disconnect
-        $sink connect $net
-      }
+    set target $gate
+    if { $index > 0 } {
+      set target [lindex [::gate_copy $block $gate $source $gated $index $group] 0]
       incr clones
     }
     $target setLocation [::median [lmap member $group { lindex $member 1 }]] [::median [lmap member $group { lindex $member 2 }]]
@@ -366,24 +457,24 @@ foreach iterm [$source getITerms] {
 set ::trunk_buffers {}
 set ::trunk_nets {}
 set root_y [expr { [$port_box yMin] - [ord::microns_to_dbu 8] }]
-set root [::trunk_buffer $block clk_core_trunk_root [$port_box xCenter] $root_y $source]
-set node0 [::trunk_buffer $block clk_core_trunk_0 $level0 $spine_y $root]
+set root [::trunk_buffer $block clk_core_trunk_root [$port_box xCenter] $root_y $source root]
+set node0 [::trunk_buffer $block clk_core_trunk_0 $level0 $spine_y $root 0]
 set taps {}
 foreach x1 $level1 side {w e} {
-  set node1 [::trunk_buffer $block clk_core_trunk_1$side $x1 $spine_y $node0]
+  set node1 [::trunk_buffer $block clk_core_trunk_1$side $x1 $spine_y $node0 1]
 
   # the lanes' pins hang one level above the taps, beside level 1, which
   # gives them most of the lead that their own insertion delay takes
-  set lane_net [::trunk_buffer $block clk_core_trunk_lane_$side $x1 [expr { $spine_y - [ord::microns_to_dbu 12] }] $node0]
+  set lane_net [::trunk_buffer $block clk_core_trunk_lane_$side $x1 [expr { $spine_y - [ord::microns_to_dbu 12] }] $node0 lane]
   foreach x2 [lrange $level2 [expr { $side eq "w" ? 0 : 2 }] [expr { $side eq "w" ? 1 : 3 }]] {
     set lane [lindex $lanes [lsearch $level2 $x2]]
     set index [lsearch $level2 $x2]
-    set node2 [::trunk_buffer $block clk_core_trunk_2_$index $x2 $spine_y $node1]
+    set node2 [::trunk_buffer $block clk_core_trunk_2_$index $x2 $spine_y $node1 2]
     set pin [lindex $lane 2]
     $pin disconnect
     $pin connect $lane_net
     foreach tap [list [expr { 2 * $index }] [expr { 2 * $index + 1 }]] {
-      set out [::trunk_buffer $block clk_core_tap_buffer_$tap [lindex $level3 $tap] $spine_y $node2]
+      set out [::trunk_buffer $block clk_core_tap_buffer_$tap [lindex $level3 $tap] $spine_y $node2 tap]
       $out rename clk_core_tap_$tap
       lappend taps $out
     }
@@ -395,7 +486,7 @@ foreach x1 $level1 side {w e} {
 set receive_y [expr { ([lindex [lindex $lanes 0] 1] + $::receive_top) / 2 }]
 foreach index [expr { $::env(CLOCK_RECEIVE_TAPS) ? {0 1 2 3} : {} }] {
   set tap [expr { [llength $level3] + $index }]
-  set out [::trunk_buffer $block clk_core_tap_buffer_$tap [lindex $level2 $index] $receive_y $receive_node($index)]
+  set out [::trunk_buffer $block clk_core_tap_buffer_$tap [lindex $level2 $index] $receive_y $receive_node($index) tap]
   $out rename clk_core_tap_$tap
   lappend taps $out
 }
@@ -457,8 +548,19 @@ if { [llength [$source getITerms]] != 1 } {
 global_connect
 detailed_placement
 
-# the trunk's wires: twice the width and spacing, kept as built
-create_ndr -name clock_trunk -width *2 -spacing *2
+# the trunk's wires, kept as built, by CLOCK_TRUNK_RULE: twice the width and
+# spacing (width_spacing), or twice the spacing at the layer's width (spacing)
+switch $::env(CLOCK_TRUNK_RULE) {
+  width_spacing {
+    create_ndr -name clock_trunk -width *2 -spacing *2
+  }
+  spacing {
+    create_ndr -name clock_trunk -spacing *2
+  }
+  default {
+    error "clock trunk: CLOCK_TRUNK_RULE is width_spacing or spacing, not $::env(CLOCK_TRUNK_RULE)"
+  }
+}
 set trunk_names {}
 foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -522,6 +624,41 @@ switch $::env(CLOCK_BRANCHES) {
     # the same small load, and the leaves hang from it
     foreach net $core_branches {
       set driver [[$net getFirstOutput] getInst]
+
+      # a gate at its tap: a buffer beside it drives a branch buffer amid
+      # each group
+      if { [dict exists $::gate_groups [$net getName]] } {
+        set spread [odb::dbNet_create $block "[$net getName]_spread"]
+        $spread setSigType CLOCK
+        set gate_buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] "[$net getName]_gate_buffer"]
+        [$gate_buffer findITerm A] connect $net
+        [$gate_buffer findITerm X] connect $spread
+        lassign [$driver getLocation] x y
+        $gate_buffer setLocation $x $y
+        $gate_buffer setPlacementStatus PLACED
+        lappend ::leaf_cells [$gate_buffer getName]
+        set index 0
+        foreach group [dict get $::gate_groups [$net getName]] {
+          set branch [odb::dbNet_create $block "[$net getName]_group${index}_branch"]
+          $branch setSigType CLOCK
+          set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] "[$net getName]_group${index}_branch_buffer"]
+          foreach member $group {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $branch
+          }
+          [$buffer findITerm A] connect $spread
+          [$buffer findITerm X] connect $branch
+          $buffer setLocation [::median [lmap member $group { lindex $member 1 }]] [::median [lmap member $group { lindex $member 2 }]]
+          $buffer setPlacementStatus PLACED
+          lappend ::leaf_cells [$buffer getName]
+          incr branch_cells
+          incr leaf_count [::build_level $block $branch $::env(CLOCK_LEAF_CELL) $::env(CLOCK_LEAF_SPAN) leaf]
+          incr index
+        }
+        continue
+      }
+
       set branch [odb::dbNet_create $block "[$net getName]_branch"]
       $branch setSigType CLOCK
       set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_BRANCH_CELL)] "[$net getName]_branch_buffer"]
@@ -587,5 +724,5 @@ puts [format "clock trunk: root %.1f %.1f, channel at %.1f um, level 0 at %.1f, 
   [lmap x $level1 { format %.1f [::trunk_um $x] }] [lmap x $level2 { format %.1f [::trunk_um $x] }] \
   [lmap x $level3 { format %.1f [::trunk_um $x] }]]
 puts "clock trunk: [llength $::trunk_buffers] buffers, [llength $::trunk_nets] trunk nets; sinks by tap [lmap tap [lsort -integer [dict keys $counts]] { dict get $counts $tap }]"
-puts "clock trunk: $clones copies of $cloned_gates gates, $free_buffers groups of ungated registers"
+puts "clock trunk: $near_gates gates at their taps, [expr { $all_gates - $near_gates }] gates among their registers with $clones copies of $cloned_gates of them, $free_buffers groups of ungated registers"
 puts "clock trunk: branches by $::env(CLOCK_BRANCHES), $leaf_count leaf buffers, $branch_cells gate branch buffers and $tap_cells tap branch buffers built here"

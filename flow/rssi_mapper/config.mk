@@ -64,13 +64,30 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_padding.tcl
 export GATE_PAD_DEPTH = 6
 export GATE_PAD_SITES = 2
 
-# clock: an H-tree trunk along the crossbar channel and every level below its
-# taps built by flow/rssi_mapper/clock_trunk.tcl, then balanced after the
-# tree and again after global routing; the tree builder builds clk_csr alone
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+# clock: CLOCK_DISTRIBUTION (the Makefile) names the construction of clk_core.
+#   tree      the tree builder builds clk_core from its port, the lanes' clock
+#             pins balanced against the insertion delay in their views; the
+#             construction of release 1.2 and the default
+#   designed  an H-tree trunk along the crossbar channel and every level below
+#             its taps built by flow/rssi_mapper/clock_trunk.tcl, balanced
+#             after the tree, after global routing and on the routed wires;
+#             the tree builder builds clk_csr alone
 export CTS_CLUSTER_SIZE = 8
+ifeq ($(CLOCK_DISTRIBUTION),designed)
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export CLOCK_BRANCHES = designed
 export CLOCK_RECEIVE_TAPS = 0
+
+# where the gates sit (by their rows of the gate budget table), the trunk's
+# cells by node and its wires' rule
+export CLOCK_GATE_PLACE = share
+export CLOCK_GATE_SHARES = $(PROJECT_DIR)/tests/power/gate_budget.txt
+export CLOCK_GATE_NEAR_SHARE = 0.5
+export CLOCK_TRUNK_CELLS = root sg13g2_buf_16 0 sg13g2_buf_16 1 sg13g2_buf_16 lane sg13g2_buf_8 2 sg13g2_buf_8 tap sg13g2_buf_8
+export CLOCK_TRUNK_RULE = spacing
+
+# the repair's slew limit on data nets, as a share of the period
+export DATA_SLEW_SHARE = 0.1
 
 # groups of registers behind one gate or gate copy, its leaves, the taps' branches
 export CLOCK_GROUP_MAX = 64
@@ -92,6 +109,16 @@ export CLOCK_BALANCE_CELL = sg13g2_buf_4
 export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd2_1 0.26 sg13g2_dlygate4sd1_1 0.18
 export CLOCK_BALANCE_DELAY_MARGIN = 0.1
 export CLOCK_LEAF_SLEW = 0.15
+else ifeq ($(CLOCK_DISTRIBUTION),tree)
+export CTS_BUF_DISTANCE = 100
+
+# leaf buffers one size smaller where the edge and arrival at their
+# registers allow (slow corner)
+export CLOCK_RECOVER_SLEW = 0.15
+export CLOCK_RECOVER_SHIFT = 0.03
+else
+$(error CLOCK_DISTRIBUTION is '$(CLOCK_DISTRIBUTION)': it names tree or designed)
+endif
 
 # the SDC is read again once the tree is built, and each memory's clock pin is
 # set about 0.4 ns ahead of the registers before timing repair

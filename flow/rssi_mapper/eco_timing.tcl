@@ -42,6 +42,16 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 global_route -start_incremental
+
+# designed distribution: the taps against the lanes on the extracted wires,
+# since detailed routing adds to the top's tree and not to the lanes' pins
+if {$::env(CLOCK_DISTRIBUTION) eq "designed"} {
+  set ::env(CLOCK_BALANCE_STAGE) routed
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  puts "eco: clock balanced"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 

@@ -6,8 +6,11 @@ source $::env(TOP_FLOW_DIR)/../common/extraction.tcl
 kit_cut_resistances
 estimate_parasitics -placement
 
-set ::env(CLOCK_BALANCE_STAGE) placement
-source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+# the designed distribution's taps and lanes balanced on the placement's wires
+if { $::env(CLOCK_DISTRIBUTION) eq "designed" } {
+  set ::env(CLOCK_BALANCE_STAGE) placement
+  source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+}
 
 proc ::slow_arrival { pin } {
   with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
@@ -19,6 +22,68 @@ proc ::slow_arrival { pin } {
 
 proc ::iterm_pin { iterm } {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock power recovery: a leaf buffer of clk_core, one that drives register
+# clock pins only, takes the next smaller size while its registers' clock
+# edge at the slow corner stays within CLOCK_RECOVER_SLEW and their arrival
+# moves by less than CLOCK_RECOVER_SHIFT. The tree builder sizes leaves for
+# the skew it spends, and a leaf toggles in every cycle that its branch does.
+if { [info exists ::env(CLOCK_RECOVER_SLEW)] && $::env(CLOCK_RECOVER_SLEW) ne "" } {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set smaller 0
+  set leaves 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    set out [$inst findITerm X]
+    if { $size <= 0 || $out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    set pins {}
+    foreach iterm [[$out getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_slgcp* $master] } {
+        set pins {}
+        break
+      }
+      lappend pins [::iterm_pin $iterm]
+    }
+    if { ![llength $pins] } {
+      continue
+    }
+    incr leaves
+    set start 0.0
+    foreach pin $pins {
+      set start [expr { $start + [::slow_arrival $pin] / [llength $pins] }]
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    while { $size > 0 } {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $size - 1 }]]]
+      set mean 0.0
+      set slew 0.0
+      foreach pin $pins {
+        set mean [expr { $mean + [::slow_arrival $pin] / [llength $pins] }]
+        set slew [expr { max($slew, [get_property $pin slew_max]) }]
+      }
+      if { $slew > $::env(CLOCK_RECOVER_SLEW) || abs($mean - $start) > $::env(CLOCK_RECOVER_SHIFT) } {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+        break
+      }
+      incr size -1
+      incr smaller
+    }
+    $inst setDoNotTouch $kept
+  }
+  puts "clock recovery: $smaller steps down over $leaves leaf buffers"
+  detailed_placement
+
+  # the port budgets count from the new mean arrival
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
 }
 
 # The memories are spread along both bank rows, so each one is set on its own:
@@ -81,7 +146,11 @@ proc ::lead_memory { block iterm target } {
 }
 
 set block [ord::get_db_block]
-set mean $::clock_register_mean
+if { $::env(CLOCK_DISTRIBUTION) eq "designed" } {
+  set mean $::clock_register_mean
+} else {
+  set mean [mean_clock_arrival clk_core slow]
+}
 set target [expr { $mean - $::env(MEMORY_CLOCK_LEAD) }]
 set memories {}
 foreach inst [$block getInsts] {
@@ -160,6 +229,19 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 repair_timing -setup
 set_case_analysis 0 [get_ports test_mode]
+
+# DATA_SLEW_SHARE: the repairs from here on hold every net's transition to
+# that share of clk_core's period, where Liberty's default allows 2.5 ns. On
+# the designed distribution's layout of run release_1_3 the worst setup path
+# carried edges of 0.67 to 1.65 ns, and its slowest stage took 1.42 ns, a
+# sixth of the period; a tenth keeps the edge of each stage short against the
+# cycle. The limit goes into the stage's written constraints, which the
+# global route's repair reads.
+if { [info exists ::env(DATA_SLEW_SHARE)] && $::env(DATA_SLEW_SHARE) ne "" } {
+  set data_slew [expr { $::env(DATA_SLEW_SHARE) * [get_property [get_clocks clk_core] period] }]
+  set_max_transition $data_slew [current_design]
+  puts [format "data slew: at most %.3f ns" $data_slew]
+}
 
 repair_timing_helper
 detailed_placement

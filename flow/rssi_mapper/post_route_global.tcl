@@ -5,12 +5,14 @@
 global_route -start_incremental
 source $::env(TOP_FLOW_DIR)/lane_feed_size.tcl
 
-# the taps and lanes balanced again on the routed wires, and hold repaired
-# for what that moved
-estimate_parasitics -global_routing
-set ::env(CLOCK_BALANCE_STAGE) global_routing
-source $::env(TOP_FLOW_DIR)/clock_balance.tcl
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# the designed distribution's taps and lanes balanced again on the routed
+# wires, and hold repaired for what that moved
+if { $::env(CLOCK_DISTRIBUTION) eq "designed" } {
+  estimate_parasitics -global_routing
+  set ::env(CLOCK_BALANCE_STAGE) global_routing
+  source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 check_placement
 global_route -end_incremental

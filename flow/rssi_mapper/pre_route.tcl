@@ -11,7 +11,10 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUT
 
 source $::env(TOP_FLOW_DIR)/lane_antenna.tcl
 
-# the repair after global routing keeps a tenth of each slew limit in hand:
-# long nets of weak cells that meet the limit on the global route's wires can
-# miss it by a few picoseconds once extracted
-set ::env(SLEW_MARGIN) 10
+# with the designed distribution the repair after global routing keeps a
+# tenth of each slew limit in hand: long nets of weak cells that met the limit
+# on the global route's wires missed it by a few picoseconds once extracted
+# (run top_18); release 1.2's construction met the limits without it
+if { $::env(CLOCK_DISTRIBUTION) eq "designed" } {
+  set ::env(SLEW_MARGIN) 10
+}

@@ -82,8 +82,11 @@ route-top:
 # layout of run top_13 this timing read 0.041 ns less slack than sign-off on
 # the worst path, and the margin covers a difference of that size either way.
 ECO_SETUP_MARGIN ?= 0.05
+config_value = $(1)=$(shell sed -n 's/^export $(1) = //p' flow/rssi_mapper/config.mk)
 eco-top:
 	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  LANE_SLOW_LIB=$(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib $(call config_value,CLOCK_BALANCE_TOLERANCE) \
+	  $(call config_value,CLOCK_RECEIVE_TAPS) \
 	  $(call top_on_stage,flow/rssi_mapper/eco_timing.tcl,5_route) > $(TOP_BUILD)/eco_top.log 2>&1
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	grep "^eco:\|^worst slack\|^tns\|Number of violations" $(TOP_BUILD)/eco_top.log
