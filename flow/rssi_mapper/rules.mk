@@ -30,7 +30,7 @@ top_on_stage = STAGE_ODB=$(TOP_RESULTS)/$(2).odb LEVEL_SDC=$(PROJECT_DIR)/constr
 	ROUTE_ADJUST_METAL2=0.65 ROUTE_ADJUST_METAL3=0.35 ROUTE_ADJUST_UPPER=0.15 \
 	$(call run_script,$(1))
 
-.PHONY: place-top cts-top grt-top route-top eco-top final-top gds-top routed-image-top checks-top image-top early-top-placed clock-tree-top
+.PHONY: place-top cts-top grt-top route-passes-top route-top eco-top final-top gds-top routed-image-top checks-top image-top early-top-placed clock-tree-top
 
 # the top's own floorplan script, in place of the lanes' pattern rule
 $(TOP_BUILD)/floorplan.mk: $(BUILD)/synth/rssi_mapper/synth.v flow/floorplan_top.py $(LANE_VIEWS)/rssi_lane.lef
@@ -66,6 +66,15 @@ grt-top:
 	grep "^worst slack\|^tns" $(TOP_BUILD)/timing_5_1_grt.log
 	$(PYTHON) scripts/timing_by_unit.py $(TOP_BUILD)/reports/5_1_grt/endpoints.txt
 	$(top_congestion) --report $(TOP_REPORTS)/congestion.rpt --log $(TOP_LOGS)/5_1_grt.log
+
+# the overflow of each pass of the global route by floorplan region, and the
+# tracks that clk_core's trunk takes by region and layer, from the guides and
+# the routed DEF
+route-passes-top:
+	$(PYTHON) scripts/route_passes.py --reports $(TOP_REPORTS) --log $(TOP_LOGS)/5_1_grt.log \
+	  --floorplan $(TOP_BUILD)/floorplan.json --guides $(TOP_RESULTS)/route.guide --def $(TOP_BUILD)/6_final.def \
+	  --lef $(firstword $(TECH_LEFS)) > $(TOP_BUILD)/route_passes.log
+	cat $(TOP_BUILD)/route_passes.log
 
 # detailed route and fill cells, with a DEF of each stage, then the repair
 # against sign-off's maximum capacitance
