@@ -125,7 +125,11 @@ endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export MEMORY_CLOCK_LEAD = 0.4
-export HOLD_SLACK_MARGIN = 0.1
+
+# hold is repaired to 0.15 ns on estimated and global-route wires; detailed
+# routing took up to 0.07 ns of a 0.1 ns margin into the memories at the fast
+# corner (run top_19)
+export HOLD_SLACK_MARGIN = 0.15
 
 # global route: layer reserves, the lane antenna diodes, then the lane feeds' sizes
 export ROUTE_ADJUST_METAL2 = 0.65

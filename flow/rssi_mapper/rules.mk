@@ -89,9 +89,11 @@ route-top:
 # slow corner); the changed nets are routed again and the result stands in for
 # the flow's fill stage, which on this platform only copies the database. On the
 # layout of run top_13 this timing read 0.041 ns less slack than sign-off on
-# the worst path, and the margin covers a difference of that size either way.
-ECO_SETUP_MARGIN ?= 0.05
-config_value = $(1)=$(shell sed -n 's/^export $(1) = //p' flow/rssi_mapper/config.mk)
+# the worst path. The margin of 0.25 ns brings the sign-off's setup slack to
+# the specification's 0.254 ns (run top_19: +0.351 ns, against +0.141 ns
+# with a margin of 0.05).
+ECO_SETUP_MARGIN ?= 0.25
+config_value = $(1)="$(shell sed -n 's/^export $(1) = //p' flow/rssi_mapper/config.mk)"
 eco-top:
 	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  LANE_SLOW_LIB=$(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib $(call config_value,CLOCK_BALANCE_TOLERANCE) \
