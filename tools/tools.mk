@@ -5,6 +5,10 @@ EQUIV_EXE := eqcheck
 # the router keeps the clock trunk's nets on the layers that this hook names
 export CLOCK_TRUNK_HOOK := $(CURDIR)/tools/clock_trunk_layers.tcl
 
+# lines of the router's global route log that the lane targets print
+ROUTE_LOG_SUMMARY := ^Total\|GRT-9011\|GRT-9038
+ROUTE_LOG_OVERFLOW := GRT-9038\|^Total
+
 .SECONDEXPANSION:
 
 # synthesis of one level, slow corner, with its hardened levels as black boxes
