@@ -94,7 +94,7 @@ place-lane: $(BUILD)/rssi_lane/floorplan.mk
 	$(PYTHON) scripts/timing_by_unit.py $(BUILD)/rssi_lane/reports/3_place/endpoints.txt
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  $(call run_on_stage,congestion,3_place,rssi_lane) > $(BUILD)/rssi_lane/congestion.log 2>&1
-	grep "^Total\|GRT-9011\|GRT-9038" $(BUILD)/rssi_lane/congestion.log
+	grep "$(ROUTE_LOG_SUMMARY)" $(BUILD)/rssi_lane/congestion.log
 	$(MAKE) image-lane
 
 # the lane through the clock tree, for its timing with propagated clocks
@@ -151,7 +151,7 @@ LANE_LOGS = $(BUILD)/rssi_lane/logs/ihp-sg13g2/rssi_lane/base
 route-lane: $(BUILD)/rssi_lane/floorplan.mk
 	$(MAKE) flow-grt-rssi_lane
 	$(MAKE) def-rssi_lane DEF_STAGES=5_1_grt
-	grep "GRT-9038\|^Total" $(LANE_LOGS)/5_1_grt.log | tail -2
+	grep "$(ROUTE_LOG_OVERFLOW)" $(LANE_LOGS)/5_1_grt.log | tail -2
 	grep "^worst slack\|violation count\|slack (" $(LANE_REPORTS)/5_global_route.rpt
 	$(MAKE) flow-route-rssi_lane
 	$(MAKE) def-rssi_lane DEF_STAGES="5_2_route 5_3_fillcell"

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import json
-import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tools"))
+import route_log
 
 
 def regions(plan):
@@ -58,44 +60,48 @@ def main():
     bands, row_left, row_right = regions(plan)
 
     log = Path(args.log).read_text()
-    totals = re.findall(r"^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", log, re.M)
+    totals = route_log.TOTAL_ROW.findall(log)
     if not totals:
         sys.exit(f"check_top_congestion: no final congestion table in {args.log}")
     overflow = int(totals[-1][5])
-    tightest = re.findall(r"GRT-9011\] (.*)", log)
+    tightest = route_log.TIGHTEST.findall(log)
     # the final state, not the last of the router's iterations, which may
     # still have edges without a free track that its last pass clears
-    final = re.findall(r"GRT-9010\] (.*)", log)
-    full = re.findall(r"GRT-9011\] .*?([\d.]+)% of the die is above 100%", log)
+    final = route_log.OVERFLOW.findall(log)
+    full = route_log.FULL_SHARE.findall(log)
     if not final or not full:
         sys.exit(f"check_top_congestion: no final overflow line or share above capacity in {args.log}")
-    if "all have free tracks" in final[-1]:
+    if route_log.NO_SHORT_EDGES.search(final[-1]):
         short_edges = 0
     else:
-        short = re.search(r"(\d+) (?:of them )?(?:ha(?:ve|s) no free tracks?|are short of tracks)", final[-1])
+        short = route_log.SHORT_EDGES.search(final[-1])
         if not short:
             sys.exit(f"check_top_congestion: unparsed final overflow line: {final[-1]}")
         short_edges = int(short.group(1))
     full_pct = float(full[-1])
 
     # the routes after the repairs: their overflow line replaces the first route's table
-    repaired = re.search(r"by (\d+) tracks?", final[-1])
+    repaired = route_log.OVERFLOW_TRACKS.search(final[-1])
     if repaired:
         overflow = int(repaired.group(1))
-    elif "exceed" in final[-1]:
+    elif route_log.OVERFLOW_EXCEEDS.search(final[-1]):
         sys.exit(f"check_top_congestion: unparsed final overflow line: {final[-1]}")
 
     cells = defaultdict(lambda: [0, 0, Counter()])
+    if overflow and not Path(args.report).exists():
+        sys.exit(f"check_top_congestion: {overflow} tracks of overflow and no report {args.report}")
     text = Path(args.report).read_text() if Path(args.report).exists() else ""
-    for entry in re.finditer(r"violation type: (\w+) congestion\s+srcs: (.*?)\n\s+comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s+"
-                             r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
+    entries = list(route_log.ENTRY.finditer(text))
+    if len(entries) != text.count(route_log.ENTRY_START):
+        sys.exit(f"check_top_congestion: {text.count(route_log.ENTRY_START) - len(entries)} unparsed entries in {args.report}")
+    for entry in entries:
         direction, sources, capacity, usage, excess = entry.group(1), entry.group(2), *map(int, entry.group(3, 4, 5))
         x = (float(entry.group(6)) + float(entry.group(8))) / 2
         y = (float(entry.group(7)) + float(entry.group(9))) / 2
         name = region_of(x, y, bands, row_left, row_right)
         cells[name][0] += 1
         cells[name][1] += excess
-        cells[name][2].update(unit(n[4:]) for n in sources.split() if n.startswith("net:"))
+        cells[name][2].update(unit(net) for net in route_log.entry_nets(sources))
 
     print(f"overflow: {overflow} tracks (limit {args.max_overflow}), {short_edges} edges short of tracks "
           f"(limit {args.max_short_edges}), {full_pct}% of the die above capacity (limit {args.max_full_pct}%)")

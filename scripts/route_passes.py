@@ -7,14 +7,13 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tools"))
+import route_log
 from check_top_congestion import region_of, regions
 from clock_wire import parse as routed_lengths
 
 TRUNK_CELL = re.compile(r"clk_core_(trunk_\S+|tap_buffer_\d+)$")
 TRUNK_OUTPUTS = ("X", "Y")
-ENTRY = re.compile(r"(Horizontal|Vertical) congestion\s+srcs:(.*?)\s+comment: capacity:\d+ usage:\d+ congestion:(\d+)\s+"
-                   r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer \S+\s*", re.S)
-LAYER_ROW = re.compile(r"(\w+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$")
 
 
 def fail(message):
@@ -31,21 +30,21 @@ def read_log(path):
     guides_after = None
     given_up = set()
     for number, line in enumerate(path.read_text().splitlines(), 1):
-        if "Overflow of the first routes" in line:
+        if route_log.FIRST_ROUTES.search(line):
             starts.append(0)
             iterations = {}
             iteration = None
             full_route = True
-        elif match := re.search(r"Start extra iteration (\d+)/", line):
+        elif match := route_log.EXTRA_ITERATION.search(line):
             iteration = int(match.group(1))
             starts[-1] = iteration
-        elif match := re.search(r"\] Overflow: (\d+) tracks", line):
+        elif match := route_log.ITERATION_OVERFLOW.search(line):
             if iteration is not None:
                 iterations[iteration] = int(match.group(1))
-        elif match := re.search(r"Disabled NDR .*for net: (\S+)", line):
+        elif match := route_log.RULE_DISABLED.search(line):
             given_up.add(match.group(1))
-        elif "GRT-9010]" in line:
-            match = re.search(r"by (\d+) tracks?", line)
+        elif route_log.OVERFLOW_CODE.search(line):
+            match = route_log.OVERFLOW_TRACKS.search(line)
             if not match:
                 fail(f"{path}:{number}: unparsed overflow line: {line}")
             incremental += not full_route
@@ -54,11 +53,11 @@ def read_log(path):
                                iterations=iterations if full_route else {}))
             full_route = False
             iteration = None
-        elif match := LAYER_ROW.match(line):
+        elif match := route_log.LAYER_ROW.match(line):
             if not passes:
                 fail(f"{path}:{number}: congestion table ahead of any route's overflow line")
             passes[-1]["layers"][match.group(1)] = int(match.group(2))
-        elif match := re.match(r"wrote (\S+)", line):
+        elif match := route_log.WROTE.match(line):
             name = Path(match.group(1)).name
             if name == "route.guide":
                 guides_after = len(passes)
@@ -93,20 +92,20 @@ def read_report(path, plan, trunk):
     if not path.exists():
         fail(f"missing report {path}")
     text = path.read_text()
-    chunks = text.split("violation type: ")
+    chunks = text.split(route_log.ENTRY_START)
     if chunks[0].strip():
         fail(f"{path}:1: unparsed line: {chunks[0].splitlines()[0]}")
     line = 1 + chunks[0].count("\n")
     by_region = Counter()
     on_trunk = 0
     for chunk in chunks[1:]:
-        match = ENTRY.fullmatch(chunk)
+        match = route_log.ENTRY_BODY.fullmatch(chunk)
         if not match:
-            fail(f"{path}:{line}: unparsed entry: violation type: {chunk.splitlines()[0]}")
+            fail(f"{path}:{line}: unparsed entry: {route_log.ENTRY_START}{chunk.splitlines()[0]}")
         excess = int(match.group(3))
         x0, y0, x1, y1 = map(float, match.group(4, 5, 6, 7))
         by_region[region_of((x0 + x1) / 2, (y0 + y1) / 2, *plan)] += excess
-        sources = {source[4:].replace("\\", "") for source in match.group(2).split() if source.startswith("net:")}
+        sources = {net.replace("\\", "") for net in route_log.entry_nets(match.group(2))}
         if sources & trunk:
             on_trunk += excess
         line += chunk.count("\n")
