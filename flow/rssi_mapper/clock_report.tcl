@@ -33,7 +33,7 @@ proc ::is_buffer { master } {
 }
 
 # walk the tree from the port: each cell's kind and its level
-set ::counts [dict create trunk 0 free 0 gated 0 gates 0]
+set ::counts [dict create trunk 0 free 0 gated 0 gates 0 antennas 0]
 set ::sinks {}
 set ::memories {}
 set ::lanes {}
@@ -70,6 +70,8 @@ proc ::walk { net depth gated {gate -} {tap -} } {
       lappend ::lanes [list $iterm $depth]
     } elseif { [string match RM_IHPSG13_* $master] } {
       lappend ::memories [list $iterm $depth]
+    } elseif { [string match sg13g2_antenna* $master] } {
+      dict incr ::counts antennas
     } else {
       lappend ::sinks [list $iterm $depth $gated $gate $tap]
     }
@@ -140,9 +142,10 @@ foreach lane $::lanes {
 }
 lassign [::stats $lane_means] - - - lane_mean
 
-puts [format "clock report: buffers %d: trunk %d, ungated %d, behind gates %d; %d gates" \
+puts [format "clock report: buffers %d: trunk %d, ungated %d, behind gates %d; %d gates; %d antenna diodes left out" \
   [expr { [dict get $::counts trunk] + [dict get $::counts free] + [dict get $::counts gated] }] \
-  [dict get $::counts trunk] [dict get $::counts free] [dict get $::counts gated] [dict get $::counts gates]]
+  [dict get $::counts trunk] [dict get $::counts free] [dict get $::counts gated] [dict get $::counts gates] \
+  [dict get $::counts antennas]]
 puts [format "clock report: levels from the port %d to %d, registers and memories" $shallow $deep]
 puts [format "clock report: top registers %d, arrival %.3f to %.3f ns, median %.3f, mean %.3f, skew %.3f ns" \
   $count $first $last $median $mean [expr { $last - $first }]]
