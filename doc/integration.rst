@@ -254,14 +254,14 @@ the mean clock arrival at that lane's registers. For an output it is the
 part of the period, less the setup uncertainty, that the top needs after
 the last cell inside the lane. The wire across the boundary is counted in
 the top's share, so a figure errs on the safe side by at most that wire's
-delay (0.113 ns or less at the worst pins below, run release_1_3). The check fails when a budget is broken, when a pin carries
+delay (0.131 ns or less at the worst pins below, run release_1_4). The check fails when a budget is broken, when a pin carries
 no clocked path and the top does not hold it constant (except ``rst_n`` in
 ``shift``, as above), when a mode, corner or group is missing from its
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-In the release run (run release_1_3), on the layouts of runs lane_d and
-top_18 as sign-off exported them, the check passes: every lane port is
+In the release run (run release_1_4), on the layouts of runs lane_d and
+top_19 as sign-off exported them, the check passes: every lane port is
 within its budget in both modes at both corners, and every path across the
 boundary has positive flat slack. The table gives the worst figures of each
 group in ``func``, each over the four lanes and every bit of the group; the
@@ -280,73 +280,74 @@ held at 0 in ``func`` (at 1 in ``shift``), and ``scan_en`` likewise.
      - worst flat hold slack
    * - ``in_sync``
      - 4.900 ns, minimum 0.000 ns
-     - 4.836 ns (margin +0.064 ns)
+     - 4.861 ns (margin +0.039 ns)
      - ``u_lane3/in_sync``
-     - +1.833 ns
-     - +0.245 ns (fast)
-     - +0.311 ns
+     - +1.769 ns
+     - +0.201 ns (fast)
+     - +0.253 ns
    * - ``in_*``
      - 4.400 ns, minimum -0.300 ns
-     - 3.711 ns (margin +0.689 ns)
+     - 3.758 ns (margin +0.642 ns)
      - ``u_lane2/in_iq[14]``
-     - +1.180 ns
-     - +0.356 ns (fast)
-     - +0.385 ns
+     - +1.147 ns
+     - +0.355 ns (fast)
+     - +0.373 ns
    * - ``coef_*``
      - 2.500 ns, minimum -0.300 ns
-     - 2.166 ns (margin +0.334 ns)
-     - ``u_lane2/coef_data[4]``
-     - +3.245 ns
-     - +0.588 ns (fast)
-     - +0.641 ns
+     - 1.693 ns (margin +0.807 ns)
+     - ``u_lane2/coef_step``
+     - +3.019 ns
+     - +0.533 ns (fast)
+     - +0.626 ns
    * - ``cfg_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.394 ns (margin +1.106 ns)
+     - 0.845 ns (margin +1.655 ns)
      - ``u_lane2/cfg_enable``
-     - +1.595 ns
-     - +0.599 ns (fast)
-     - +0.777 ns
+     - +2.308 ns
+     - +0.546 ns (fast)
+     - +0.736 ns
    * - ``rst_n``
      - 5.755 ns, minimum 0.000 ns
-     - 5.607 ns (margin +0.148 ns)
-     - ``u_lane3/rst_n``
-     - +0.630 ns
-     - +1.184 ns (fast)
-     - +1.383 ns
+     - 5.721 ns (margin +0.034 ns)
+     - ``u_lane0/rst_n``
+     - +0.575 ns
+     - +1.423 ns (fast)
+     - +1.618 ns
    * - ``upd_*``
      - 4.255 ns, minimum 0.000 ns
-     - 0.878 ns (margin +3.377 ns)
-     - ``u_lane2/upd_power[20]``
-     - +6.003 ns
-     - +0.054 ns (fast)
-     - +0.185 ns
+     - 1.241 ns (margin +3.014 ns)
+     - ``u_lane3/upd_power[35]``
+     - +5.472 ns
+     - +0.105 ns (fast)
+     - +0.178 ns
    * - ``stat_*``
      - 4.255 ns, minimum 0.000 ns
-     - 1.958 ns (margin +2.297 ns)
-     - ``u_lane1/stat_ready``
-     - +4.489 ns
-     - +0.059 ns (fast)
-     - +0.211 ns
+     - 1.668 ns (margin +2.587 ns)
+     - ``u_lane2/stat_sync[0]``
+     - +4.527 ns
+     - +0.175 ns (fast)
+     - +0.291 ns
    * - ``scan_*``
      - 6.804 ns, minimum 0.000 ns
-     - 6.026 ns (margin +0.778 ns)
-     - ``u_lane3/scan_out[0]``
-     - +1.205 ns
-     - +0.176 ns (fast)
-     - +0.245 ns
+     - 5.644 ns (margin +1.160 ns)
+     - ``u_lane2/scan_in[0]``
+     - +1.677 ns
+     - +0.153 ns (fast)
+     - +0.210 ns
 
 In ``shift`` the figures are the same but for the groups whose budget
-follows the period: the scan pins use 18.622 ns of their 19.4 ns (margin
-+0.778 ns), the pair updates 0.878 ns of 20 ns, and ``rst_n`` carries no
+follows the period: the scan pins use 18.240 ns of their 19.4 ns (margin
++1.160 ns), the pair updates 1.241 ns of 20 ns, and ``rst_n`` carries no
 clocked path, since the synchronizer passes ``rst_core_n`` through.
 
-The least margins are those of the pair updates' minimum at the fast corner
-(+0.054 ns), the status outputs' minimum (+0.059 ns) and ``in_sync``
-(+0.064 ns over the route from the strip's centre). The top's registers
-arrive 0.44 ns after the lanes' own registers at the slow corner in
-release 1.3 (run top_18), where they arrived 0.16 ns before in release 1.1;
-release 1.1 left the pair updates' minimum +0.114 ns, release 1.2 +0.039
-ns.
+The least margins are those of the reset into ``u_lane0`` (+0.034 ns), which
+crosses the strip from the synchronizer at its centre through a chain of
+about 48 buffers that the repair builds for slew, and of ``in_sync``
+(+0.039 ns over the route from the strip's centre). The top's registers
+arrive 0.46 ns after the lanes' own registers at the slow corner in release
+1.4 (run top_19), as in release 1.2, and that lateness comes out of both
+budgets. The pair updates' minimum is +0.105 ns at the fast corner, against
++0.054 ns in release 1.3 and +0.039 ns in release 1.2.
 
 In release 1.0 (run release_1_0) four groups broke their budgets of then:
 ``in_*`` 4.480 ns against 3.8 ns at ``u_lane3/in_sync``, ``coef_*``

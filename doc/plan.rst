@@ -1054,7 +1054,19 @@ a tree of the tree builder. The lane's insertion delay at the slow corner is
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The distribution follows the floorplan. Most of the top's registers lie in
+Two constructions of ``clk_core`` are kept, chosen by ``CLOCK_DISTRIBUTION``.
+The default, ``tree``, is release 1.2's: the tree builder builds the tree
+from the port, with the lanes' clock pins balanced against the insertion
+delay that their views give, and the leaf buffers are then made one size
+smaller wherever their registers' clock edge stays within 0.15 ns and their
+mean arrival moves by less than 0.03 ns at the slow corner. The leaves
+toggle whenever their branch does, so this takes 0.209 mW off the tree
+(run top_19). ``designed`` builds the distribution below, which balances
+the top's registers to a third of the tree's skew but takes more power than
+the goal of 4.508 mW allows (5.101 mW in its best version), so it is not
+the release's.
+
+The designed distribution follows the floorplan. Most of the top's registers lie in
 the crossbar channel between the two bank rows, and the lanes stand
 symmetric about the strip's centre, so ``clk_core`` runs as an H-tree along
 the middle of the crossbar channel (1,167.9 um, halfway between the bank
@@ -1086,9 +1098,12 @@ rows), centred on the four lane clock pins. Positions along the strip:
        5,448.4
      - the tap's column of the strip, about 740 um wide
 
-The 22 trunk cells are ``sg13g2_buf_16`` at fixed places. The trunk's nets
-carry a rule of twice the width and spacing, and the router keeps them on
-Metal5 along the strip and TopMetal1 across it. The lanes' pins hang one
+The 18 trunk cells sit at fixed places: ``sg13g2_buf_16`` at the root and
+levels 0 and 1, whose wires run 424 to 1,371 um, and ``sg13g2_buf_8`` below.
+The trunk's nets carry a rule of twice the spacing at the layers' width,
+and the router keeps them on Metal5 along the strip and TopMetal1 across
+it. Release 1.3's rule of twice the width as well added area capacitance
+along the whole trunk. The lanes' pins hang one
 level above the taps, which gives them part of the lead that their own
 insertion delay takes. The middle lanes' pins, and the receive channel under
 the south bank row, are reached only through the 40 um corridors beside the
@@ -1107,21 +1122,34 @@ Below each tap every register lies at the same depth:
      - ``sg13g2_buf_8``
      - up to eight gates, groups or memories within 600 um
    * - gate
-     - ``sg13g2_slgcp_1``, or ``sg13g2_buf_2`` for ungated registers
-     - its branch buffer
-   * - gate branch
-     - ``sg13g2_buf_8``
+     - ``sg13g2_slgcp_1`` at the tap, or ``sg13g2_buf_2`` amid a group of
+       ungated registers
+     - its gate buffer, or its branch buffer
+   * - gate buffer
+     - ``sg13g2_buf_8`` beside the gate
+     - up to eight branch buffers
+   * - branch
+     - ``sg13g2_buf_8`` amid its group
      - up to eight leaves
    * - leaf
      - ``sg13g2_buf_4``, ``sg13g2_buf_8`` over 120 um
      - up to eight registers within 250 um
 
-The gate cell has one size and drives 4.6 ns/pF, so it drives only its
-branch buffer. A gate's registers are split into groups that fill at most
-eight leaves and span at most 1,200 um, distance across the strip counted
-twice, and no group spans the south bank row. Every further group gets a
-copy of the gate with the same enable and test enable. The ungated registers
-form groups in the same way. A tap takes at most 64 sinks; a full tap hands
+A clock segment takes power in the share of cycles in which it toggles: an
+ungated one in every cycle, a gated one in its gate's enabled share. Every
+gate of the top is enabled in at most 0.448 of the cycles (the gate budget
+table that ``make power-intent`` holds), so every gate sits at a tap, where
+the long wire to its registers is gated. A gate enabled in half the cycles
+or more would sit among its registers. A gate's registers are split into
+groups that fill at most eight leaves and span at most 1,200 um, distance
+across the strip counted twice, and no group spans the south bank row. Each
+group goes to its nearest tap, and each tap that takes groups of a gate
+gets the gate or a copy of it, with the same enable and test enable, for
+every eight groups: 120 gates and 49 copies. The gate cell has one size and
+drives 4.6 ns/pF, so a buffer beside it drives the groups' branch buffers.
+The ungated registers form groups in the same way, each behind a
+``sg13g2_buf_2`` amid it. Release 1.3 placed every gate and 169 copies among
+their registers, which left the 1.3 mW of tap branches to them ungated. A tap takes at most 64 sinks; a full tap hands
 the sinks nearest a neighbour to it. The memories hang on the tap branches,
 two cells above the registers, which is about the lead of 0.4 ns that
 memory timing asks for (section Memory timing).
@@ -1133,7 +1161,10 @@ the branches and the lanes are balanced to a common target at the slow
 corner twice, on the placement's wires after the tree is built and on the
 global route's wires: an early branch gets a weaker buffer or a delay cell
 in front, a late one stronger leaves, and an early tap or lane more delay.
-Hold is repaired after the second balance.
+Hold is repaired after the second balance. On the routed top the ECO sizes
+each tap's delay cells once more, on extracted wires, until the tap's
+registers meet the lanes' registers, since detailed routing adds about
+0.2 ns to the top's tree and nothing to the lanes' pins.
 
 Expected at the slow corner: about 1,650 buffers (22 trunk, 60 tap branch,
 22 group, 310 gate branch, 1,160 leaf and about 60 for balance), 11 to 13
@@ -1149,7 +1180,14 @@ and a latency of 2.689 ns by the sign-off, the top's registers 0.44 ns
 after the lanes' registers, and 5.715 mW of clock tree power on the
 workload. The receive channel's clock cells do not fit in the channel, and
 detailed routing adds about 0.2 ns to the top's tree that neither balance
-sees (run top_18).
+sees (run top_18). With the gates at the taps (run top_19) the tree takes
+5.101 mW: the trunk and its taps 0.734 mW, the tap delays 0.093 mW, the tap
+branches 0.792 mW, the ungated registers' groups and leaves 1.856 mW, the
+gates and copies 0.353 mW and everything behind the gates 1.144 mW, each
+cell with the switching of the net it drives. The routed balance
+brings the top's registers to +0.052 ns of the lanes' registers, but one
+group of ungated registers, whose weak cells legalization moved apart,
+lags its neighbours by 1.45 ns and fails hold.
 
 Memory timing
 ~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_3): the lane as
-in release 1.1 and the top with the clock distribution of run top_18, both
+The figures below come from the release run (run release_1_4): the lane as
+in release 1.1 and the top with the clock tree of run top_19, both
 rebuilt from a clean checkout, with each level's netlist and parasitics as
 sign-off extracted them.
 
@@ -24,23 +24,27 @@ the real clock arrivals of both levels.
      - worst hold slack
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.152 ns
-     - +0.175 ns
+     - +0.351 ns
+     - +0.116 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.892 ns
-     - +0.030 ns
+     - +2.907 ns
+     - +0.031 ns
    * - ``shift``
      - slow
-     - +3.820 ns
-     - +0.175 ns
+     - +3.780 ns
+     - +0.117 ns
    * - ``shift``
      - fast
-     - +6.847 ns
-     - +0.030 ns
+     - +6.839 ns
+     - +0.031 ns
 
 Sign-off of the top with the lane as a hardened block read the same
-+0.152 ns setup and +0.030 ns hold in ``func``. In ``shift`` both reset ports are held inactive, and the worst
++0.351 ns setup and +0.062 ns hold in ``func``. The flat hold of +0.031 ns
+lies on the port path of ``scan_in[16]`` into ``u_ctx.read_done``: the
+port's input delay counts from the mean clock arrival, which flat timing
+takes over both levels' registers, and the lanes' registers arrive 0.46 ns
+before the top's at the slow corner. In ``shift`` both reset ports are held inactive, and the worst
 ``shift`` paths lie inside the top.
 
 Paths across a lane boundary
@@ -61,37 +65,37 @@ The worst flat slack of the paths through each group of lane ports, in
      - at pin
      - hold, fast corner
    * - ``in_sync``
-     - +1.833 ns
+     - +1.769 ns
      - ``u_lane3/in_sync``
-     - +0.311 ns
+     - +0.253 ns
    * - ``in_*``
-     - +1.180 ns
+     - +1.147 ns
      - ``u_lane2/in_iq[14]``
-     - +0.385 ns
+     - +0.373 ns
    * - ``coef_*``
-     - +3.245 ns
-     - ``u_lane2/coef_data[4]``
-     - +0.641 ns
+     - +3.019 ns
+     - ``u_lane2/coef_step``
+     - +0.626 ns
    * - ``cfg_*``
-     - +1.595 ns
+     - +2.308 ns
      - ``u_lane2/cfg_enable``
-     - +0.777 ns
+     - +0.736 ns
    * - ``rst_n``
-     - +0.630 ns
-     - ``u_lane3/rst_n``
-     - +1.383 ns
+     - +0.575 ns
+     - ``u_lane0/rst_n``
+     - +1.618 ns
    * - ``upd_*``
-     - +6.003 ns
-     - ``u_lane2/upd_power[20]``
-     - +0.185 ns
+     - +5.472 ns
+     - ``u_lane3/upd_power[35]``
+     - +0.178 ns
    * - ``stat_*``
-     - +4.489 ns
-     - ``u_lane1/stat_ready``
-     - +0.211 ns
+     - +4.527 ns
+     - ``u_lane2/stat_sync[0]``
+     - +0.291 ns
    * - ``scan_*``
-     - +1.205 ns
-     - ``u_lane3/scan_out[0]``
-     - +0.245 ns
+     - +1.677 ns
+     - ``u_lane2/scan_in[0]``
+     - +0.210 ns
 
 Every path across a lane boundary meets, with the real delays of both
 levels, and every group stays within the lane's budget.
@@ -141,5 +145,5 @@ Readout drain
 -------------
 
 ``make drain`` measures the readout's drain time on the RTL and on the
-routed netlists, with the same figures on both (run release_1_3). They are given in
+routed netlists, with the same figures on both (run release_1_4). They are given in
 "RSSI/RSRQ interference mapper", section Measurements, readout and clearing.

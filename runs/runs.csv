@@ -61,3 +61,8 @@ rssi_mapper,top_18,5_1_grt,0.152,0.000,0.128,1263,,
 rssi_mapper,top_18,6_final,0.099,0.000,0.026,1263,0,
 rssi_lane,release_1_3,signoff,0.532,0.000,0.043,,0,
 rssi_mapper,release_1_3,signoff,0.152,0.000,0.030,1263,0,
+rssi_mapper,top_19,4_cts,0.480,0.000,0.178,,,
+rssi_mapper,top_19,5_1_grt,0.167,0.000,0.048,1814,,
+rssi_mapper,top_19,6_final,0.346,0.000,0.069,1814,0,
+rssi_lane,release_1_4,signoff,0.532,0.000,0.043,,0,
+rssi_mapper,release_1_4,signoff,0.351,0.000,0.062,1814,0,

@@ -15,17 +15,17 @@ rssi_lane,timed_endpoints,14078
 rssi_lane,wire_length_um,963713
 rssi_mapper,bench_frame_cycles,652
 rssi_mapper,bench_skipped_windows,0
-rssi_mapper,cell_area_um2,788117
-rssi_mapper,clock_register_power_mw,10.8372
+rssi_mapper,cell_area_um2,789268
+rssi_mapper,clock_register_power_mw,9.36599
 rssi_mapper,core_area_um2,8.73693e+06
 rssi_mapper,die_area_um2,8.78174e+06
-rssi_mapper,excepted_endpoints,2092
+rssi_mapper,excepted_endpoints,2056
 rssi_mapper,exceptions,11
-rssi_mapper,hold_slack_ns,0.030008
+rssi_mapper,hold_slack_ns,0.061794
 rssi_mapper,max_delays_ns,8.51
 rssi_mapper,period_ns,8.51
-rssi_mapper,power_mw,74.0212
-rssi_mapper,setup_slack_ns,0.152077
+rssi_mapper,power_mw,72.5141
+rssi_mapper,setup_slack_ns,0.351364
 rssi_mapper,synth_cells,30505
-rssi_mapper,timed_endpoints,34277
-rssi_mapper,wire_length_um,5.11894e+06
+rssi_mapper,timed_endpoints,33939
+rssi_mapper,wire_length_um,5.14532e+06
