@@ -116,7 +116,9 @@ timing).
 
 None of the three versions meets the power goals, so the release builds
 ``clk_core`` with the tree builder as release 1.2 did
-(``CLOCK_DISTRIBUTION=tree``, the default); ``designed`` builds version B.
+(``CLOCK_DISTRIBUTION=tree``, the default); ``designed`` builds version B
+with the routed balance and the release's repair margins (hold 0.15 ns,
+routed setup 0.25 ns), a combination that was not run.
 
 Tree construction
 -----------------
