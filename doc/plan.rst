@@ -1037,6 +1037,105 @@ drop adds to the top's drop at its supply pins. The sign-off runs measured
 0.028% inside the lane and 0.079% in the top, 0.099% summed on VDD and
 0.107% on VSS (run release_1_2).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix found after the masks are made
+can be wired by the metal and via masks alone. The spares sit in clusters
+placed after the first global placement, before the tree and the repairs.
+A cluster holds the mix below, and a dense cluster holds twice that mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - use in a fix
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - inversion, and a pair for a delay in a hold fix
+   * - NAND
+     - ``sg13g2_nand2_1``
+     - 2
+     - any two-input term, with the inverters
+   * - NOR
+     - ``sg13g2_nor2_1``
+     - 2
+     - a clear or an enable term
+   * - and-or-invert
+     - ``sg13g2_a22oi_1``
+     - 1
+     - a select between two terms, the design's most used complex gate
+   * - or-and-invert
+     - ``sg13g2_o21ai_1``
+     - 1
+     - a gated set or clear term
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - a register's load enable, or a bypass
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare, a parity or a count bit
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - repeats a net across a cluster pitch (about 250 um of Metal3, 50 fF)
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit, with the design's scan and asynchronous reset
+   * - tie cell
+     - ``sg13g2_tielo``
+     - 4
+     - holds the spares' inputs low, at most seven inputs each
+
+Each kind comes in the size that the design uses most for it. No clock gate
+is kept as a spare. A gate added by a metal change would need a branch of
+the tree and its balance, which the held clock wires cannot give, so a new
+register with an enable takes the spare multiplexer in its data path.
+
+Every input of a spare is tied low and every output is left open. The spare
+flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so
+it stays in reset with ``Q`` at 0, takes no clock and has no clock pin on the
+tree. It is on no scan chain. A fix that uses it moves ``CLK`` to the nearest
+leaf net of its clock, ``RESET_B`` to the domain's reset and ``SCE`` to
+``scan_en``, and leaves ``SCD`` low, so that the flop stays off the chains.
+The spare gates and tie cells are marked dont_touch, so that no repair
+resizes or removes them. The flip-flop is left free, because the tree builder
+stops on a dont_touch register.
+
+The clusters lie on a triangular grid over each level's standard-cell area,
+at a pitch of 200 um in the lane and 220 um at the top. A grid site inside a
+memory or a lane is moved to the nearest side of it, and a site with no
+flip-flop within 150 um is dropped. The grid's phase is the one that leaves
+the farthest flip-flop nearest to a cluster. A dense cluster sits on the
+register nearest to the median of each group where changes are likeliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - dense clusters at
+   * - lane
+     - the input control (``u_input``) and the output stage (``u_output``)
+   * - top
+     - the register port's core side (the ``clk_core`` registers of
+       ``u_csr``), the readout (``u_readout``) and the gating sequencer's own
+       registers (``u_gate``, without its units)
+
+The spares must make up at least 1% of each level's standard cells, counted
+without fill, tap, antenna and the spares' tie cells. No flip-flop may lie
+more than 150 um from its nearest cluster. At the top, clusters within
+100 um of the register port's core-side registers must hold at least 20
+spare gates and 2 spare flip-flops, a fix of that size in the register port
+or the readout. ``make spares`` reports each level's clusters, spares by
+kind, area, share and farthest flip-flop from the routed layout, and fails
+when a level misses any of these figures.
+
 Clocking and timing budgets
 ---------------------------
 

@@ -25,8 +25,33 @@ foreach query $::unmatched {
 }
 
 # every endpoint timed
-if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
-  lappend failures "unconstrained endpoints or unclocked registers in $::env(CHECK_MODE) mode"
+if {![check_setup -verbose -unconstrained_endpoints]} {
+  lappend failures "unconstrained endpoints in $::env(CHECK_MODE) mode"
+}
+
+# every register clocked, but for spare flops whose clock pin a tie cell holds
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+foreach line [split $unclocked "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+    continue
+  }
+  set pin [get_pins -quiet $line]
+  if {![llength $pin]} {
+    lappend failures "unread line in the unclocked register list: $line"
+    continue
+  }
+  set tied 0
+  set net [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+  if {[$net getNet] ne "NULL"} {
+    set driver [[$net getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied || ![string match spare_c* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend failures "register clock pin $line has no clock in $::env(CHECK_MODE) mode"
+  }
 }
 
 # memories placed only as R0 or MX, inside the core, on the grid, apart

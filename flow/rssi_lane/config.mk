@@ -53,6 +53,13 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# spare clusters, denser at the input control and the output stage
+include $(PROJECT_DIR)/flow/common/spares.mk
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SPARE_PITCH = 200
+export SPARE_KEEPOUT = $(LEVEL_KEEPOUT)
+export SPARE_DENSE = ^u_input\. ^u_output\.
+
 # clock tree: the SDC is read again once the tree is built, so that port budgets
 # count from the mean arrival, and the memories' clock pins are set about 0.4 ns
 # ahead of their registers before timing repair

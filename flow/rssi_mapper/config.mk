@@ -58,11 +58,19 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/lane_feeds.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/lane_feeds_keep.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_padding.tcl
 export GATE_PAD_DEPTH = 6
 export GATE_PAD_SITES = 2
+
+# spare clusters, denser at the register port's core side, the readout and
+# the gating sequencer's own registers; the memories have no halo, so the
+# receive channel takes clusters too
+include $(PROJECT_DIR)/flow/common/spares.mk
+export SPARE_PITCH = 220
+export SPARE_KEEPOUT = 0
+export SPARE_DENSE = ^u_csr\. ^u_readout\. ^u_gate\.(?!u_)
 
 # clock: CLOCK_DISTRIBUTION (the Makefile) names the construction of clk_core.
 #   tree      the tree builder builds clk_core from its port, the lanes' clock
