@@ -95,7 +95,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's reset arrives synchronized from the top, so the lane has no use for test mode; the port keeps the test interface alike at both levels"
 
-# workload power no higher than release 1.1's 14.651 mW
+# workload power at most 14.70 mW, under a quarter (14.72 mW) of what the mapper's 72.8 mW
+# leaves after the top's own 13.91 mW (72.514 mW less four lanes of 14.651 mW,
+# run release_1_4), so that spare cells and a re-placed lane have room
 [[goal]]
 figure = "power_mw"
-max = 14.651
+max = 14.70
