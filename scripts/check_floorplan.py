@@ -132,6 +132,7 @@ def main():
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--spare-flops", default="spare_c*_flop_*", help="name pattern of the spare flops, kept off the chains")
     args = parser.parse_args()
 
     failures = []
@@ -238,6 +239,8 @@ def main():
         for component, pin in members:
             pin_net[(component, pin)] = net
     scan_flops = {name for name, value in components.items() if value[0].startswith("sg13g2_sdf")}
+    spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, args.spare_flops)}
+    scan_flops -= spare_flops
     on_chains = defaultdict(int)
     lengths = []
     for index in range(args.chains):
@@ -259,13 +262,17 @@ def main():
         failures.append(f"{len(extra)} scan inputs beyond the {args.chains} chains")
     missing = scan_flops - set(on_chains)
     doubled = [name for name, count in on_chains.items() if count > 1]
+    stitched = sorted(spare_flops & set(on_chains))
     if missing:
         failures.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    if stitched:
+        failures.append(f"{len(stitched)} spare flops are on a chain, such as {stitched[0]}")
     if doubled:
         failures.append(f"{len(doubled)} flops are on two chains")
     if lengths and max(lengths) - min(lengths) > 1:
         failures.append(f"chains are unbalanced: {lengths}")
-    print(f"scan chains {len(lengths)}: lengths {lengths}, {len(scan_flops)} scan flops")
+    print(f"scan chains {len(lengths)}: lengths {lengths}, {len(scan_flops)} scan flops, "
+          f"{len(spare_flops) - len(stitched)} spare flops outside the chains")
 
     # scan enable through its buffer tree, no net over the fanout limit
     pending = [pins.get("scan_en", {}).get("net")]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -105,6 +106,7 @@ def main():
     parser = argparse.ArgumentParser(description="Trace the top's scan chains in a placed or routed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spare-flops", default="spare_c*_flop_*", help="name pattern of the spare flops, kept off the chains")
     args = parser.parse_args()
 
     netlist = Netlist(read_lef_pins(args.lef), *read_def(args.def_file))
@@ -147,16 +149,21 @@ def main():
             failures.append(f"chain {chain}: {inversions} inversions")
         lengths[chain] = length
 
+    # spare flops stay off the chains, every other scan flop is on one
     scan_flops = [inst for inst, master in netlist.masters.items() if SCAN_FLOPS.match(master)]
-    missing = [inst for inst in scan_flops if inst not in seen]
+    spare_flops = {inst for inst in scan_flops if fnmatch.fnmatchcase(inst, args.spare_flops)}
+    stitched = sorted(inst for inst in spare_flops if inst in seen)
+    missing = [inst for inst in scan_flops if inst not in seen and inst not in spare_flops]
     repeated = [inst for inst, chains in seen.items() if len(chains) > 1]
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
+    if stitched:
+        failures.append(f"{len(stitched)} spare flops on a chain, such as {stitched[0]}")
     if repeated:
         failures.append(f"{len(repeated)} flops on several chains, such as {repeated[0]}")
 
     print("top chains: " + ", ".join(f"{chain}: {length}" for chain, length in lengths.items()) +
-          f"; {len(scan_flops)} scan flops; lane chains 0 to {LANES * CHAINS_PER_LANE - 1} traced to the lanes' pins")
+          f"; {len(scan_flops) - len(spare_flops)} scan flops, {len(spare_flops) - len(stitched)} spare flops outside the chains; lane chains 0 to {LANES * CHAINS_PER_LANE - 1} traced to the lanes' pins")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

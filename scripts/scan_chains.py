@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -226,17 +227,36 @@ def trace_command(arguments):
             wanted = [f"{prefix}{index // count}:{index % count}"] if index < len(partitions) * count else []
             if parts != wanted:
                 failures.append(f"chain {index} runs through {parts or 'no partition'}, expected {wanted or 'none'}")
-    off = sorted(set(scan) - on_chains)
+    if arguments.lengths is not None:
+        traced = [chain["length"] for chain in chains]
+        if traced != arguments.lengths:
+            wrong = [index for index, (have, want) in enumerate(zip(traced, arguments.lengths)) if have != want]
+            failures.append(f"chain lengths {' '.join(map(str, traced))}, expected {' '.join(map(str, arguments.lengths))}"
+                            + (f" (chain {wrong[0]} differs)" if wrong else " (chain count differs)"))
+
+    # spare flops stay off the chains, every other scan flop is on one
+    spare = sorted(name for name in scan if fnmatch.fnmatchcase(name.split(":")[-1], arguments.spare_flops))
+    stitched = sorted(set(spare) & on_chains)
+    off = sorted(set(scan) - on_chains - set(spare))
     unscanned = [name for name in plain if not SYNCHRONIZER_FIRST_STAGE.search(name.split(":")[-1])]
-    print(f"{len(scan)} scan flops, {len(on_chains)} on chains; {len(plain)} plain flops, "
-          f"{len(plain) - len(unscanned)} of them synchronizer first stages")
+    print(f"{len(scan)} scan flops, {len(on_chains)} on chains, {len(spare) - len(stitched)} spare flops outside them; "
+          f"{len(plain)} plain flops, {len(plain) - len(unscanned)} of them synchronizer first stages")
     if off:
         failures.append(f"{len(off)} scan flops are on no chain, such as {off[0]}")
+    if stitched:
+        failures.append(f"{len(stitched)} spare flops are on a chain, such as {stitched[0]}")
     if unscanned:
         failures.append(f"{len(unscanned)} flops are not scan flops, such as {unscanned[0]}")
+    if arguments.spare_list:
+        listed = {line.strip() for line in Path(arguments.spare_list).read_text().splitlines() if line.strip()}
+        own = {name for name in spare if ":" not in name}
+        if listed != own:
+            difference = sorted(listed ^ own)
+            failures.append(f"{len(difference)} spare flops differ from {arguments.spare_list}, such as {difference[0]}")
 
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    (out / "spare_flops.txt").write_text("".join(f"{name}\n" for name in spare))
     (out / "lengths.txt").write_text("".join(f"{chain['length']}\n" for chain in chains))
     (out / "chains.json").write_text(json.dumps(chains, indent=1))
     report(failures, "chains traced")
@@ -297,6 +317,9 @@ def main():
     trace.add_argument("--top", required=True)
     trace.add_argument("--out", required=True)
     trace.add_argument("--partition-chains", help="PREFIX:COUNT: chain COUNT n + i runs through chain i of PREFIXn")
+    trace.add_argument("--lengths", type=int, nargs="+", help="the flops each chain must hold, in chain order")
+    trace.add_argument("--spare-flops", default="spare_c*_flop_*", help="name pattern of the spare flops, kept off the chains")
+    trace.add_argument("--spare-list", help="the level's own spare flops as the spare report lists them")
     check = commands.add_parser("check", help="the simulation's log against the traced chains")
     check.add_argument("--chains", required=True)
     check.add_argument("--log", required=True)

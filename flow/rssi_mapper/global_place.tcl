@@ -1,2 +1,0 @@
-source $::env(TOP_FLOW_DIR)/lane_feeds.tcl
-source $::env(PROJECT_DIR)/flow/common/spares.tcl
