@@ -15,7 +15,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
 checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown \
-  survivor-cases accum
+  survivor-cases accum spares
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -28,6 +28,11 @@ SCAN_rssi_mapper_NETLISTS = $(CHECKS_DIR)/scan/rssi_mapper/rssi_mapper.v $(CHECK
 
 # top chain 4 L + i is chain i of lane L
 SCAN_rssi_mapper_TRACE = --partition-chains u_lane:4
+
+# chain lengths of release 1.4, which the spare flops leave as they are, since they stay off the chains
+SCAN_rssi_lane_LENGTHS := 818 819 818 819
+SCAN_rssi_mapper_LENGTHS := $(foreach lane,0 1 2 3,$(SCAN_rssi_lane_LENGTHS)) 1734 1734 1734 1734 80
+SCAN_SPARE_FLOPS := spare_c*_flop_*
 
 scan: scan-lane scan-top
 scan-lane: $(CHECKS_DIR)/scan/rssi_lane/passed
@@ -44,12 +49,56 @@ $(CHECKS_DIR)/scan/rssi_mapper/passed: $(CHECKS_DIR)/scan/rssi_lane/netlist
 $(CHECKS_DIR)/scan/%/passed: $(CHECKS_DIR)/scan/%/netlist
 	rm -f $@
 	$(PYTHON) scripts/scan_chains.py trace --top $* --netlist $(SCAN_$*_NETLISTS) $(SCAN_$*_TRACE) \
+	  --lengths $(SCAN_$*_LENGTHS) --spare-flops '$(SCAN_SPARE_FLOPS)' \
 	  --cells $(CELL_MODELS) $(MEMORY_MODELS) --out $(@D)
 	status=0; timeout $(CHECKS_TIMEOUT) $(SIM_GATES) $(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_$*_NETLISTS) \
 	  tests/scan/scan_shifter.sv tests/scan/$*_scan_tb.sv --top $*_scan_tb +lengths=$(@D)/lengths.txt \
 	  > $(@D)/shift.log 2>&1 || status=$$?; \
 	$(PYTHON) scripts/scan_chains.py check --chains $(@D)/chains.json --log $(@D)/shift.log --status $$status
 	touch $@
+
+# spare cell clusters of each routed level: their cells by kind, share of the logic cells and
+# reach to the farthest register, and at the top the spares beside the register port's core side
+SPARES_DIR = $(CHECKS_DIR)/spares
+SPARES_rssi_lane_DEF ?= $(BUILD)/rssi_lane/6_final.def
+SPARES_rssi_mapper_DEF ?= $(BUILD)/rssi_mapper/6_final.def
+SPARES_rssi_lane_LEFS = $(call lefs,rssi_lane)
+SPARES_rssi_mapper_LEFS = $(call lefs,rssi_mapper) $(LANE_LEF)
+SPARES_LIMITS := --max-flop-distance 150 --min-share 1.0
+SPARES_rssi_mapper_NEAR := --near-unit u_csr --near-clock clk_core --near-distance 100 --min-near-gates 20 --min-near-flops 2
+SPARES_LEVELS := rssi_lane rssi_mapper
+
+.PHONY: spares $(addprefix spares-,$(SPARES_LEVELS)) spares-images layout-sums
+spares: $(addprefix spares-,$(SPARES_LEVELS))
+
+$(addprefix spares-,$(SPARES_LEVELS)): spares-%:
+	@mkdir -p $(SPARES_DIR)/$*
+	status=0; $(PYTHON) scripts/spares_report.py --level $* --def $(SPARES_$*_DEF) --lef $(SPARES_$*_LEFS) \
+	  $(SPARES_LIMITS) $(SPARES_$*_NEAR) --out $(SPARES_DIR)/$* > $(SPARES_DIR)/$*/report.log 2>&1 || status=$$?; \
+	cat $(SPARES_DIR)/$*/report.log; exit $$status
+
+# the placed cells of each routed level with a red box over each spare cluster, cut to 64 colours;
+# drawn at twice the width and scaled down, which keeps the cell outlines readable
+SPARES_IMAGE_DIR ?= doc/images
+SPARES_IMAGE_rssi_lane_WIDTH := 900
+SPARES_IMAGE_rssi_mapper_WIDTH := 2000
+
+spares-images:
+	@mkdir -p $(SPARES_DIR)
+	$(foreach level,$(SPARES_LEVELS),\
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SPARES_$(level)_DEF) IMAGE_LEFS="$(SPARES_$(level)_LEFS)" \
+	  IMAGE_PNG=$(SPARES_DIR)/$(level)_layout.png IMAGE_WIDTH=$$(( 2 * $(SPARES_IMAGE_$(level)_WIDTH) )) \
+	  $(OPENROAD) -gui -exit scripts/spares_image.tcl > $(SPARES_DIR)/$(level)_image.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/$(level)_image.log; exit 1; }; \
+	  $(PYTHON) scripts/spares_image.py --def $(SPARES_$(level)_DEF) --lef $(SPARES_$(level)_LEFS) \
+	  --layout $(SPARES_DIR)/$(level)_layout.png --width $(SPARES_IMAGE_$(level)_WIDTH) --colors 64 --max-kb 300 \
+	  --out $(SPARES_IMAGE_DIR)/$(level)_spares.png || exit 1;)
+
+# digests of each level's final DEF and GDS; LAYOUT_SUMS_EXPECT names a recorded file to compare with
+LAYOUT_SUMS_EXPECT ?=
+layout-sums:
+	$(PYTHON) scripts/layout_sums.py $(foreach level,rssi_lane rssi_mapper,--layout $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/6_final.gds) \
+	  --out $(BUILD)/layout_sums.txt $(if $(LAYOUT_SUMS_EXPECT),--expect $(LAYOUT_SUMS_EXPECT))
 
 # no control output unknown once each domain's reset is released, on the RTL, the synthesized
 # netlists and those of the latest layouts
