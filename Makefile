@@ -76,8 +76,9 @@ $(STAMPS)/layout-rssi_mapper.sha: $(BUILD)/synth/rssi_mapper/synth.v $(BUILD)/rs
 
 include tools/tools.mk
 
-# the top's floorplan and placement targets
+# the top's floorplan and placement targets, and its metal-only ECO stage
 -include flow/rssi_mapper/rules.mk
+-include flow/rssi_mapper/eco.mk
 
 .PHONY: synth-lane synth-top place-lane cts-lane views-lane checks-lane image-lane early-lane early-top ci-lane ci ci-rtl-checks
 .PHONY: route-lane final-lane gds-lane routed-views-lane routed-image-lane signoff-lane
@@ -258,11 +259,13 @@ handoff: $(BUILD)/rssi_lane/6_final.gds $(BUILD)/rssi_mapper/6_final.gds
 	done
 	ls -l $(HANDOFF)/*
 
-# every level from a clean build to GDS, the whole sign-off of each (one at a time),
-# then the project's own checks; a verdict other than PASS or OPEN stops it
+# every level from a clean build to GDS with the digests of its DEF and GDS, the whole
+# sign-off of each (one at a time), then the project's own checks; a verdict other
+# than PASS or OPEN stops it
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/rssi_lane $(BUILD)/rssi_mapper $(HANDOFF)
 	$(MAKE) handoff
+	$(MAKE) layout-sums
 	flock /tmp/signoff.lock signoff run signoff/rssi_lane.toml -j $(SIGNOFF_JOBS) --record
 	flock /tmp/signoff.lock signoff run signoff/rssi_mapper.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) -k checks

@@ -1,10 +1,5 @@
 design = "designs/rssi_mapper.json"
 
-[files]
-synth = "build/synth/rssi_mapper/synth.v"
-def = "build/rssi_mapper/6_final.def"
-gds = "build/rssi_mapper/6_final.gds"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

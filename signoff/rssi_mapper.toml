@@ -1,5 +1,10 @@
 include = ["signoff/rssi_mapper.limits.toml", "signoff/rssi_mapper.common.toml"]
 
+[files]
+synth = "build/synth/rssi_mapper/synth.v"
+def = "build/rssi_mapper/6_final.def"
+gds = "build/rssi_mapper/6_final.gds"
+
 # the top holds over 10,000 cells and is checked as at a release, without the
 # kit's extra rules, whose run on a die this size takes hours; the lane's runs
 # keep them

@@ -7,5 +7,10 @@ include = ["signoff/rssi_mapper.limits.toml", "signoff/rssi_mapper.common.toml"]
 # base, so here each is ten times its base
 patience = 10
 
+[files]
+synth = "build/synth/rssi_mapper/synth.v"
+def = "build/rssi_mapper/6_final.def"
+gds = "build/rssi_mapper/6_final.gds"
+
 [decks]
 extra_rules = true
