@@ -133,7 +133,8 @@ foreach {instance file} $::env(FLAT_BLOCK_SPEFS) {
   read_spef -path $instance $file
 }
 set clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+source [file join [file dirname [info script]] flat_reference.tcl]
+read_top_constraints $::env(FLAT_SDC) [dict keys $::env(FLAT_BLOCK_SPEFS)] BOUNDARY
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min

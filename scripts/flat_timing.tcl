@@ -69,7 +69,8 @@ foreach line [split $annotation "\n"] {
 }
 
 set clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+source [file join [file dirname [info script]] flat_reference.tcl]
+read_top_constraints $::env(FLAT_SDC) [dict keys $::env(FLAT_BLOCK_SPEFS)] FLAT
 set_propagated_clock [all_clocks]
 
 set setup [sta::worst_slack_cmd max]
