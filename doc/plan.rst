@@ -1109,11 +1109,18 @@ resizes or removes them. The flip-flop is left free, because the tree builder
 stops on a dont_touch register.
 
 The clusters lie on a triangular grid over each level's standard-cell area,
-at a pitch of 200 um in the lane and 220 um at the top. A grid site inside a
-memory or a lane is moved to the nearest side of it, and a site with no
-flip-flop within 150 um is dropped. The grid's phase is the one that leaves
-the farthest flip-flop nearest to a cluster. A dense cluster sits on the
-register nearest to the median of each group where changes are likeliest.
+at a pitch of 200 um in the lane and 220 um at the top. A cluster takes a
+footprint of rows 60 sites wide, centred on its grid point. A footprint
+that falls on a memory, a lane or a placement blockage is moved beside it,
+on the nearest side with room, and two grid points moved to one place give
+one cluster. A cluster in a region (the lanes' coefficient and receive
+regions) joins the region's group, so that the placer keeps it there. A
+site with no flip-flop within 150 um is dropped, and the grid's phase is the
+one that leaves the farthest flip-flop nearest to a cluster. The grid
+leaves gaps beside the blocks, so a cluster is then added at the farthest
+flip-flop until every flip-flop lies within 125 um of a cluster. A dense
+cluster sits on the register nearest to the median of each group where
+changes are likeliest.
 
 .. list-table::
    :header-rows: 1

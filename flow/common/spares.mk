@@ -8,6 +8,6 @@ export SPARE_MIX = inv sg13g2_inv_1 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 
 export SPARE_TIE = sg13g2_tielo
 export SPARE_TIE_FANOUT = 7
 export SPARE_REACH = 150
-export SPARE_MARGIN = 4
+export SPARE_MARGIN = 3
 export SPARE_DENSE_CLOCK = clk_core
 export SPARE_DENSE_FACTOR = 2

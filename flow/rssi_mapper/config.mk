@@ -118,7 +118,12 @@ export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 0.5 sg13g2_dlygate4sd2_1 0.26 sg
 export CLOCK_BALANCE_DELAY_MARGIN = 0.1
 export CLOCK_LEAF_SLEW = 0.15
 else ifeq ($(CLOCK_DISTRIBUTION),tree)
-export CTS_BUF_DISTANCE = 100
+# The tree builder spaces its buffers by the setting only where no gap
+# between placed cells is longer. Release 1.4's south band left gaps of
+# about 1,000 um, so its tree was built at that spacing (1,851 buffers); the
+# spare clusters close them to about 240 um, and the setting of 100 um then
+# gave 2,533 buffers in up to 33 levels. The release's spacing is set here.
+export CTS_BUF_DISTANCE = 1000
 
 # leaf buffers one size smaller where the edge and arrival at their
 # registers allow (slow corner)
