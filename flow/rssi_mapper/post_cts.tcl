@@ -29,56 +29,77 @@ proc ::iterm_pin { iterm } {
 # edge at the slow corner stays within CLOCK_RECOVER_SLEW and their arrival
 # moves by less than CLOCK_RECOVER_SHIFT. The tree builder sizes leaves for
 # the skew it spends, and a leaf toggles in every cycle that its branch does.
+# The branch buffers above the leaves follow, judged at the inputs of the
+# buffers they drive, since spacing the tree for the spare clusters made
+# them stronger.
+proc ::recover_clock_buffer { inst pins sizes size } {
+  set start 0.0
+  foreach pin $pins {
+    set start [expr { $start + [::slow_arrival $pin] / [llength $pins] }]
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set steps 0
+  while { $size > 0 } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $size - 1 }]]]
+    set mean 0.0
+    set slew 0.0
+    foreach pin $pins {
+      set mean [expr { $mean + [::slow_arrival $pin] / [llength $pins] }]
+      set slew [expr { max($slew, [get_property $pin slew_max]) }]
+    }
+    if { $slew > $::env(CLOCK_RECOVER_SLEW) || abs($mean - $start) > $::env(CLOCK_RECOVER_SHIFT) } {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+      break
+    }
+    incr size -1
+    incr steps
+  }
+  $inst setDoNotTouch $kept
+  return $steps
+}
+
+# the loads of a clock buffer of clk_core when all are register clock pins
+# (a leaf) or all are inputs of other clock buffers (a branch)
+proc ::clock_buffer_loads { out sizes kind } {
+  set pins {}
+  foreach iterm [[$out getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { $kind eq "leaf" && ($pin ne "CLK" || [string match sg13g2_slgcp* $master]) } {
+      return {}
+    }
+    if { $kind eq "branch" && ($pin ne "A" || [lsearch $sizes $master] < 0) } {
+      return {}
+    }
+    lappend pins [::iterm_pin $iterm]
+  }
+  return $pins
+}
+
 if { [info exists ::env(CLOCK_RECOVER_SLEW)] && $::env(CLOCK_RECOVER_SLEW) ne "" } {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set smaller 0
-  set leaves 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set size [lsearch $sizes [[$inst getMaster] getName]]
-    set out [$inst findITerm X]
-    if { $size <= 0 || $out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK" } {
-      continue
-    }
-    set pins {}
-    foreach iterm [[$out getNet] getITerms] {
-      if { ![$iterm isInputSignal] } {
+  foreach kind {leaf branch} {
+    set smaller 0
+    set buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set size [lsearch $sizes [[$inst getMaster] getName]]
+      set out [$inst findITerm X]
+      if { $size <= 0 || $out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK" } {
         continue
       }
-      set master [[[$iterm getInst] getMaster] getName]
-      if { [[$iterm getMTerm] getName] ne "CLK" || [string match sg13g2_slgcp* $master] } {
-        set pins {}
-        break
+      set pins [::clock_buffer_loads $out $sizes $kind]
+      if { ![llength $pins] } {
+        continue
       }
-      lappend pins [::iterm_pin $iterm]
+      incr buffers
+      incr smaller [::recover_clock_buffer $inst $pins $sizes $size]
     }
-    if { ![llength $pins] } {
-      continue
-    }
-    incr leaves
-    set start 0.0
-    foreach pin $pins {
-      set start [expr { $start + [::slow_arrival $pin] / [llength $pins] }]
-    }
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    while { $size > 0 } {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $size - 1 }]]]
-      set mean 0.0
-      set slew 0.0
-      foreach pin $pins {
-        set mean [expr { $mean + [::slow_arrival $pin] / [llength $pins] }]
-        set slew [expr { max($slew, [get_property $pin slew_max]) }]
-      }
-      if { $slew > $::env(CLOCK_RECOVER_SLEW) || abs($mean - $start) > $::env(CLOCK_RECOVER_SHIFT) } {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
-        break
-      }
-      incr size -1
-      incr smaller
-    }
-    $inst setDoNotTouch $kept
+    puts "clock recovery: $smaller steps down over $buffers $kind buffers"
   }
-  puts "clock recovery: $smaller steps down over $leaves leaf buffers"
   detailed_placement
 
   # the port budgets count from the new mean arrival
