@@ -240,3 +240,63 @@ held for that plan, and its fix is now in the specification.
        A register-port reset never repeats an executed request.
      - Resets run (each reset alone in every handshake phase, and a request
        in the first cycle after each reset ends) and register map run.
+
+Findings on release 1.4
+-----------------------
+
+These cases were found by reading release 1.4's layouts, reports and
+sign-off figures (run release_1_4). Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-19
+     - Neither level held a spare cell, so a fix found after the masks are
+       made (a register port function, a hold miss, a term of the readout)
+       would need every mask again.
+     - high
+     - Spare clusters at both levels ("RSSI/RSRQ interference mapper",
+       section Spare cells) and a scripted metal-only ECO stage on the top
+       ("Metal-only ECO on the top").
+     - ``make spares`` (fails on release 1.4's layouts) and run release_1_5;
+       the ECO's qualification, run eco_1_5.
+   * - DR-20
+     - The lane's power goal was release 1.1's own figure, 14.651 mW, so any
+       re-placement of the lane could fail it in the last digit while the
+       mapper's goal held with 0.29 mW to spare.
+     - medium
+     - The goal is 14.70 mW, under a quarter (14.72 mW) of what 72.8 mW
+       leaves after the top's own 13.91 mW.
+     - The lane's sign-off goals, run release_1_5.
+   * - DR-21
+     - Flat hold read +0.031 ns at the fast corner (``scan_in[16]`` into
+       ``u_ctx.read_done``), because the top's port budgets counted from the
+       mean clock arrival over both levels' registers, which the lanes'
+       registers pulled 0.27 to 0.46 ns forward.
+     - medium
+     - Flat timing and the lane boundary check count the top's port budgets
+       from the top's own registers, as the top's sign-off does. The flow's
+       hold repair counts from a fixed register that leaves the port 0.040
+       ns less margin than sign-off, which is the safe side. The same
+       reference shows ``in_sync`` beyond the lane's budget (DR-22).
+     - ``make flat-timing``, run release_1_5 (+0.062 ns on release 1.4's
+       layout).
+   * - DR-22
+     - The least lane budget margin was +0.034 ns, the synchronized reset
+       into ``u_lane0``, which runs from the synchronizer near the west end
+       to a buffer at the strip's centre and back through weak repair
+       buffers. Counted from the top's own registers, ``in_sync`` into
+       ``u_lane3`` misses the lane's budget by 0.245 ns.
+     - medium
+     - Open. A reset branch along the lanes' top edge in ``sg13g2_buf_16``
+       reached +1.810 ns before the tree, but the tree built around it took
+       4.531 mW against the goal of 4.508; built after the tree it lost hold,
+       removal or the clock slew elsewhere (run top_21). Both stand in
+       ``signoff/pending``.
+     - ``make boundary``, runs top_21 and release_1_5.
