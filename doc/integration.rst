@@ -504,3 +504,22 @@ The 18 SRAM macros are the kit's (eight 512x64 and one 512x32 and one
 BIST ports are tied off inside the wrappers and ``A_DLY`` and ``B_DLY`` are
 tied high, as the kit's datasheets ask. The block offers no memory test
 access beyond scan of the logic around the memories.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare clusters ("RSSI/RSRQ interference mapper", section
+Spare cells). Their instances are named ``spare_cNNN_KIND_N`` and their tie
+cells ``spare_cNNN_tie_N``, each driving a net ``spare_cNNN_low_N``. The
+spare gates are dont_touch, and a tool that cleans up a netlist must keep
+them and their tie cells. The spare flops have their clock, data, scan and
+reset inputs tied low, so a timer reports their clock pins without a clock.
+Sign-off treats a clock pin held by a tie cell as constant, and the flow's
+own check accepts it only for spare flops.
+
+A change at the top after the masks are made is an edit list in ``eco/``,
+applied to the released top by ``make eco-metal-top`` and judged by ``make
+eco-signoff-top`` ("Metal-only ECO on the top"). The changed nets are routed
+on Metal2 and Metal3, so the masks from Via3 up stay as released. The
+lane's spares serve a change inside the lane, which needs the lane's own
+views again; no such stage is scripted for the lane.
