@@ -114,7 +114,7 @@ def read_sums(path):
     sums = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if not fields:
+        if not fields or fields[0].startswith("#"):
             continue
         if len(fields) != 4 or fields[1] not in KINDS:
             raise StreamError(f"{path}:{number}: unparsed line: {line}")
