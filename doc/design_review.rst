@@ -283,8 +283,9 @@ sign-off figures (run release_1_4). Each row names the run that covers it.
      - Flat timing and the lane boundary check count the top's port budgets
        from the top's own registers, as the top's sign-off does. The flow's
        hold repair counts from a fixed register that leaves the port 0.040
-       ns less margin than sign-off, which is the safe side. The same
-       reference shows ``in_sync`` beyond the lane's budget (DR-22).
+       ns less margin than sign-off, which is the safe side. On release
+       1.4's layout the same reference shows ``in_sync`` beyond the lane's
+       budget (DR-22).
      - ``make flat-timing``, run release_1_5 (+0.062 ns on release 1.4's
        layout).
    * - DR-22
@@ -292,11 +293,13 @@ sign-off figures (run release_1_4). Each row names the run that covers it.
        into ``u_lane0``, which runs from the synchronizer near the west end
        to a buffer at the strip's centre and back through weak repair
        buffers. Counted from the top's own registers, ``in_sync`` into
-       ``u_lane3`` misses the lane's budget by 0.245 ns.
+       ``u_lane3`` missed the lane's budget by 0.245 ns on release 1.4's
+       layout; release 1.5, whose top registers arrive 0.268 ns after the
+       lanes', reads +0.295 ns there and +0.043 ns on the reset.
      - medium
      - Open. A reset branch along the lanes' top edge in ``sg13g2_buf_16``
        reached +1.810 ns before the tree, but the tree built around it took
        4.531 mW against the goal of 4.508; built after the tree it lost hold,
-       removal or the clock slew elsewhere (run top_21). Both stand in
-       ``signoff/pending``.
+       removal or the clock slew elsewhere (run top_21). The reset's margin
+       stands in ``signoff/pending``.
      - ``make boundary``, runs top_21 and release_1_5.

@@ -1,8 +1,8 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_4): the lane as
-in release 1.1 and the top with the clock tree of run top_19, both
+The figures below come from the release run (run release_1_5): both levels
+with their spare clusters and the top with the clock tree of run top_20,
 rebuilt from a clean checkout, with each level's netlist and parasitics as
 sign-off extracted them.
 
@@ -24,28 +24,30 @@ the real clock arrivals of both levels.
      - worst hold slack
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.351 ns
-     - +0.116 ns
+     - +0.350 ns
+     - +0.176 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.907 ns
-     - +0.031 ns
+     - +2.823 ns
+     - +0.033 ns
    * - ``shift``
      - slow
-     - +3.780 ns
-     - +0.117 ns
+     - +4.234 ns
+     - +0.176 ns
    * - ``shift``
      - fast
-     - +6.839 ns
-     - +0.031 ns
+     - +6.954 ns
+     - +0.033 ns
 
 Sign-off of the top with the lane as a hardened block read the same
-+0.351 ns setup and +0.062 ns hold in ``func``. The flat hold of +0.031 ns
-lies on the port path of ``scan_in[16]`` into ``u_ctx.read_done``: the
-port's input delay counts from the mean clock arrival, which flat timing
-takes over both levels' registers, and the lanes' registers arrive 0.46 ns
-before the top's at the slow corner. In ``shift`` both reset ports are held inactive, and the worst
-``shift`` paths lie inside the top.
++0.350 ns setup and +0.033 ns hold in ``func``. The top's port budgets count
+from the mean clock arrival over the top's own registers, as in the top's
+sign-off; over both levels' registers, which arrive earlier in the lanes,
+release 1.4's flat hold had read +0.031 ns against the top's +0.062 ns (run
+top_21). The worst hold path is a bank's read data register into its
+memory's data input (``u_bank4.rdata_q[31]`` into ``A_DIN[31]``). In
+``shift`` both reset ports are held inactive, and the worst ``shift`` paths
+lie inside the top.
 
 Paths across a lane boundary
 ----------------------------
@@ -65,37 +67,37 @@ The worst flat slack of the paths through each group of lane ports, in
      - at pin
      - hold, fast corner
    * - ``in_sync``
-     - +1.769 ns
+     - +2.117 ns
      - ``u_lane3/in_sync``
-     - +0.253 ns
+     - +0.278 ns
    * - ``in_*``
-     - +1.147 ns
+     - +1.197 ns
      - ``u_lane2/in_iq[14]``
-     - +0.373 ns
+     - +0.400 ns
    * - ``coef_*``
-     - +3.019 ns
-     - ``u_lane2/coef_step``
-     - +0.626 ns
+     - +4.026 ns
+     - ``u_lane1/coef_data[14]``
+     - +0.578 ns
    * - ``cfg_*``
-     - +2.308 ns
-     - ``u_lane2/cfg_enable``
-     - +0.736 ns
+     - +1.954 ns
+     - ``u_lane1/cfg_enable``
+     - +0.648 ns
    * - ``rst_n``
-     - +0.575 ns
+     - +0.715 ns
      - ``u_lane0/rst_n``
-     - +1.618 ns
+     - +1.403 ns
    * - ``upd_*``
-     - +5.472 ns
-     - ``u_lane3/upd_power[35]``
-     - +0.178 ns
+     - +5.523 ns
+     - ``u_lane3/upd_power[16]``
+     - +0.237 ns
    * - ``stat_*``
-     - +4.527 ns
-     - ``u_lane2/stat_sync[0]``
-     - +0.291 ns
+     - +4.618 ns
+     - ``u_lane1/stat_sync[1]``
+     - +0.301 ns
    * - ``scan_*``
-     - +1.677 ns
-     - ``u_lane2/scan_in[0]``
-     - +0.210 ns
+     - +0.997 ns
+     - ``u_lane3/scan_in[0]``
+     - +0.279 ns
 
 Every path across a lane boundary meets, with the real delays of both
 levels, and every group stays within the lane's budget.

@@ -66,3 +66,15 @@ rssi_mapper,top_19,5_1_grt,0.167,0.000,0.048,1814,,
 rssi_mapper,top_19,6_final,0.346,0.000,0.069,1814,0,
 rssi_lane,release_1_4,signoff,0.532,0.000,0.043,,0,
 rssi_mapper,release_1_4,signoff,0.351,0.000,0.062,1814,0,
+rssi_mapper,top_20_b1,5_1_grt,-1.278,-54.248,,2999,,
+rssi_mapper,top_20_b2,5_1_grt,0.110,0.000,0.198,3857,,
+rssi_mapper,top_20_b3,5_1_grt,0.587,0.000,0.160,2384,,
+rssi_mapper,top_20_b3,6_final,0.264,0.000,-0.013,2384,0,
+rssi_mapper,top_20_a,5_1_grt,0.278,0.000,0.115,1885,,
+rssi_mapper,top_20_a,6_final,0.280,0.000,0.101,1885,0,
+rssi_mapper,top_20_b4,5_1_grt,-0.394,,0.072,3043,,
+rssi_mapper,top_20_b5,5_1_grt,0.162,0.000,0.135,1337,,
+rssi_mapper,top_20_b5,6_final,0.337,0.000,0.011,1337,0,
+rssi_mapper,top_20_v4,6_final,0.263,0.000,0.038,1254,0,
+rssi_lane,release_1_5,signoff,0.524,0.000,0.029,,0,
+rssi_mapper,release_1_5,signoff,0.350,0.000,0.033,1254,0,

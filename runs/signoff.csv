@@ -1,31 +1,31 @@
 name,figure,value
 rssi_lane,bench_frame_cycles,652
 rssi_lane,bench_skipped_windows,0
-rssi_lane,cell_area_um2,406520
+rssi_lane,cell_area_um2,414589
 rssi_lane,core_area_um2,1.15005e+06
 rssi_lane,die_area_um2,1.16713e+06
 rssi_lane,excepted_endpoints,0
 rssi_lane,exceptions,2
-rssi_lane,hold_slack_ns,0.04311
+rssi_lane,hold_slack_ns,0.029392
 rssi_lane,period_ns,8.51
-rssi_lane,power_mw,14.6508
-rssi_lane,setup_slack_ns,0.532026
+rssi_lane,power_mw,14.6991
+rssi_lane,setup_slack_ns,0.523991
 rssi_lane,synth_cells,20326
 rssi_lane,timed_endpoints,14078
-rssi_lane,wire_length_um,963713
+rssi_lane,wire_length_um,967436
 rssi_mapper,bench_frame_cycles,652
 rssi_mapper,bench_skipped_windows,0
-rssi_mapper,cell_area_um2,789268
-rssi_mapper,clock_register_power_mw,9.36599
+rssi_mapper,cell_area_um2,815691
+rssi_mapper,clock_register_power_mw,9.44131
 rssi_mapper,core_area_um2,8.73693e+06
 rssi_mapper,die_area_um2,8.78174e+06
 rssi_mapper,excepted_endpoints,2056
 rssi_mapper,exceptions,11
-rssi_mapper,hold_slack_ns,0.061794
+rssi_mapper,hold_slack_ns,0.032757
 rssi_mapper,max_delays_ns,8.51
 rssi_mapper,period_ns,8.51
-rssi_mapper,power_mw,72.5141
-rssi_mapper,setup_slack_ns,0.351364
+rssi_mapper,power_mw,72.7734
+rssi_mapper,setup_slack_ns,0.349786
 rssi_mapper,synth_cells,30505
 rssi_mapper,timed_endpoints,33939
-rssi_mapper,wire_length_um,5.14532e+06
+rssi_mapper,wire_length_um,5.136e+06

@@ -120,6 +120,8 @@ Result
 ------
 
 The port reference is in the checks. No reset branch is in the flow, and
-``boundary-margin`` stays in ``signoff/pending`` with ``in_sync`` as the
-least margin. Not run: a whole sign-off of any trial, and the boundary
+``boundary-margin`` stays in ``signoff/pending``. On release 1.5's layout,
+whose top registers arrive 0.268 ns after the lanes' instead of 0.46 ns, the
+check passes with ``in_sync`` at +0.295 ns and the reset, the least margin,
+at +0.043 ns (run release_1_5). Not run: a whole sign-off of any trial, and the boundary
 check in ``shift`` for t3 and t5.
