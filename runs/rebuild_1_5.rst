@@ -36,5 +36,4 @@ canonical digest. The routed ECO of the top rerouted 33 nets and read
 wires, as in release 1.5.
 
 The layout that a metal-only change starts from can therefore be rebuilt
-from the release commit and shown equal to release 1.5's, as the
-specification's section on spare cells asks.
+from the release commit and shown equal to release 1.5's.
