@@ -42,7 +42,7 @@ proc corner_cap_scale {} {
 
 # routed wires extracted by the kit's rules, written as SPEF at the corner's
 # capacitance and read back
-proc read_extracted_parasitics {spef} {
+proc read_extracted_parasitics {spef {scale 1.0}} {
   kit_cut_resistances
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   file mkdir [file dirname $spef]
@@ -50,7 +50,7 @@ proc read_extracted_parasitics {spef} {
   set in [open $spef]
   set text [read $in]
   close $in
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [corner_cap_scale] PF" text]} {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [expr {[corner_cap_scale] * $scale}] PF" text]} {
     error "no capacitance unit line in $spef"
   }
   set out [open $spef w]

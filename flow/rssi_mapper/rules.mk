@@ -93,9 +93,13 @@ route-top:
 # the specification's 0.254 ns (run top_19: +0.351 ns, against +0.141 ns
 # with a margin of 0.05).
 ECO_SETUP_MARGIN ?= 0.25
+# the capacitance check of the routed ECO reads the extracted loads this many
+# times higher, for the difference to sign-off's extraction (run release_1_5: 300.3 fF
+# where this extraction read less than the 300 fF limit)
+ECO_CAP_SCALE ?= 1.02
 config_value = $(1)="$(shell sed -n 's/^export $(1) = //p' flow/rssi_mapper/config.mk)"
 eco-top:
-	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE=$(ECO_CAP_SCALE) \
 	  LANE_SLOW_LIB=$(LANE_VIEWS)/rssi_lane_slow_1p08V_125C.lib $(call config_value,CLOCK_BALANCE_TOLERANCE) \
 	  $(call config_value,CLOCK_RECEIVE_TAPS) \
 	  $(call top_on_stage,flow/rssi_mapper/eco_timing.tcl,5_route) > $(TOP_BUILD)/eco_top.log 2>&1
