@@ -8,6 +8,9 @@ export CLOCK_TRUNK_HOOK := $(CURDIR)/tools/clock_trunk_layers.tcl
 # the router's options for the metal-only ECO's route
 export ECO_ROUTE_HOOK := $(CURDIR)/tools/eco_route.tcl
 
+# the router's options for the routed ECO's reset and hold repairs
+export ECO_MARGIN_HOOK := $(CURDIR)/tools/eco_margin_repair.tcl
+
 # lines of the router's global route log that the lane targets print
 ROUTE_LOG_SUMMARY := ^Total\|GRT-9011\|GRT-9038
 ROUTE_LOG_OVERFLOW := GRT-9038\|^Total
