@@ -97,6 +97,18 @@ ECO_SETUP_MARGIN ?= 0.25
 # times higher, for the difference to sign-off's extraction (run release_1_5: 300.3 fF
 # where this extraction read less than the 300 fF limit)
 ECO_CAP_SCALE ?= 1.02
+# margin repairs after the setup and capacitance rounds, at both corners on
+# the extracted wires: hold to this margin at the fast corner, against the
+# specification's hold target of +0.056 ns at the top
+ECO_HOLD_MARGIN ?= 0.1
+# and the top's slack at each lane's rst_n to at least this at the slow
+# corner: on the layout of run top_23 a slack of 0.665 ns gave u_lane0 a
+# margin of +0.042 ns against the lane's budget (make boundary), whose target
+# is +0.066 ns
+ECO_RESET_SLACK ?= 0.8
+TOP_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(rssi_mapper_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
+	$(LANE_VIEWS)/rssi_lane_fast_1p32V_m40C.lib
 config_value = $(1)="$(shell sed -n 's/^export $(1) = //p' flow/rssi_mapper/config.mk)"
 eco-top:
 	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE=$(ECO_CAP_SCALE) \
@@ -105,6 +117,10 @@ eco-top:
 	  $(call top_on_stage,flow/rssi_mapper/eco_timing.tcl,5_route) > $(TOP_BUILD)/eco_top.log 2>&1
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	grep "^eco:\|^worst slack\|^tns\|Number of violations" $(TOP_BUILD)/eco_top.log
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE=$(ECO_CAP_SCALE) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RESET_SLACK=$(ECO_RESET_SLACK) ECO_SLOW_LIBS="$(TOP_LIBS)" ECO_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	  $(call top_on_stage,flow/rssi_mapper/eco_margins.tcl,6_1_fill) > $(TOP_BUILD)/eco_margins_top.log 2>&1
+	grep "^eco margins:\|^worst slack\|^tns\|Number of violations" $(TOP_BUILD)/eco_margins_top.log
 
 # the final database and its DEF, the one that sign-off and the GDS read, and
 # the routed timing in each corner from extracted wires, lane views included
