@@ -297,9 +297,53 @@ sign-off figures (run release_1_4). Each row names the run that covers it.
        layout; release 1.5, whose top registers arrive 0.268 ns after the
        lanes', reads +0.295 ns there and +0.043 ns on the reset.
      - medium
-     - Open. A reset branch along the lanes' top edge in ``sg13g2_buf_16``
+     - A reset branch along the lanes' top edge in ``sg13g2_buf_16``
        reached +1.810 ns before the tree, but the tree built around it took
        4.531 mW against the goal of 4.508; built after the tree it lost hold,
-       removal or the clock slew elsewhere (run top_21). The reset's margin
-       stands in ``signoff/pending``.
-     - ``make boundary``, runs top_21 and release_1_5.
+       removal or the clock slew elsewhere (run top_21). The cause left was
+       a chain of ``sg13g2_inv_1`` cells near ``u_lane0``, each driving about
+       90 fF, that the setup repair never reached because the top's own
+       check on the pin kept +0.665 ns. The routed top's margin repairs size
+       the cells on each lane reset path under 0.8 ns of slack; one
+       inverter sized up gives the reset +0.243 ns and leaves the least
+       margin at +0.077 ns, a pair update's minimum.
+     - ``make boundary``, runs top_21, top_23 and release_1_5_1.
+
+Findings on release 1.5
+-----------------------
+
+These cases were found by reading release 1.5's sign-off reports and the
+flow's timing of its routed top (run release_1_5). Each row names the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-23
+     - The top failed sign-off's ``electrical`` check on one load:
+       ``rebuffer17175``, a ``sg13g2_buf_1`` that the routed ECO's setup
+       repair sized on the global route's estimate, drove 300.3 fF against
+       its 300 fF limit, while the flow's extraction of the routed wire read
+       it under the limit.
+     - high
+     - The routed ECO ends with a capacitance round on the extracted wires
+       read 1.02 times higher, which gives each driver over its limit the
+       next stronger size and routes its nets again.
+     - Runs top_22, signoff_c2e52b2 and release_1_5_1.
+   * - DR-24
+     - Hold at the fast corner was +0.033 ns at the top and flat against
+       +0.056 ns: ``u_bank4.rdata_q[31]`` into its memory's ``A_DIN[31]``,
+       whose hold time is 0.381 ns. The flow repairs hold to 0.15 ns on
+       estimated and global-route wires only, and detailed routing took
+       most of it on four memory data inputs.
+     - medium
+     - The routed top's margin repairs repair hold to 0.1 ns at the fast
+       corner on the extracted routed wires, buffering only the ends under
+       that margin (5 buffers); sign-off reads +0.086 ns.
+     - Runs top_23 and release_1_5_1, ``make flat-timing``.

@@ -349,6 +349,13 @@ arrive 0.46 ns after the lanes' own registers at the slow corner in release
 budgets. The pair updates' minimum is +0.105 ns at the fast corner, against
 +0.054 ns in release 1.3 and +0.039 ns in release 1.2.
 
+In release 1.5.1 (run release_1_5_1) the routed top's margin repairs size
+the reset path to ``u_lane0`` (run top_23), and the reset's margin is
++0.243 ns (``u_lane3``, slow corner). The least margin of any group is then
+the pair updates' minimum, +0.077 ns at ``u_lane0/upd_power[31]`` at the
+fast corner, and ``in_sync`` keeps +0.295 ns with the top's registers
+0.268 ns after the lanes'.
+
 In release 1.0 (run release_1_0) four groups broke their budgets of then:
 ``in_*`` 4.480 ns against 3.8 ns at ``u_lane3/in_sync``, ``coef_*``
 3.955 ns against 2.5 ns, ``rst_n`` 5.059 ns against 4.255 ns and ``scan_*``

@@ -1,9 +1,9 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_5): both levels
-with their spare clusters and the top with the clock tree of run top_20,
-rebuilt from a clean checkout, with each level's netlist and parasitics as
+The figures below come from the release run (run release_1_5_1): both
+levels with their spare clusters, the top with the clock tree of run top_20
+and the margin repairs of run top_23, rebuilt from a clean checkout, with each level's netlist and parasitics as
 sign-off extracted them.
 
 Flat timing
@@ -25,27 +25,30 @@ the real clock arrivals of both levels.
    * - ``func``
      - slow, 1.08 V, 125 C
      - +0.350 ns
-     - +0.176 ns
+     - +0.213 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.823 ns
-     - +0.033 ns
+     - +2.824 ns
+     - +0.086 ns
    * - ``shift``
      - slow
      - +4.234 ns
-     - +0.176 ns
+     - +0.213 ns
    * - ``shift``
      - fast
      - +6.954 ns
-     - +0.033 ns
+     - +0.086 ns
 
 Sign-off of the top with the lane as a hardened block read the same
-+0.350 ns setup and +0.033 ns hold in ``func``. The top's port budgets count
++0.350 ns setup and +0.086 ns hold in ``func``. The top's port budgets count
 from the mean clock arrival over the top's own registers, as in the top's
 sign-off; over both levels' registers, which arrive earlier in the lanes,
 release 1.4's flat hold had read +0.031 ns against the top's +0.062 ns (run
 top_21). The worst hold path is a bank's read data register into its
-memory's data input (``u_bank4.rdata_q[31]`` into ``A_DIN[31]``). In
+memory's data input (``u_bank7.rdata_q[57]`` into ``A_DIN[57]``), whose
+memory holds its data 0.338 ns after the clock at the fast corner; release
+1.5's worst, ``u_bank4.rdata_q[31]`` into ``A_DIN[31]`` at +0.033 ns, has a
+hold buffer from the routed top's margin repairs (run top_23). In
 ``shift`` both reset ports are held inactive, and the worst ``shift`` paths
 lie inside the top.
 
@@ -79,13 +82,13 @@ The worst flat slack of the paths through each group of lane ports, in
      - ``u_lane1/coef_data[14]``
      - +0.578 ns
    * - ``cfg_*``
-     - +1.954 ns
+     - +1.953 ns
      - ``u_lane1/cfg_enable``
      - +0.648 ns
    * - ``rst_n``
-     - +0.715 ns
-     - ``u_lane0/rst_n``
-     - +1.403 ns
+     - +0.860 ns
+     - ``u_lane3/rst_n``
+     - +1.402 ns
    * - ``upd_*``
      - +5.523 ns
      - ``u_lane3/upd_power[16]``
@@ -95,7 +98,7 @@ The worst flat slack of the paths through each group of lane ports, in
      - ``u_lane1/stat_sync[1]``
      - +0.301 ns
    * - ``scan_*``
-     - +0.997 ns
+     - +0.999 ns
      - ``u_lane3/scan_in[0]``
      - +0.279 ns
 

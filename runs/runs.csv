@@ -82,3 +82,5 @@ rssi_mapper,top_22,6_final,0.264,0.000,0.038,,0,
 rssi_mapper,top_23,6_final,0.264,0.000,0.102,,0,
 rssi_lane,signoff_c2e52b2,signoff,0.524,0.000,0.029,,0,
 rssi_mapper,signoff_c2e52b2,signoff,0.350,0.000,0.033,,0,
+rssi_lane,release_1_5_1,signoff,0.524,0.000,0.029,,0,
+rssi_mapper,release_1_5_1,signoff,0.350,0.000,0.086,1254,0,

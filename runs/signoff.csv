@@ -15,17 +15,17 @@ rssi_lane,timed_endpoints,14078
 rssi_lane,wire_length_um,967436
 rssi_mapper,bench_frame_cycles,652
 rssi_mapper,bench_skipped_windows,0
-rssi_mapper,cell_area_um2,815691
-rssi_mapper,clock_register_power_mw,9.44131
+rssi_mapper,cell_area_um2,815740
+rssi_mapper,clock_register_power_mw,9.44123
 rssi_mapper,core_area_um2,8.73693e+06
 rssi_mapper,die_area_um2,8.78174e+06
 rssi_mapper,excepted_endpoints,2056
 rssi_mapper,exceptions,11
-rssi_mapper,hold_slack_ns,0.032757
+rssi_mapper,hold_slack_ns,0.085885
 rssi_mapper,max_delays_ns,8.51
 rssi_mapper,period_ns,8.51
-rssi_mapper,power_mw,72.7734
-rssi_mapper,setup_slack_ns,0.349786
+rssi_mapper,power_mw,72.7706
+rssi_mapper,setup_slack_ns,0.349981
 rssi_mapper,synth_cells,30505
 rssi_mapper,timed_endpoints,33939
-rssi_mapper,wire_length_um,5.136e+06
+rssi_mapper,wire_length_um,5.13616e+06

@@ -63,8 +63,13 @@ On the routed top of commit c2e52b2, built from an empty build folder:
    ``make boundary``: least margin +0.042 ns, the reset into ``u_lane0``.
 3. The whole stage, reset sizing and hold: ``u_lane0/rst_n`` from
    +0.665 ns to +0.922 ns (0.079 ns beyond the maximum delay set),
-   ``u_lane1`` 1.843 to 1.827 ns, ``u_lane2`` and ``u_lane3`` unchanged;
-   5 cells added, 13 nets routed again, no driver over its capacitance
+   ``u_lane1`` 1.843 to 1.827 ns, ``u_lane2`` and ``u_lane3`` unchanged,
+   by one cell, ``rebuffer19138`` from ``sg13g2_inv_1`` to
+   ``sg13g2_inv_2``; the hold repair added ``hold26106`` to ``hold26110``
+   (four ``sg13g2_buf_1`` and one ``sg13g2_dlygate4sd1_1``) and took
+   ``hold22809`` from ``sg13g2_dlygate4sd2_1`` to ``sg13g2_dlygate4sd3_1``,
+   moving it; 13 nets routed again (components of the final DEF compared
+   with commit c2e52b2's), no driver over its capacitance
    limit, detailed routing with no violation. Flow timing: setup
    +0.264 ns (slow), hold +0.102 ns (fast). Trial sign-off as in 2: all
    five checks pass (``electrical`` 19 of 19, ``slack`` 42 of 42,
