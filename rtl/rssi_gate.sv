@@ -39,7 +39,7 @@ module rssi_gate #(
   logic        frame_start;
   logic [3:0][21:0] frame_base;
   logic        frame_blocked;
-  logic [3:0]  active_q;
+  logic [3:0]  frame_active;
 
   logic        walk_prep;
   logic        walk_busy;
@@ -80,11 +80,18 @@ module rssi_gate #(
     .timebase_valid   (timebase_valid)
   );
 
+  // lanes of the frame to decide
+  // A lane takes part in a decision only when it is enabled both as the frame's last step is
+  // issued, the latest point at which the history refill sees a change, and as the lanes pop that
+  // step, which decides whether the lane transforms the frame. A later change waits for the next
+  // frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q <= 4'd0;
-    end else begin
-      active_q <= lane_active;
+      frame_active <= 4'd0;
+    end else if (step_last) begin
+      frame_active <= lane_active;
+    end else if (frame_start) begin
+      frame_active <= frame_active & lane_active;
     end
   end
 
@@ -165,7 +172,7 @@ module rssi_gate #(
     .in_index       (data_index),
     .in_context     (ctx_read_data),
     .in_known       (cell_known[data_index]),
-    .in_lane_active (active_q[data_index[5:4]]),
+    .in_lane_active (frame_active[data_index[5:4]]),
     .centre_base    (frame_base),
     .blocked        (frame_blocked),
     .scan_en        (scan_en),

@@ -33,6 +33,7 @@ module rssi_lane (
   logic        frame_done;
   logic        last_half;
   logic        active;
+  logic [11:0] phase_step;
   logic [17:0] phase_active;
   logic [17:0] phase_upper;
   logic [19:1] phase_last;
@@ -71,15 +72,21 @@ module rssi_lane (
   assign frame_done = step & (step_pair == 6'd63) & frame_complete & active;
 
   // phase p holds the step that started p cycles ago
+  // The transform is scheduled around every step, popped or not, so that a lane disabled during
+  // a transform emits each pair in the cycle in which the other lanes emit it. The filter and the
+  // fill run only for the steps that popped.
+  assign phase_step[0] = step;
   assign phase_active[0] = active;
   assign phase_upper[0] = step_pair[5];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      phase_step[11:1] <= 11'd0;
       phase_active[17:1] <= 17'd0;
       phase_upper[17:1] <= 17'd0;
       phase_last <= 19'd0;
     end else begin
+      phase_step[11:1] <= phase_step[10:0];
       phase_active[17:1] <= phase_active[16:0];
       phase_upper[17:1] <= phase_upper[16:0];
       phase_last <= {phase_last[18:1], frame_done};
@@ -130,6 +137,7 @@ module rssi_lane (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .step_next    (coef_step),
+    .phase_step   (phase_step),
     .phase_active (phase_active),
     .phase_upper  (phase_upper),
     .step_pair    (held_pair),

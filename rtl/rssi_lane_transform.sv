@@ -3,6 +3,7 @@ module rssi_lane_transform (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        step_next,
+  input  logic [11:0] phase_step,
   input  logic [17:0] phase_active,
   input  logic [17:0] phase_upper,
   input  logic [5:0]  step_pair,
@@ -20,6 +21,7 @@ module rssi_lane_transform (
   logic [5:0]  fill_pair;
   logic        fill_half;
   logic        fill_read;
+  logic        fill_due;
   logic        fill_write;
   logic        fill_load;
   logic        fill_second;
@@ -35,6 +37,7 @@ module rssi_lane_transform (
   end
 
   assign fill_read = (phase_active[10] & phase_upper[10]) | (phase_active[11] & phase_upper[11]);
+  assign fill_due = (phase_step[10] & phase_upper[10]) | (phase_step[11] & phase_upper[11]);
   assign fill_write = phase_active[13] | phase_active[14];
   assign fill_load = (phase_active[13] & phase_upper[13]) | (phase_active[14] & phase_upper[14]);
   assign fill_second = phase_active[14];
@@ -66,13 +69,13 @@ module rssi_lane_transform (
 
   // the word that completes a group is read only when the held group frees in time
   assign last_ok = ~held_full | (~held_pass & (emit_count >= 3'd4));
-  assign issue = busy & read_active & ~fill_read & (~read_pass | pass_one_written) & ((read_word != 3'd7) | last_ok);
+  assign issue = busy & read_active & ~fill_due & (~read_pass | pass_one_written) & ((read_word != 3'd7) | last_ok);
 
   // a first-pass group is emitted in one burst whose writes miss every fill write and load
-  assign window_clear = ~step_next & ~(|phase_active[7:0]) & ~(|(phase_active[10:8] & phase_upper[10:8]));
+  assign window_clear = ~step_next & ~(|phase_step[7:0]) & ~(|(phase_step[10:8] & phase_upper[10:8]));
 
   // a last-pass output loads the multiplier four cycles after its emission, clear of the fill loads
-  assign load_clear = ~(|(phase_active[10:9] & phase_upper[10:9]));
+  assign load_clear = ~(|(phase_step[10:9] & phase_upper[10:9]));
 
   assign emit = held_full & (held_pass ? ((~held_group[0] | (credit != 4'd0)) & load_clear) : ((emit_count != 3'd0) | window_clear));
   assign emit_last = emit & (emit_count == 3'd7);
