@@ -84,13 +84,14 @@ module rssi_lane_input (
     end
   end
 
-  // one flag per high period of in_sync
+  // one flag per high period of in_sync; the first sample of the period ends it even when
+  // dropped, so a lost sample zero never passes its mark to a later sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_taken <= 1'b0;
     end else if (!in_sync) begin
       sync_taken <= 1'b0;
-    end else if (push) begin
+    end else if (in_valid && enable) begin
       sync_taken <= 1'b1;
     end
   end
