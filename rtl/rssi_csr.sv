@@ -254,7 +254,9 @@ module rssi_csr (
     );
   end
 
-  rssi_csr_counter u_frames (
+  rssi_csr_counter #(
+    .SATURATE (1'b0)
+  ) u_frames (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .clear     (1'b0),

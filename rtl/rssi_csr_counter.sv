@@ -1,4 +1,6 @@
-module rssi_csr_counter (
+module rssi_csr_counter #(
+  parameter bit SATURATE = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
@@ -8,10 +10,14 @@ module rssi_csr_counter (
 );
 
   logic count_clk;
+  logic held;
+
+  // a saturating counter at its top value takes no further increment
+  assign held = SATURATE & (&count);
 
   rssi_clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (clear | increment | ~rst_n),
+    .enable    (clear | (increment & ~held) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
