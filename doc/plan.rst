@@ -98,6 +98,9 @@ Each domain has an active-low reset (``rst_core_n``, ``rst_csr_n``), asserted
 asynchronously and released through ``rssi_reset_sync`` (two stages) in
 that domain. With ``test_mode`` at 1 the wrapper passes the reset port
 straight through. The lanes receive the synchronized core reset on ``rst_n``.
+The synchronized core reset also clears the register port's acknowledge
+synchronizer on ``clk_csr`` at once, and its release reaches that
+synchronizer through a third ``rssi_reset_sync`` on ``clk_csr``.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -134,7 +137,9 @@ Reset of one domain
      - unchanged; the acknowledge of an executed request is held, and the
        request is not executed again
    * - register port, ``clk_csr`` side
-     - unchanged
+     - acknowledge synchronizer cleared, so ``csr_ack`` falls and rises
+       again only after the sweep; the request flag and the captured
+       address and data kept
      - ``csr_ack`` low; the request flag, the captured address and data
        kept (they have no reset)
 

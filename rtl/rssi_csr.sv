@@ -10,6 +10,7 @@ module rssi_csr (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        sweep_busy,
   input  logic        history_refilled,
   input  logic        timebase_valid,
@@ -30,6 +31,8 @@ module rssi_csr (
   localparam logic [9:0] WORD_FRAMES    = 10'h010;
 
   logic        core_alive;
+  logic        rst_core_csr_n;
+  logic        ack_reset_n;
   logic        ack_seen;
   logic        request;
   logic        accept;
@@ -72,9 +75,20 @@ module rssi_csr (
     .q     (core_alive)
   );
 
+  // the core reset clears the acknowledge synchronizer at once and is released in this domain,
+  // so that an acknowledge or read word that the reset undoes never reaches the port
+  rssi_reset_sync u_core_reset (
+    .clk       (clk_csr),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_core_csr_n)
+  );
+
+  assign ack_reset_n = rst_csr_n & rst_core_csr_n;
+
   rssi_sync u_ack_sync (
     .clk   (clk_csr),
-    .rst_n (rst_csr_n),
+    .rst_n (ack_reset_n),
     .d     (core_ack),
     .q     (ack_seen)
   );

@@ -509,6 +509,7 @@ module rssi_mapper #(
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_sync_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
     .timebase_valid   (timebase_valid),

@@ -122,6 +122,7 @@ module control_tb;
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_sync_n),
     .scan_en          (1'b0),
+    .test_mode        (1'b0),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
     .timebase_valid   (timebase_valid),

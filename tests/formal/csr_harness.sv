@@ -151,6 +151,7 @@ module csr_harness (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .scan_en          (1'b0),
+    .test_mode        (1'b0),
     .sweep_busy       (sweep_busy),
     .history_refilled (history_refilled),
     .timebase_valid   (timebase_valid),

@@ -384,7 +384,8 @@ def prepare(job, rtl, out, sram):
         script = out / f"{name}.ys"
         script.write_text("\n".join([
             f"read_verilog {HERE / 'clock_gate_cell.v'}",
-            f"read_verilog -sv {rtl / 'rssi_clock_gate.sv'} {rtl / 'rssi_sync.sv'} {rtl / 'rssi_csr_counter.sv'}",
+            f"read_verilog -sv {rtl / 'rssi_clock_gate.sv'} {rtl / 'rssi_sync.sv'} {rtl / 'rssi_reset_sync.sv'} "
+            f"{rtl / 'rssi_csr_counter.sv'}",
             f"read_verilog -sv {rtl / 'rssi_csr.sv'}", "rename rssi_csr gold",
             f"read_verilog -sv {csr}", "rename rssi_csr gate",
             "proc", "flatten", "opt_clean", "async2sync",
@@ -416,12 +417,12 @@ multiclock on
 
 [script]
 read -formal clock_gate_cell.v
-read -formal rssi_clock_gate.sv rssi_sync.sv rssi_csr_counter.sv rssi_csr.sv
+read -formal rssi_clock_gate.sv rssi_sync.sv rssi_reset_sync.sv rssi_csr_counter.sv rssi_csr.sv
 hierarchy -top rssi_csr
 proc
 expose {exposed}
 read -define {' '.join(job['defines'])}
-read -formal rssi_reset_sync.sv csr_harness.sv
+read -formal csr_harness.sv
 prep -top csr_harness
 
 [files]
