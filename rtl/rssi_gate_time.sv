@@ -16,6 +16,8 @@ module rssi_gate_time (
 
   localparam logic [19:0] CYCLE         = 20'd460800;
   localparam logic [9:0]  HISTORY_STEPS = 10'd512;
+  // a drop comes only at a full buffer, so the four steps after it pop samples taken before it
+  localparam logic [2:0]  DROP_STEPS    = 3'd4;
   // the centre of frame m is 128 m - 384, and its last step's first sample is 128 m + 126
   localparam logic [19:0] CENTRE_LAG    = 20'd510;
 
@@ -39,6 +41,7 @@ module rssi_gate_time (
   logic [18:0]      centre_plain;
   logic [18:0]      centre_synced;
   logic [9:0]       refill;
+  logic [2:0]       refill_lead;
   logic             timebase_next;
   logic             step_clk;
   logic             sum_clk;
@@ -158,16 +161,26 @@ module rssi_gate_time (
     end
   end
 
+  // refill counts the steps since the last drop or change of the enabled lanes, and windows wait
+  // refill_lead steps more, so that a change within four steps of a drop keeps the drop's wait
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum    <= 20'd0;
-      refill <= 10'd0;
+      sum         <= 20'd0;
+      refill      <= 10'd0;
+      refill_lead <= 3'd0;
     end else begin
       sum <= time_now + {1'b0, drop_step};
       if (drop_step != 19'd0 || lanes_changed) begin
         refill <= 10'd1;
-      end else if (refill != HISTORY_STEPS) begin
+      end else if (refill != HISTORY_STEPS + 10'(DROP_STEPS)) begin
         refill <= refill + 10'd1;
+      end
+      if (drop_step != 19'd0) begin
+        refill_lead <= DROP_STEPS;
+      end else if (lanes_changed && refill >= 10'(refill_lead)) begin
+        refill_lead <= 3'd0;
+      end else if (lanes_changed) begin
+        refill_lead <= refill_lead - refill[2:0];
       end
     end
   end
@@ -247,14 +260,15 @@ module rssi_gate_time (
       frame_blocked <= 1'b1;
       frame_base    <= '0;
     end else begin
-      frame_blocked <= (refill != HISTORY_STEPS) | ~timebase_next;
+      frame_blocked <= ~refill[9] | (refill[2:0] < refill_lead) | ~timebase_next;
       for (int k = 0; k < 4; k++) begin
         frame_base[k] <= {3'd0, centre_synced} + 22'(k * 460800);
       end
     end
   end
 
-  assign history_refilled = (refill == HISTORY_STEPS);
+  // refill reaches 512 and stops at 516, so bit 9 alone marks 512 steps
+  assign history_refilled = refill[9];
 
   // a sample zero loads the timebase; it is invalid while no lane is enabled
   always_comb begin
