@@ -267,8 +267,9 @@ module rssi_gate_time (
     end
   end
 
-  // refill reaches 512 and stops at 516, so bit 9 alone marks 512 steps
-  assign history_refilled = refill[9];
+  // refill reaches 512 and stops at 516, so bit 9 alone marks 512 steps; a drop or change
+  // clears the flag at once, before the next step restarts the count
+  assign history_refilled = refill[9] & ~lanes_changed & (drop_max == 19'd0) & (drop_step == 19'd0);
 
   // a sample zero loads the timebase; it is invalid while no lane is enabled
   always_comb begin
