@@ -226,7 +226,7 @@ held for that plan, and its fix is now in the specification.
      - medium
      - Each step advances the timebase by 2 plus the largest number of samples
        that any enabled lane dropped since the previous step. No window opens
-       until every enabled lane has taken 1024 new samples.
+       on a frame that holds a sample taken before the drop.
      - Lane disable and gap run.
    * - DR-18
      - A reset of one domain alone could corrupt a register or hang the host.

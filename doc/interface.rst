@@ -509,9 +509,9 @@ timebase invalid until the next sample zero. These rules are in
 ``STATUS``. Bit 0 reads 0. No request is acknowledged during the clear
 sweep, so the sweep is seen as a delayed acknowledge. Bit 1 is 1 while at
 least one lane is enabled. Bit 2 is 1 once 512 steps have been taken since the
-last core reset, dropped sample or change of the enabled lanes. Bit 3 is 1
-once a sample zero has loaded the timebase, and returns to 0 when no lane is
-enabled or the core is reset.
+last core reset, dropped sample or change of the enabled lanes, and 0 from
+that event until then. Bit 3 is 1 once a sample zero has loaded the timebase,
+and returns to 0 when no lane is enabled or the core is reset.
 
 Coefficients. The host loads the 512 coefficient words, in the layout of
 "RSSI/RSRQ interference mapper", section Numerics, with ``run`` at 0. A write
@@ -638,7 +638,7 @@ Pair ``p`` carries bins ``2k`` and ``2k + 1`` with ``k = floor(p / 8) + 8 (p
 mod 8)``. Consecutive updates are at least ``cfg_pace + 1`` cycles apart. Pair
 0 leaves about 240 cycles after the edge of the step with ``q = 63``, and pair
 63 at most 600 cycles after it for ``cfg_pace`` up to 4 (555 cycles measured
-at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 680 cycles after that
+at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 681 cycles after that
 step, beyond the frame budget, so ``OPEN_WINDOWS`` above 4 does not meet the
 specification. The timing of the updates depends only on the step edges and
 ``cfg_pace``, not on the samples, the data or ``cfg_enable``. Every lane

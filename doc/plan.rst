@@ -186,7 +186,9 @@ n mod 128`` of frame ``m = n div 128`` ("Interface of the RSSI/RSRQ
 interference mapper", section Lane inputs). The timebase of section Timebase
 and windows is counted separately.
 
-Polyphase filter. The prototype ``h[0..1023]`` is 16-bit signed. For frame
+Polyphase filter. The coefficients ``h[0..1023]`` are 16-bit signed.
+``h[128 t + b]`` is tap ``128 t + 127 - b`` of the prototype's impulse
+response, so each block of 128 taps is stored in reverse order. For frame
 ``m`` and branch ``b``::
 
     v_b(m) = sat16(floor(sum_{t=0..7} h[128 t + b] * x[128 (m - t) + b] / 2^15))
@@ -359,7 +361,7 @@ The cycle budget counts from the edge of the step with ``q = 63`` of frame
    * - pair 63 leaves the lane at W = 4
      - 555
    * - pair 63 leaves the lane at W = 5 and W = 6
-     - 618 and 680
+     - 618 and 681
 
 At W = 5 and W = 6 the transform misses the 600-cycle budget, because the
 first pass does not overlap the end of the fill and the last pass is paced.
@@ -536,17 +538,21 @@ no slot is skipped whole and counted once on that carrier's slot-skip
 counter. A skipped window takes no slot and does not count toward the cell's
 window total.
 
-No window opens in these cases, and an open window goes on through them
-unless stated:
+No window opens on a frame in these cases, and an open window ends with the
+frame before the first frame that meets any of them:
 
 * the timebase is not valid;
-* the carrier's lane is disabled when the frame is decided (an open window
-  of that carrier ends with the frame before);
-* the frame's 1024 samples include a sample taken before the last
-  discontinuity of the filter history. The discontinuities are a core reset, a
-  sample dropped by any enabled lane and a change of the enabled lanes. The
-  rule holds for 512 steps, because the history memory is not reset and is
-  not continuous before then.
+* the carrier's lane is disabled when the frame is decided;
+* the frame lies in the refill of the filter history after a discontinuity,
+  since the history memory is not reset. The discontinuities are a core
+  reset, a sample dropped by any enabled lane and a change of the enabled
+  lanes. After a core reset or a dropped sample the refill holds every frame
+  whose 1024 samples include a sample taken before it. After a change of the
+  enabled lanes it holds every frame with a sample popped before the change,
+  that is, every frame whose last step is one of the first 511 steps after
+  the change.
+
+A discontinuity after a frame's last step does not affect that frame.
 
 Measurements, readout and clearing
 ----------------------------------
@@ -713,9 +719,10 @@ magnitude of a complex value, and a rounded twiddle has ``|n_T| <= sqrt(2) /
 2``. M is the largest magnitude of a filter output in the frame. The measured
 figures come from the reference model (``model/error_budget.py``).
 
-Filter output. The samples are exact. The sum of eight products needs 34 bits
-for any coefficient set (8 x 2^15 x 2^15 = 2^33) and 32 bits for the default
-prototype, whose taps sum in magnitude to at most 49160 per branch. The floor
+Filter output. The samples are exact. The sum of eight products needs 35 bits
+for any coefficient set, since it reaches 8 x 2^15 x 2^15 = 2^33 when every
+tap and sample is -32768, and 32 bits for the default prototype, whose taps
+sum in magnitude to at most 49160 per branch. The floor
 adds at most one unit to each part of ``v_b``. The rounding of the taps
 changes the filter's response, not its noise, and is part of the prototype's
 stopband. The default prototype is scaled so that a tone of amplitude 32767
