@@ -296,11 +296,20 @@ write takes effect:
      - The write is held with ``ctx_ready`` low until the clear has
        finished, and then takes effect.
 
-A measurement is in progress from the first frame of its first window until
-it completes or ends. A write never completes a measurement, whatever count
-it sets. A lowered count is compared with the window total only at the end
-of the cell's next window. While a write is held, every later write waits
-behind it, so results backpressure can hold the context link.
+A measurement is in progress from the first frame of its first window that
+takes a slot until it completes or ends. When a write takes effect from the
+frame whose decision completes the cell's measurement, the measurement
+either completes, and the write is held until its record has left, or ends
+with no result, and the order is free. A write never completes a
+measurement, whatever count it sets. A lowered count is compared with the
+window total only at the end of the cell's next window. While a write is
+held, every later write waits behind it, so results backpressure can hold
+the context link.
+
+A held write is applied 2 or 3 cycles after the edge at which the cell's
+wait ends, that is, once its clear has finished and the last beat of its
+record has been transferred. When the wait ends while the gate decides a
+frame, the write is applied within 4 cycles of the end of that decision.
 
 Result stream
 -------------
@@ -435,7 +444,8 @@ Outcome of a reset of either side:
        4 ``clk_csr`` cycles if it was high. No request is acknowledged while
        the core is in reset or in its clear sweep. A ``csr_req`` that is high
        when the sweep ends is executed once, on the reset registers, and
-       acknowledged, even if the core executed it before the reset.
+       acknowledged within 6 ``clk_csr`` cycles of the end of the sweep, even
+       if the core executed it before the reset.
    * - both low
      - Both of the above. A request that is high once both are released and
        the sweep has ended is executed once and acknowledged.
@@ -615,11 +625,14 @@ are 0 while ``rst_n`` is low.
 Steps. The top raises ``coef_step`` for one cycle to start a step, only when
 every enabled lane shows ``stat_ready`` and at least 10 cycles after the
 previous step. It reads ``stat_sync`` of the lowest-numbered enabled lane
-in the same cycle. At the edge at which ``coef_step`` is high an enabled lane
-pops its two oldest samples, which become branches ``2q`` and ``2q + 1`` of
-the frame. Every lane counts steps (``q`` from 0 to 63, and frames) from its
-reset, whether it is enabled or not, so that a lane that is enabled later
-follows the coefficient broadcast. A step with ``q = 63`` ends a frame.
+in the same cycle. ``coef_step`` is high at the sixth edge after the edge at
+which the last enabled lane's buffer reaches two samples, or at the tenth
+edge after the previous step's if that is later. At the edge after the one
+at which ``coef_step`` is high an enabled lane pops its two oldest samples,
+which become branches ``2q`` and ``2q + 1`` of the frame. Every lane counts
+steps (``q`` from 0 to 63, and frames) from its reset, whether it is enabled
+or not, so that a lane that is enabled later follows the coefficient
+broadcast. A step with ``q = 63`` ends a frame.
 
 Status. ``stat_ready``, ``stat_overrun`` and ``stat_sync`` lag the buffer by
 one cycle, which the ten-cycle step spacing covers. A sample that arrives

@@ -583,10 +583,11 @@ A cell waits for its read and clear (its ``clear_busy`` bit is set) from the
 decision that issues its done until its last word is cleared and the last
 beat of its record has been taken on ``res_*``. A window of the
 cell whose first frame is decided while the cell waits, including the
-decision that issues the done, is skipped and counted once on the carrier's
-readout-skip counter. Which windows meet a waiting cell depends on how far the
-readout has come, so a test accounts for each window of the cell either in a
-record or on the counter.
+decision that issues the done, is skipped and takes no slot, whether or not
+one is free. It is counted once, on the carrier's readout-skip counter.
+Which windows meet a waiting cell depends on how far the readout has come,
+so a test accounts for each window of the cell either in a record or on the
+counter.
 
 Readout rate. The eight beats ``1 + k`` to ``8 + k`` for ``k`` a multiple of
 8 come from one bank, so the readout reads one bank's eight words while it
