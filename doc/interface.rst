@@ -639,14 +639,14 @@ one cycle, which the ten-cycle step spacing covers. A sample that arrives
 when the buffer holds eight samples after the pop of that edge is dropped.
 
 Enable. While ``cfg_enable`` is low the lane takes no samples, empties its
-input buffer, pops nothing at a step and emits no update for a frame whose
-last step falls in that time. A frame whose last step came while the lane
-was enabled is transformed and sent whole, with all 64 pair updates, even
-when ``cfg_enable`` falls during its transform, because the gate has already
-decided it.
+input buffer and pops nothing at a step. A frame in all of whose steps the
+lane was enabled is transformed and sent whole, with all 64 pair updates,
+even when ``cfg_enable`` falls during its transform, because the gate
+decides a frame with the enables that stand at its last step. The lane sends
+no update for any other frame.
 
-Updates. For each frame that ends while the lane is enabled, the lane emits 64
-pair updates in ascending ``p``, each with ``upd_valid`` high for one cycle.
+Updates. For each frame that it sends, the lane emits 64 pair updates in
+ascending ``p``, each with ``upd_valid`` high for one cycle.
 Pair ``p`` carries bins ``2k`` and ``2k + 1`` with ``k = floor(p / 8) + 8 (p
 mod 8)``. Consecutive updates are at least ``cfg_pace + 1`` cycles apart. Pair
 0 leaves about 240 cycles after the edge of the step with ``q = 63``, and pair

@@ -542,7 +542,7 @@ No window opens on a frame in these cases, and an open window ends with the
 frame before the first frame that meets any of them:
 
 * the timebase is not valid;
-* the carrier's lane is disabled when the frame is decided;
+* the carrier's lane did not take part in all of the frame's steps;
 * the frame lies in the refill of the filter history after a discontinuity,
   since the history memory is not reset. The discontinuities are a core
   reset, a sample dropped by any enabled lane and a change of the enabled
@@ -552,7 +552,9 @@ frame before the first frame that meets any of them:
   that is, every frame whose last step is one of the first 511 steps after
   the change.
 
-A discontinuity after a frame's last step does not affect that frame.
+A frame is decided with the lane enables that stand at its last step, and a
+discontinuity after that step, a change of the enabled lanes included, does
+not affect the frame.
 
 Measurements, readout and clearing
 ----------------------------------
