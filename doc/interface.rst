@@ -296,11 +296,20 @@ write takes effect:
      - The write is held with ``ctx_ready`` low until the clear has
        finished, and then takes effect.
 
-A measurement is in progress from the first frame of its first window until
-it completes or ends. A write never completes a measurement, whatever count
-it sets. A lowered count is compared with the window total only at the end
-of the cell's next window. While a write is held, every later write waits
-behind it, so results backpressure can hold the context link.
+A measurement is in progress from the first frame of its first window that
+takes a slot until it completes or ends. When a write takes effect from the
+frame whose decision completes the cell's measurement, the measurement
+either completes, and the write is held until its record has left, or ends
+with no result, and the order is free. A write never completes a
+measurement, whatever count it sets. A lowered count is compared with the
+window total only at the end of the cell's next window. While a write is
+held, every later write waits behind it, so results backpressure can hold
+the context link.
+
+A held write is applied 2 or 3 cycles after the edge at which the cell's
+wait ends, that is, once its clear has finished and the last beat of its
+record has been transferred. When the wait ends while the gate decides a
+frame, the write is applied within 4 cycles of the end of that decision.
 
 Result stream
 -------------
@@ -435,7 +444,8 @@ Outcome of a reset of either side:
        4 ``clk_csr`` cycles if it was high. No request is acknowledged while
        the core is in reset or in its clear sweep. A ``csr_req`` that is high
        when the sweep ends is executed once, on the reset registers, and
-       acknowledged, even if the core executed it before the reset.
+       acknowledged within 6 ``clk_csr`` cycles of the end of the sweep, even
+       if the core executed it before the reset.
    * - both low
      - Both of the above. A request that is high once both are released and
        the sweep has ended is executed once and acknowledged.
@@ -509,9 +519,9 @@ timebase invalid until the next sample zero. These rules are in
 ``STATUS``. Bit 0 reads 0. No request is acknowledged during the clear
 sweep, so the sweep is seen as a delayed acknowledge. Bit 1 is 1 while at
 least one lane is enabled. Bit 2 is 1 once 512 steps have been taken since the
-last core reset, dropped sample or change of the enabled lanes. Bit 3 is 1
-once a sample zero has loaded the timebase, and returns to 0 when no lane is
-enabled or the core is reset.
+last core reset, dropped sample or change of the enabled lanes, and 0 from
+that event until then. Bit 3 is 1 once a sample zero has loaded the timebase,
+and returns to 0 when no lane is enabled or the core is reset.
 
 Coefficients. The host loads the 512 coefficient words, in the layout of
 "RSSI/RSRQ interference mapper", section Numerics, with ``run`` at 0. A write
@@ -615,30 +625,33 @@ are 0 while ``rst_n`` is low.
 Steps. The top raises ``coef_step`` for one cycle to start a step, only when
 every enabled lane shows ``stat_ready`` and at least 10 cycles after the
 previous step. It reads ``stat_sync`` of the lowest-numbered enabled lane
-in the same cycle. At the edge at which ``coef_step`` is high an enabled lane
-pops its two oldest samples, which become branches ``2q`` and ``2q + 1`` of
-the frame. Every lane counts steps (``q`` from 0 to 63, and frames) from its
-reset, whether it is enabled or not, so that a lane that is enabled later
-follows the coefficient broadcast. A step with ``q = 63`` ends a frame.
+in the same cycle. ``coef_step`` is high at the sixth edge after the edge at
+which the last enabled lane's buffer reaches two samples, or at the tenth
+edge after the previous step's if that is later. At the edge after the one
+at which ``coef_step`` is high an enabled lane pops its two oldest samples,
+which become branches ``2q`` and ``2q + 1`` of the frame. Every lane counts
+steps (``q`` from 0 to 63, and frames) from its reset, whether it is enabled
+or not, so that a lane that is enabled later follows the coefficient
+broadcast. A step with ``q = 63`` ends a frame.
 
 Status. ``stat_ready``, ``stat_overrun`` and ``stat_sync`` lag the buffer by
 one cycle, which the ten-cycle step spacing covers. A sample that arrives
 when the buffer holds eight samples after the pop of that edge is dropped.
 
 Enable. While ``cfg_enable`` is low the lane takes no samples, empties its
-input buffer, pops nothing at a step and emits no update for a frame whose
-last step falls in that time. A frame whose last step came while the lane
-was enabled is transformed and sent whole, with all 64 pair updates, even
-when ``cfg_enable`` falls during its transform, because the gate has already
-decided it.
+input buffer and pops nothing at a step. A frame in all of whose steps the
+lane was enabled is transformed and sent whole, with all 64 pair updates,
+even when ``cfg_enable`` falls during its transform, because the gate
+decides a frame with the enables that stand at its last step. The lane sends
+no update for any other frame.
 
-Updates. For each frame that ends while the lane is enabled, the lane emits 64
-pair updates in ascending ``p``, each with ``upd_valid`` high for one cycle.
+Updates. For each frame that it sends, the lane emits 64 pair updates in
+ascending ``p``, each with ``upd_valid`` high for one cycle.
 Pair ``p`` carries bins ``2k`` and ``2k + 1`` with ``k = floor(p / 8) + 8 (p
 mod 8)``. Consecutive updates are at least ``cfg_pace + 1`` cycles apart. Pair
 0 leaves about 240 cycles after the edge of the step with ``q = 63``, and pair
 63 at most 600 cycles after it for ``cfg_pace`` up to 4 (555 cycles measured
-at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 680 cycles after that
+at 4). At ``cfg_pace`` 5 and 6 pair 63 leaves 618 and 681 cycles after that
 step, beyond the frame budget, so ``OPEN_WINDOWS`` above 4 does not meet the
 specification. The timing of the updates depends only on the step edges and
 ``cfg_pace``, not on the samples, the data or ``cfg_enable``. Every lane
