@@ -33,6 +33,8 @@ OP_CSR_RESET = 0x10
 OP_FIGURES = 0x11
 OP_CSR_RANGE = 0x12
 OP_PACE = 0x13
+OP_DELAY = 0x14
+OP_RESET_REQUEST = 0x15
 OP_END = 0xFF
 
 CTRL = 0x000
@@ -101,7 +103,7 @@ class Case:
                       for lane in range(4)]
         self.level_changes = []
         self.present_changes = []
-        self.syncs = set()
+        self.syncs = []
         self.contexts = []
         self.controls = []
         self.resets = []
@@ -124,9 +126,12 @@ class Case:
         self.event(at, OP_PRESENT, lane, int(flag))
         self.present_changes.append((at, lane, bool(flag)))
 
-    def sync(self, at, index):
-        self.event(at, OP_SYNC, 0, index)
-        self.syncs.add(index)
+    def sync(self, at, index, span=1):
+        self.event(at, OP_SYNC, 0 if span == 1 else span, index)
+        self.syncs.append((index, span))
+
+    def delay(self, cycles):
+        self.event(0, OP_DELAY, 0, cycles)
 
     def pace(self, at, cycles):
         self.event(at, OP_PACE, 0, cycles)
@@ -142,8 +147,8 @@ class Case:
         self.event(at, OP_CTX, 0, word)
         self.contexts.append((at, word))
 
-    def write(self, at, address, value):
-        self.event(at, OP_CSR_WRITE, address, value)
+    def write(self, at, address, value, report=False):
+        self.event(at, OP_CSR_WRITE, address | (1 << 23 if report else 0), value)
         if address == CTRL:
             self.controls.append((at, value))
 
@@ -163,6 +168,13 @@ class Case:
         if ctx_word is not None:
             self.contexts.append((at, ctx_word))
         self.controls.append((at, 0))
+
+    def reset_request(self, at, offset_ns, hold, data_write, value=0):
+        self.event(at, OP_RESET_REQUEST, offset_ns | hold << 8 | (1 << 16 if data_write else 0), value)
+        self.resets.append(at)
+        self.controls.append((at, 0))
+        if not data_write:
+            self.controls.append((at, value))
 
     def csr_reset(self, at, phase, data_write, value=0):
         self.event(at, OP_CSR_RESET, phase | (0x10 if data_write else 0), value)
@@ -219,6 +231,13 @@ class Case:
     def simulate(self, coefficients):
         """Run the model over every epoch between core resets, taking samples as the lanes would."""
         values, presence = self.lane_samples()
+
+        # the first sample presented to a lane in a lane_sync period is its sample zero, lost if dropped
+        sync_periods = {}
+        for start, span in self.syncs:
+            for index in range(start, start + span):
+                sync_periods[index] = start
+        marked = set()
         records = []
         mappers = []
         for start, stop in self.epochs():
@@ -253,11 +272,15 @@ class Case:
                 for lane in range(4):
                     if not (enables >> lane) & 1 or not presence[lane][index]:
                         continue
+                    period = sync_periods.get(index)
+                    first = period is not None and (lane, period) not in marked
+                    if first:
+                        marked.add((lane, period))
                     if occupancy[lane] >= BUFFER:
                         mapper.overruns_expected[lane] += 1
                         streams[lane].append(model.Drop(1))
                         continue
-                    if index in self.syncs:
+                    if first:
                         streams[lane].append(model.SYNC)
                     streams[lane].append(values[lane][index])
                     occupancy[lane] += 1

@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="runs by test name")
     parser.add_argument("--rtl", nargs="*", help="source files in place of the design's")
     parser.add_argument("--cases", help="folder of case files in place of tests/cases")
+    parser.add_argument("--runs", nargs="*", help="plusargs of each run in place of the design's bench list")
     parser.add_argument("--out", default="build/tb/bench")
     parser.add_argument("--timeout", type=float, default=120)
     arguments = parser.parse_args()
@@ -95,7 +96,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
     failed = 0
     total = 0.0
-    for entry in bench["plusargs"]:
+    for entry in arguments.runs or bench["plusargs"]:
         plusargs = entry.split()
         name = ",".join(argument.lstrip("+") for argument in plusargs)
         test = re.search(r"\+test=(\S+)", entry).group(1)
