@@ -443,8 +443,11 @@ class Mapper:
     def _step(self, popped):
         pair = self.steps % PAIRS
         dropped = 0
-        for lane, (samples, sync, lost) in popped.items():
+        continuous = None
+        for lane, (samples, sync, lost, after) in popped.items():
             dropped = max(dropped, lost)
+            if after is not None:
+                continuous = after if continuous is None else min(continuous, after)
             self.overruns[lane] = (self.overruns[lane] + lost) % 2 ** 32
 
         # timebase at the step's first sample, 0 at the first step after reset
@@ -456,7 +459,14 @@ class Mapper:
             self.timebase = CYCLE - 1
         if sync:
             self.timebase_valid = True
-        self.fresh_steps = 1 if dropped else self.fresh_steps + 1
+        # the history is continuous only from the first sample taken after a drop, so the steps that
+        # pop the samples buffered before it do not count towards the refill
+        if continuous is not None:
+            self.fresh_steps = continuous
+        elif dropped:
+            self.fresh_steps = 0
+        else:
+            self.fresh_steps += 1
 
         powers = {}
         for lane in range(4):
@@ -558,4 +568,12 @@ class _LaneStream:
         lost = sum(self.drops[low:first + 2 + self.lead])
         sync = int(self.syncs[first]) | int(self.syncs[first + 1]) << 1
         self.position += 2
-        return (self.samples[first], self.samples[first + 1]), sync, lost
+
+        # steps of continuous history up to this one: 1 when its first sample is the first after a drop,
+        # 0 when its second is, so that the count restarts with the next step
+        after = None
+        if self.drops[first + 1]:
+            after = 0
+        elif self.drops[first]:
+            after = 1
+        return (self.samples[first], self.samples[first + 1]), sync, lost, after

@@ -720,6 +720,65 @@ def latency_single(case):
     return 4
 
 
+
+# lane 0 drops five samples while lane 1 is stalled; the four steps that pop the eight samples buffered
+# before the drop keep frame 18 out of the window, which then holds frames 19 to 22
+def refill_drop(case):
+    case.coefficients()
+    case.ctx(0, context(0, 0, 0, 1, symbols(2), 1, rsrp=10))
+    case.write(0, CTRL, 0x31)
+    case.sync(0, 0)
+    stop = frames_to(11)
+    case.stream(0, stop)
+    case.wait_stream()
+    case.present(stop, 1, False)
+    case.pace(stop, 256)
+    case.stream(stop, stop + 13)
+    case.wait_stream()
+    case.present(stop + 13, 0, False)
+    case.present(stop + 13, 1, True)
+    case.stream(stop + 13, stop + 21)
+    case.wait_stream()
+    case.present(stop + 21, 0, True)
+    case.pace(stop + 21, 652)
+    case.stream(stop + 21, stop + 21 + frames_to(14))
+    case.wait_stream()
+    finish(case)
+    return 1
+
+
+
+# STATUS bit 2 while no step can follow a drop, and after a change of the enabled lanes with no sample
+def status_refill(case):
+    case.coefficients()
+    case.write(0, CTRL, 0x31)
+    case.sync(0, 0)
+    stop = frames_to(9)
+    case.stream(0, stop)
+    case.wait_stream()
+    case.read(stop, STATUS, 0xE)
+    case.present(stop, 1, False)
+    case.stream(stop, stop + 10)
+    case.wait_stream()
+    case.read(stop + 10, overrun(0), 2)
+    case.read(stop + 10, STATUS, 0xA)
+
+    # lane 1 takes up lane 0's eight samples, then both run on
+    case.present(stop + 10, 0, False)
+    case.present(stop + 10, 1, True)
+    case.stream(stop + 10, stop + 18)
+    case.wait_stream()
+    case.present(stop + 18, 0, True)
+    later = stop + 18 + frames_to(9)
+    case.stream(stop + 18, later)
+    case.wait_stream()
+    case.read(later, STATUS, 0xE)
+    case.write(later, CTRL, 0x11)
+    case.read(later, STATUS, 0xA)
+    finish(case)
+    return 0
+
+
 CASES = {
     "workload": workload,
     "resets": resets,
@@ -734,6 +793,8 @@ CASES = {
     "latency_single": latency_single,
     "waiting": waiting,
     "timebase": timebase,
+    "refill_drop": refill_drop,
+    "status_refill": status_refill,
 }
 
 

@@ -181,8 +181,20 @@ def test_history_refill_after_reset_and_after_a_drop():
     assert mapper.overruns == [3, 0, 0, 0]
     assert mapper.steps == 2560
     assert mapper.timebase == 2 * 2559 + 3
-    # the drop before sample 2565 is counted with the step that pops sample 2557, while the buffer is full
-    assert mapper.fresh_steps == 2560 - 2557 // 2
+    # the drop before sample 2565 is counted with the step that pops sample 2557, while the buffer is full,
+    # but sample 2564 was taken before it, so the refill restarts with the step after the one that pops it
+    assert mapper.fresh_steps == 2560 - (2564 // 2 + 1)
+
+
+def test_refill_restarts_after_the_samples_buffered_before_a_drop():
+    # eight samples are buffered when the drop comes, so the four steps that pop them do not count
+    mapper = model.Mapper()
+    mapper.enable_lanes(0x1)
+    stream = tone_stream(10, 8000, 128 * 20)
+    stream.insert(1 + 128 * 11 + 8, model.Drop(5))
+    mapper.run([stream])
+    assert mapper.overruns == [5, 0, 0, 0]
+    assert mapper.fresh_steps == 2 * 64 * 10 - (128 * 11 + 8) // 2
 
 
 def test_the_largest_drop_of_the_enabled_lanes_advances_the_timebase():
