@@ -779,6 +779,46 @@ def status_refill(case):
     return 0
 
 
+
+# cells 4 to 7 of every carrier have one window, frames 7 to 12; CTRL is written at several delays after
+# the last sample of frame 12, during the frame's decision and during its transform, each in an epoch of
+# its own after a core reset
+ENABLE_DELAYS = (0, 28, 45, 63, 75, 150, 400)
+
+
+def enable_change(case, before, after):
+    case.coefficients()
+    words = [context(carrier, cell, 460352, 1, symbols(1), 1, rsrp=0) for carrier in range(4) for cell in range(4, 8)]
+    start = 0
+    for number, delay in enumerate(ENABLE_DELAYS):
+        if number:
+            case.core_reset(start, 20)
+        for word in words:
+            case.ctx(start, word)
+        case.write(start, CTRL, before)
+        case.sync(start, start)
+        case.stream(start, start + frames_to(13))
+        case.wait_stream()
+        case.delay(delay)
+        case.write(start + frames_to(13), CTRL, after, report=True)
+        case.stream(start + frames_to(13), start + frames_to(17))
+        case.wait_stream()
+        case.wait_results(lambda records, mappers, epochs=number + 1: sum(len(mapper.records)
+                                                                          for mapper in mappers[:epochs]) * BEATS)
+        start += frames_to(17)
+    finish(case)
+
+
+def enables_off(case):
+    enable_change(case, 0xF1, 0x31)
+    return 16 * len(ENABLE_DELAYS)
+
+
+def enables_on(case):
+    enable_change(case, 0x31, 0xF1)
+    return 8 * len(ENABLE_DELAYS)
+
+
 CASES = {
     "workload": workload,
     "resets": resets,
@@ -795,6 +835,8 @@ CASES = {
     "timebase": timebase,
     "refill_drop": refill_drop,
     "status_refill": status_refill,
+    "enables_off": enables_off,
+    "enables_on": enables_on,
 }
 
 
