@@ -819,6 +819,19 @@ def enables_on(case):
     return 8 * len(ENABLE_DELAYS)
 
 
+
+# a core reset that falls from just after the clk_csr edge that follows the capture of a write to just
+# before the second edge after that one, held for 20 cycles; writes of CTRL and of COEF_DATA alternate
+def reset_request(case):
+    for number, offset in enumerate((2, 10, 20, 30, 40, 50, 60, 64, 70, 80, 90, 98)):
+        data_write = number % 2 == 1
+        case.write(0, CTRL, 0 if data_write else 0x81)
+        if data_write:
+            case.write(0, COEF_ADDR, 5)
+        case.reset_request(0, offset, 20, data_write, 0x31)
+    return 0
+
+
 CASES = {
     "workload": workload,
     "resets": resets,
@@ -837,6 +850,7 @@ CASES = {
     "status_refill": status_refill,
     "enables_off": enables_off,
     "enables_on": enables_on,
+    "reset_request": reset_request,
 }
 
 
