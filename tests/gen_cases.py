@@ -832,6 +832,41 @@ def reset_request(case):
     return 0
 
 
+
+# lane_sync high for 45 cycles in which lane 0, whose buffer is full, drops its first sample and takes
+# one at cycle 40; the timebase stays invalid until the next sample zero
+def sync_drop(case):
+    case.coefficients()
+    for carrier in (0, 1):
+        case.ctx(0, context(carrier, 0, 0, 1, symbols(1, 5, 9), 1))
+        case.ctx(0, context(carrier, 1, 0, 1, symbols(3, 7, 11), 1))
+    case.write(0, CTRL, 0x01)
+    case.write(0, CTRL, 0x31)
+    case.pace(0, FRAME)
+    case.present(0, 1, False)
+    period = 12
+    case.sync(0, period, 45)
+    case.stream(0, 70)
+    case.present(8, 0, False)
+    for at, lane in ((period + 2, 0), (period + 6, 1), (period + 11, 1), (period + 40, 0)):
+        case.present(at, lane, True)
+        case.present(at + 1, lane, False)
+    case.present(62, 1, True)
+    case.present(69, 1, False)
+    case.wait_stream()
+    case.present(70, 0, True)
+    case.present(70, 1, True)
+    case.pace(70, 652)
+    later = 70 + frames_to(12)
+    case.stream(70, later + frames_to(44))
+    case.read(70 + frames_to(1), STATUS, 0x2, 0xA)
+    case.read(later - 64, STATUS, 0x6)
+    case.sync(later - 64, later)
+    case.wait_stream()
+    finish(case)
+    return None
+
+
 CASES = {
     "workload": workload,
     "resets": resets,
@@ -851,6 +886,7 @@ CASES = {
     "enables_off": enables_off,
     "enables_on": enables_on,
     "reset_request": reset_request,
+    "sync_drop": sync_drop,
 }
 
 
