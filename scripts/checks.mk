@@ -15,7 +15,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
 checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown \
-  survivor-cases accum spares
+  survivor-cases accum spares counters
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -232,6 +232,15 @@ SURVIVOR_RTL ?=
 survivor-cases:
 	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/survivors/run_survivors.py --out $(CHECKS_DIR)/survivors \
 	  --threads $(THREADS) $(if $(SURVIVOR_RTL),--rtl $(SURVIVOR_RTL))
+
+# the register counters through rssi_csr, each forced near its top value: the error counters hold at
+# 0xFFFFFFFF and FRAMES wraps; COUNTERS_RTL is a folder in place of rtl/
+COUNTERS_RTL ?=
+
+.PHONY: counters
+counters:
+	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/counters/run_counters.py --out $(CHECKS_DIR)/counters \
+	  --threads $(THREADS) $(if $(COUNTERS_RTL),--rtl $(COUNTERS_RTL))
 
 # each level's placed netlist against its RTL, on the layouts that the build holds
 equivalence:
