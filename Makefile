@@ -214,9 +214,10 @@ ci-lane:
 ci: model-tests bench-top bench-lane ci-lane early-top ci-rtl-checks
 
 # the project's own benches and proofs that need no layout: control unit, resets, drain,
-# four-state, the formal jobs and the clock gates' enabled shares
+# four-state, the formal jobs, the clock gates' enabled shares, the register counters and
+# the top's extra runs
 ci-rtl-checks:
-	$(MAKE) control resets-rtl drain-rtl xcheck-rtl formal power-intent
+	$(MAKE) control resets-rtl drain-rtl xcheck-rtl formal power-intent counters bench-extra
 
 include scripts/checks.mk
 

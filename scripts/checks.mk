@@ -15,7 +15,7 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 LANE_LEF ?= $(BUILD)/rssi_lane/views/rssi_lane.lef
 
 checks: scan xcheck latency flat-timing ir-sum drain resets boundary control equivalence formal power-intent power-breakdown \
-  survivor-cases accum spares counters
+  survivor-cases accum spares bench-extra counters
 
 # scan shift through every chain, on the netlist of each level's latest layout
 latest_layout = $(firstword $(wildcard $(addprefix $(BUILD)/$(1)/,6_final.def 5_3_fillcell.def 5_2_route.def 5_1_grt.def 4_cts.def 3_place.def)))
@@ -232,6 +232,12 @@ SURVIVOR_RTL ?=
 survivor-cases:
 	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/survivors/run_survivors.py --out $(CHECKS_DIR)/survivors \
 	  --threads $(THREADS) $(if $(SURVIVOR_RTL),--rtl $(SURVIVOR_RTL))
+
+# the top's testbench on the runs of the sign-off configuration's extra bench, as sign-off judges a run
+.PHONY: bench-extra
+bench-extra:
+	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/run_bench.py --runs --extra signoff/rssi_mapper.toml \
+	  --out $(CHECKS_DIR)/bench_extra
 
 # the register counters through rssi_csr, each forced near its top value: the error counters hold at
 # 0xFFFFFFFF and FRAMES wraps; COUNTERS_RTL is a folder in place of rtl/

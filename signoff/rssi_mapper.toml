@@ -11,6 +11,21 @@ gds = "build/rssi_mapper/6_final.gds"
 [decks]
 extra_rules = false
 
+# runs beyond the twelve that the design's bench list holds, on the same testbench:
+# lane enables changed after a frame's last step, a core reset against a register
+# write, the refill and STATUS bit 2 after a drop, and a dropped sample zero
+[[extra_bench]]
+top = "rssi_mapper_tb"
+files = ["tb/rssi_mapper_host.sv", "tb/rssi_mapper_tb.sv"]
+plusargs = [
+  "+test=enables_off",
+  "+test=enables_on",
+  "+test=reset_request",
+  "+test=refill_drop",
+  "+test=status_refill",
+  "+test=sync_drop",
+]
+
 # workload power of release 1.3: no more than release 1.2's figures, with the
 # top's own clock tree at most its 4.508 mW of release 1.2
 [[goal]]

@@ -720,7 +720,6 @@ def latency_single(case):
     return 4
 
 
-
 # lane 0 drops five samples while lane 1 is stalled; the four steps that pop the eight samples buffered
 # before the drop keep frame 18 out of the window, which then holds frames 19 to 22
 def refill_drop(case):
@@ -745,7 +744,6 @@ def refill_drop(case):
     case.wait_stream()
     finish(case)
     return 1
-
 
 
 # STATUS bit 2 while no step can follow a drop, and after a change of the enabled lanes with no sample
@@ -777,7 +775,6 @@ def status_refill(case):
     case.read(later, STATUS, 0xA)
     finish(case)
     return 0
-
 
 
 # cells 4 to 7 of every carrier have one window, frames 7 to 12; CTRL is written at several delays after
@@ -819,7 +816,6 @@ def enables_on(case):
     return 8 * len(ENABLE_DELAYS)
 
 
-
 # a core reset that falls from just after the clk_csr edge that follows the capture of a write to just
 # before the second edge after that one, held for 20 cycles; writes of CTRL and of COEF_DATA alternate
 def reset_request(case):
@@ -830,7 +826,6 @@ def reset_request(case):
             case.write(0, COEF_ADDR, 5)
         case.reset_request(0, offset, 20, data_write, 0x31)
     return 0
-
 
 
 # lane_sync high for 45 cycles in which lane 0, whose buffer is full, drops its first sample and takes

@@ -5,6 +5,7 @@ import re
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -78,6 +79,7 @@ def main():
     parser.add_argument("--rtl", nargs="*", help="source files in place of the design's")
     parser.add_argument("--cases", help="folder of case files in place of tests/cases")
     parser.add_argument("--runs", nargs="*", help="plusargs of each run in place of the design's bench list")
+    parser.add_argument("--extra", help="a sign-off configuration whose extra benches of the same testbench add runs")
     parser.add_argument("--out", default="build/tb/bench")
     parser.add_argument("--timeout", type=float, default=120)
     arguments = parser.parse_args()
@@ -96,7 +98,14 @@ def main():
     period = design["clocks"][0]["period_ns"]
     failed = 0
     total = 0.0
-    for entry in arguments.runs or bench["plusargs"]:
+    entries = list(arguments.runs if arguments.runs is not None else bench["plusargs"])
+    if arguments.extra:
+        config = tomllib.loads((ROOT / arguments.extra).read_text())
+        for extra in config.get("extra_bench", []):
+            if extra["top"] != bench["top"] or extra["files"] != bench["files"]:
+                raise SystemExit(f"{arguments.extra}: extra bench {extra['top']} is not the design's testbench")
+            entries += extra["plusargs"]
+    for entry in entries:
         plusargs = entry.split()
         name = ",".join(argument.lstrip("+") for argument in plusargs)
         test = re.search(r"\+test=(\S+)", entry).group(1)
