@@ -769,10 +769,17 @@ def status_refill(case):
     case.present(stop + 18, 0, True)
     later = stop + 18 + frames_to(9)
     case.stream(stop + 18, later)
+    case.read(stop + 18 + frames_to(4), STATUS, 0xA)
     case.wait_stream()
     case.read(later, STATUS, 0xE)
     case.write(later, CTRL, 0x11)
     case.read(later, STATUS, 0xA)
+
+    # lane 0 alone then refills the history
+    case.stream(later, later + frames_to(9))
+    case.read(later + frames_to(4), STATUS, 0xA)
+    case.wait_stream()
+    case.read(later + frames_to(9), STATUS, 0xE)
     finish(case)
     return 0
 
