@@ -866,7 +866,7 @@ def sync_drop(case):
     case.sync(later - 64, later)
     case.wait_stream()
     finish(case)
-    return None
+    return 6
 
 
 CASES = {
