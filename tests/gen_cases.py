@@ -33,6 +33,8 @@ OP_CSR_RESET = 0x10
 OP_FIGURES = 0x11
 OP_CSR_RANGE = 0x12
 OP_PACE = 0x13
+OP_DELAY = 0x14
+OP_RESET_REQUEST = 0x15
 OP_END = 0xFF
 
 CTRL = 0x000
@@ -101,7 +103,7 @@ class Case:
                       for lane in range(4)]
         self.level_changes = []
         self.present_changes = []
-        self.syncs = set()
+        self.syncs = []
         self.contexts = []
         self.controls = []
         self.resets = []
@@ -124,9 +126,12 @@ class Case:
         self.event(at, OP_PRESENT, lane, int(flag))
         self.present_changes.append((at, lane, bool(flag)))
 
-    def sync(self, at, index):
-        self.event(at, OP_SYNC, 0, index)
-        self.syncs.add(index)
+    def sync(self, at, index, span=1):
+        self.event(at, OP_SYNC, 0 if span == 1 else span, index)
+        self.syncs.append((index, span))
+
+    def delay(self, cycles):
+        self.event(0, OP_DELAY, 0, cycles)
 
     def pace(self, at, cycles):
         self.event(at, OP_PACE, 0, cycles)
@@ -142,8 +147,8 @@ class Case:
         self.event(at, OP_CTX, 0, word)
         self.contexts.append((at, word))
 
-    def write(self, at, address, value):
-        self.event(at, OP_CSR_WRITE, address, value)
+    def write(self, at, address, value, report=False):
+        self.event(at, OP_CSR_WRITE, address | (1 << 23 if report else 0), value)
         if address == CTRL:
             self.controls.append((at, value))
 
@@ -163,6 +168,13 @@ class Case:
         if ctx_word is not None:
             self.contexts.append((at, ctx_word))
         self.controls.append((at, 0))
+
+    def reset_request(self, at, offset_ns, hold, data_write, value=0):
+        self.event(at, OP_RESET_REQUEST, offset_ns | hold << 8 | (1 << 16 if data_write else 0), value)
+        self.resets.append(at)
+        self.controls.append((at, 0))
+        if not data_write:
+            self.controls.append((at, value))
 
     def csr_reset(self, at, phase, data_write, value=0):
         self.event(at, OP_CSR_RESET, phase | (0x10 if data_write else 0), value)
@@ -219,6 +231,13 @@ class Case:
     def simulate(self, coefficients):
         """Run the model over every epoch between core resets, taking samples as the lanes would."""
         values, presence = self.lane_samples()
+
+        # the first sample presented to a lane in a lane_sync period is its sample zero, lost if dropped
+        sync_periods = {}
+        for start, span in self.syncs:
+            for index in range(start, start + span):
+                sync_periods[index] = start
+        marked = set()
         records = []
         mappers = []
         for start, stop in self.epochs():
@@ -253,11 +272,15 @@ class Case:
                 for lane in range(4):
                     if not (enables >> lane) & 1 or not presence[lane][index]:
                         continue
+                    period = sync_periods.get(index)
+                    first = period is not None and (lane, period) not in marked
+                    if first:
+                        marked.add((lane, period))
                     if occupancy[lane] >= BUFFER:
                         mapper.overruns_expected[lane] += 1
                         streams[lane].append(model.Drop(1))
                         continue
-                    if index in self.syncs:
+                    if first:
                         streams[lane].append(model.SYNC)
                     streams[lane].append(values[lane][index])
                     occupancy[lane] += 1
@@ -697,6 +720,155 @@ def latency_single(case):
     return 4
 
 
+# lane 0 drops five samples while lane 1 is stalled; the four steps that pop the eight samples buffered
+# before the drop keep frame 18 out of the window, which then holds frames 19 to 22
+def refill_drop(case):
+    case.coefficients()
+    case.ctx(0, context(0, 0, 0, 1, symbols(2), 1, rsrp=10))
+    case.write(0, CTRL, 0x31)
+    case.sync(0, 0)
+    stop = frames_to(11)
+    case.stream(0, stop)
+    case.wait_stream()
+    case.present(stop, 1, False)
+    case.pace(stop, 256)
+    case.stream(stop, stop + 13)
+    case.wait_stream()
+    case.present(stop + 13, 0, False)
+    case.present(stop + 13, 1, True)
+    case.stream(stop + 13, stop + 21)
+    case.wait_stream()
+    case.present(stop + 21, 0, True)
+    case.pace(stop + 21, 652)
+    case.stream(stop + 21, stop + 21 + frames_to(14))
+    case.wait_stream()
+    finish(case)
+    return 1
+
+
+# STATUS bit 2 while no step can follow a drop, and after a change of the enabled lanes with no sample
+def status_refill(case):
+    case.coefficients()
+    case.write(0, CTRL, 0x31)
+    case.sync(0, 0)
+    stop = frames_to(9)
+    case.stream(0, stop)
+    case.wait_stream()
+    case.read(stop, STATUS, 0xE)
+    case.present(stop, 1, False)
+    case.stream(stop, stop + 10)
+    case.wait_stream()
+    case.read(stop + 10, overrun(0), 2)
+    case.read(stop + 10, STATUS, 0xA)
+
+    # lane 1 takes up lane 0's eight samples, then both run on
+    case.present(stop + 10, 0, False)
+    case.present(stop + 10, 1, True)
+    case.stream(stop + 10, stop + 18)
+    case.wait_stream()
+    case.present(stop + 18, 0, True)
+    later = stop + 18 + frames_to(9)
+    case.stream(stop + 18, later)
+    case.read(stop + 18 + frames_to(4), STATUS, 0xA)
+    case.wait_stream()
+    case.read(later, STATUS, 0xE)
+    case.write(later, CTRL, 0x11)
+    case.read(later, STATUS, 0xA)
+
+    # lane 0 alone then refills the history
+    case.stream(later, later + frames_to(9))
+    case.read(later + frames_to(4), STATUS, 0xA)
+    case.wait_stream()
+    case.read(later + frames_to(9), STATUS, 0xE)
+    finish(case)
+    return 0
+
+
+# cells 4 to 7 of every carrier have one window, frames 7 to 12; CTRL is written at several delays after
+# the last sample of frame 12, during the frame's decision and during its transform, each in an epoch of
+# its own after a core reset
+ENABLE_DELAYS = (0, 28, 45, 63, 75, 150, 400)
+
+
+def enable_change(case, before, after):
+    case.coefficients()
+    words = [context(carrier, cell, 460352, 1, symbols(1), 1, rsrp=0) for carrier in range(4) for cell in range(4, 8)]
+    start = 0
+    for number, delay in enumerate(ENABLE_DELAYS):
+        if number:
+            case.core_reset(start, 20)
+        for word in words:
+            case.ctx(start, word)
+        case.write(start, CTRL, before)
+        case.sync(start, start)
+        case.stream(start, start + frames_to(13))
+        case.wait_stream()
+        case.delay(delay)
+        case.write(start + frames_to(13), CTRL, after, report=True)
+        case.stream(start + frames_to(13), start + frames_to(17))
+        case.wait_stream()
+        case.wait_results(lambda records, mappers, epochs=number + 1: sum(len(mapper.records)
+                                                                          for mapper in mappers[:epochs]) * BEATS)
+        start += frames_to(17)
+    finish(case)
+
+
+def enables_off(case):
+    enable_change(case, 0xF1, 0x31)
+    return 16 * len(ENABLE_DELAYS)
+
+
+def enables_on(case):
+    enable_change(case, 0x31, 0xF1)
+    return 8 * len(ENABLE_DELAYS)
+
+
+# a core reset that falls from just after the clk_csr edge that follows the capture of a write to just
+# before the second edge after that one, held for 20 cycles; writes of CTRL and of COEF_DATA alternate
+def reset_request(case):
+    for number, offset in enumerate((2, 10, 20, 30, 40, 50, 60, 64, 70, 80, 90, 98)):
+        data_write = number % 2 == 1
+        case.write(0, CTRL, 0 if data_write else 0x81)
+        if data_write:
+            case.write(0, COEF_ADDR, 5)
+        case.reset_request(0, offset, 20, data_write, 0x31)
+    return 0
+
+
+# lane_sync high for 45 cycles in which lane 0, whose buffer is full, drops its first sample and takes
+# one at cycle 40; the timebase stays invalid until the next sample zero
+def sync_drop(case):
+    case.coefficients()
+    for carrier in (0, 1):
+        case.ctx(0, context(carrier, 0, 0, 1, symbols(1, 5, 9), 1))
+        case.ctx(0, context(carrier, 1, 0, 1, symbols(3, 7, 11), 1))
+    case.write(0, CTRL, 0x01)
+    case.write(0, CTRL, 0x31)
+    case.pace(0, FRAME)
+    case.present(0, 1, False)
+    period = 12
+    case.sync(0, period, 45)
+    case.stream(0, 70)
+    case.present(8, 0, False)
+    for at, lane in ((period + 2, 0), (period + 6, 1), (period + 11, 1), (period + 40, 0)):
+        case.present(at, lane, True)
+        case.present(at + 1, lane, False)
+    case.present(62, 1, True)
+    case.present(69, 1, False)
+    case.wait_stream()
+    case.present(70, 0, True)
+    case.present(70, 1, True)
+    case.pace(70, 652)
+    later = 70 + frames_to(12)
+    case.stream(70, later + frames_to(44))
+    case.read(70 + frames_to(1), STATUS, 0x2, 0xA)
+    case.read(later - 64, STATUS, 0x6)
+    case.sync(later - 64, later)
+    case.wait_stream()
+    finish(case)
+    return 6
+
+
 CASES = {
     "workload": workload,
     "resets": resets,
@@ -711,6 +883,12 @@ CASES = {
     "latency_single": latency_single,
     "waiting": waiting,
     "timebase": timebase,
+    "refill_drop": refill_drop,
+    "status_refill": status_refill,
+    "enables_off": enables_off,
+    "enables_on": enables_on,
+    "reset_request": reset_request,
+    "sync_drop": sync_drop,
 }
 
 
