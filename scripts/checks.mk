@@ -233,10 +233,10 @@ survivor-cases:
 	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/survivors/run_survivors.py --out $(CHECKS_DIR)/survivors \
 	  --threads $(THREADS) $(if $(SURVIVOR_RTL),--rtl $(SURVIVOR_RTL))
 
-# the top's testbench on the runs of the sign-off configuration's extra bench, as sign-off judges a run
+# the extra bench of the top's sign-off configuration, each run judged as sign-off judges one
 .PHONY: bench-extra
 bench-extra:
-	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/run_bench.py --runs --extra signoff/rssi_mapper.toml \
+	timeout $(CHECKS_TIMEOUT) $(PYTHON) tests/run_bench.py --extra signoff/rssi_mapper.toml \
 	  --out $(CHECKS_DIR)/bench_extra
 
 # the register counters through rssi_csr, each forced near its top value: the error counters hold at

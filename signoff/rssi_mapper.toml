@@ -11,12 +11,14 @@ gds = "build/rssi_mapper/6_final.gds"
 [decks]
 extra_rules = false
 
-# runs beyond the twelve that the design's bench list holds, on the same testbench:
-# lane enables changed after a frame's last step, a core reset against a register
-# write, the refill and STATUS bit 2 after a drop, and a dropped sample zero
+# runs beyond the twelve that the design's bench list holds: lane enables changed
+# after a frame's last step, a core reset against a register write, the refill and
+# STATUS bit 2 after a drop, and a dropped sample zero; their host is the design
+# bench's host with three more operations (a wait in core cycles, a lane_sync
+# period of many samples and a core reset timed against a register write)
 [[extra_bench]]
-top = "rssi_mapper_tb"
-files = ["tb/rssi_mapper_host.sv", "tb/rssi_mapper_tb.sv"]
+top = "rssi_mapper_extra_tb"
+files = ["tests/extra/rssi_mapper_extra_host.sv", "tests/extra/rssi_mapper_extra_tb.sv"]
 plusargs = [
   "+test=enables_off",
   "+test=enables_on",

@@ -53,8 +53,6 @@ module rssi_mapper_host (
   localparam logic [7:0] OP_FIGURES = 8'h11;
   localparam logic [7:0] OP_CSR_RANGE = 8'h12;
   localparam logic [7:0] OP_PACE = 8'h13;
-  localparam logic [7:0] OP_DELAY = 8'h14;
-  localparam logic [7:0] OP_RESET_REQUEST = 8'h15;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -112,7 +110,6 @@ module rssi_mapper_host (
   longint      stream_base_index;
   longint      stream_base_cycle;
   longint      sync_index;
-  longint      sync_span;
   logic        streaming;
   longint      first_sample_cycle;
   longint      last_sample_cycle;
@@ -156,7 +153,6 @@ module rssi_mapper_host (
     stream_index = 0;
     stream_limit = 0;
     sync_index = -1;
-    sync_span = 1;
     present = 4'hF;
     first_sample_cycle = -1;
     last_sample_cycle = -1;
@@ -177,7 +173,7 @@ module rssi_mapper_host (
         gen_iq[lane] <= sample_word(next, level[lane], stream_index);
         gen_valid[lane] <= present[lane];
       end
-      gen_sync <= (stream_index >= sync_index && stream_index < sync_index + sync_span);
+      gen_sync <= (stream_index == sync_index);
       if (present != 4'h0) begin
         if (first_sample_cycle < 0) first_sample_cycle = cycle;
         last_sample_cycle = cycle;
@@ -545,93 +541,6 @@ module rssi_mapper_host (
       fail($sformatf("register-port reset in phase %0d changed CTRL to %h from %h", phase, read_value, ctrl_shadow));
   endtask
 
-  // a core reset that falls a given time after the clk_csr edge that follows the capture of a write;
-  // the host lowers csr_req as soon as it sees csr_ack, so an acknowledge given into the reset loses
-  // the write
-  task automatic reset_against_request(input int offset_ns, input int hold_cycles, input logic coef_write,
-                                       input logic [31:0] value);
-    logic [11:0] address;
-    logic [31:0] read_value;
-    logic        released;
-    longint      release_cycle;
-    longint      fall_cycle;
-    int          waited;
-
-    address = coef_write ? ADDR_COEF_DATA : ADDR_CTRL;
-    released = 1'b0;
-    release_cycle = 0;
-    csr_tick();
-    csr_req = 1'b1;
-    csr_write = 1'b1;
-    csr_addr = address;
-    csr_wdata = coef_write ? coef_words[0] : value;
-    fork
-      begin
-        waited = 0;
-        do begin
-          csr_tick();
-          waited++;
-        end while (!csr_ack_sampled && waited < 4000);
-        if (!csr_ack_sampled) fail($sformatf("no csr_ack for address %h held through a core reset", address));
-        csr_req = 1'b0;
-        waited = 0;
-        do begin
-          csr_tick();
-          waited++;
-        end while (csr_ack_sampled && waited < 4000);
-      end
-      begin
-        logic ack_allowed;
-        logic reported;
-
-        // the capture edge, then the next
-        @(posedge clk_csr);
-        @(posedge clk_csr);
-        #(real'(offset_ns));
-        rst_core_n = 1'b0;
-        fall_cycle = cycle;
-        ctrl_shadow = 32'd0;
-        ack_allowed = csr_ack;
-        reported = 1'b0;
-        fork
-          begin
-            repeat (hold_cycles) @(posedge clk_core);
-            #(core_period_ns * 0.4);
-            rst_core_n = 1'b1;
-            #(core_period_ns * 0.1);
-            release_cycle = cycle;
-            released = 1'b1;
-          end
-          begin
-            // an acknowledge high at the fall may stay until it falls, and none may rise before the sweep ends
-            while (!released || cycle < release_cycle + SWEEP_CYCLES) begin
-              @(posedge clk_csr);
-              if (!csr_ack) ack_allowed = 1'b0;
-              else if (!ack_allowed && !reported) begin
-                fail($sformatf("csr_ack for %h high %0d cycles after a core reset fell %0d ns after the edge that followed the capture",
-                               address, cycle - fall_cycle, offset_ns));
-                reported = 1'b1;
-              end
-            end
-          end
-        join
-      end
-    join
-
-    if (coef_write) begin
-      csr_read_word(ADDR_COEF_ADDR, read_value);
-      if (read_value != 32'd1)
-        fail($sformatf("COEF_ADDR %h after a COEF_DATA write held through a core reset %0d ns after the edge, expected 1",
-                       read_value, offset_ns));
-    end else begin
-      csr_read_word(ADDR_CTRL, read_value);
-      if (read_value != value)
-        fail($sformatf("CTRL %h after a write of %h held through a core reset %0d ns after the edge",
-                       read_value, value, offset_ns));
-      ctrl_shadow = value;
-    end
-  endtask
-
   // program
   logic [127:0] word;
   logic [31:0]  event_time;
@@ -707,12 +616,7 @@ module rssi_mapper_host (
         OP_SEED: prng[argument[1:0]] = data[31:0];
         OP_LEVEL: level[argument[1:0]] = data[5:0];
         OP_PRESENT: present[argument[1:0]] = data[0];
-        OP_SYNC: begin
-          sync_index = data;
-          sync_span = argument == 0 ? 1 : longint'(argument);
-        end
-        OP_DELAY: repeat (int'(data)) core_tick();
-        OP_RESET_REQUEST: reset_against_request(int'(argument[7:0]), int'(argument[15:8]), argument[16], data[31:0]);
+        OP_SYNC: sync_index = data;
         OP_PACE: frame_cycles = int'(data);
         OP_STREAM: begin
           stream_limit = data;
@@ -728,14 +632,7 @@ module rssi_mapper_host (
           repeat (8) core_tick();
         end
         OP_CTX: ctx_write(data, accepted_cycle);
-        OP_CSR_WRITE: begin
-          longint requested;
-          requested = cycle;
-          csr_write_word(argument[11:0], data[31:0]);
-          if (argument[23])
-            $display("register %h written with %h: requested %0d cycles and acknowledged %0d cycles after the last sample",
-                     argument[11:0], data[31:0], requested - last_sample_cycle, ack_rise_cycle - last_sample_cycle);
-        end
+        OP_CSR_WRITE: csr_write_word(argument[11:0], data[31:0]);
         OP_CSR_READ: begin
           csr_read_word(argument[11:0], read_value);
           if ((read_value & data[63:32]) != (data[31:0] & data[63:32]))

@@ -79,7 +79,7 @@ def main():
     parser.add_argument("--rtl", nargs="*", help="source files in place of the design's")
     parser.add_argument("--cases", help="folder of case files in place of tests/cases")
     parser.add_argument("--runs", nargs="*", help="plusargs of each run in place of the design's bench list")
-    parser.add_argument("--extra", help="a sign-off configuration whose extra benches of the same testbench add runs")
+    parser.add_argument("--extra", help="a sign-off configuration whose extra benches run in place of the design's")
     parser.add_argument("--out", default="build/tb/bench")
     parser.add_argument("--timeout", type=float, default=120)
     arguments = parser.parse_args()
@@ -91,21 +91,28 @@ def main():
     rtl = arguments.rtl if arguments.rtl else design["files"]
     # the project's own hardened levels are listed among the macros too, and simulate as their RTL
     memories = [name for name in design["macros"] if not (ROOT / "designs" / f"{name}.json").exists()]
-    sources = memory_models(memories) + cell_models(out / "models") + rtl + bench["files"]
-    binary = build(bench["top"], sources, out / "obj", bench.get("defines") or [],
-                   bench.get("timescale") or "1ns/1ps")
+    models = memory_models(memories) + cell_models(out / "models")
+
+    # the design's bench, or only the extra benches of a sign-off configuration, each built on its own
+    benches = []
+    if arguments.extra:
+        config = tomllib.loads((ROOT / arguments.extra).read_text())
+        for number, extra in enumerate(config.get("extra_bench", [])):
+            benches.append((extra, f"obj_extra{number}", extra["plusargs"]))
+        if not benches:
+            raise SystemExit(f"{arguments.extra}: no extra bench")
+    else:
+        benches.append((bench, "obj", list(arguments.runs if arguments.runs is not None else bench["plusargs"])))
 
     period = design["clocks"][0]["period_ns"]
     failed = 0
     total = 0.0
-    entries = list(arguments.runs if arguments.runs is not None else bench["plusargs"])
-    if arguments.extra:
-        config = tomllib.loads((ROOT / arguments.extra).read_text())
-        for extra in config.get("extra_bench", []):
-            if extra["top"] != bench["top"] or extra["files"] != bench["files"]:
-                raise SystemExit(f"{arguments.extra}: extra bench {extra['top']} is not the design's testbench")
-            entries += extra["plusargs"]
-    for entry in entries:
+    entries = []
+    for testbench, folder, runs in benches:
+        binary = build(testbench["top"], models + rtl + testbench["files"], out / folder,
+                       testbench.get("defines") or [], testbench.get("timescale") or bench.get("timescale") or "1ns/1ps")
+        entries += [(binary, entry) for entry in runs]
+    for binary, entry in entries:
         plusargs = entry.split()
         name = ",".join(argument.lstrip("+") for argument in plusargs)
         test = re.search(r"\+test=(\S+)", entry).group(1)
