@@ -271,30 +271,35 @@ complex-by-real products of a step (32 real products) in eight cycles. Cycle
    * - 0
      - idle
      -
-     - (two samples popped)
-   * - 1
-     - read tap 1 (frame ``m - 1``)
-     - tap 0
      -
-   * - 2 to 7
+   * - 1
+     - idle
+     - tap 0
+     - (two samples popped)
+   * - 2
+     - read tap 1 (frame ``m - 1``)
+     - tap 1
+     -
+   * - 3 to 8
      - read taps 2 to 7
-     - taps 1 to 6
+     - taps 2 to 7
      - taps 0 to 5
-   * - 8
-     - write the new word (frame ``m``)
-     - tap 7
-     - tap 6
    * - 9
+     - write the new word (frame ``m``)
+     -
+     - tap 6
+   * - 10
      - idle
      -
      - tap 7
 
-A read issued in cycle ``t`` is captured at the memory's pins at the end of
-cycle ``t + 1``, and a coefficient word is registered at the lane's pins, so
-both operands of tap ``t`` are ready in cycle ``t + 2``. The new word goes to
+The read of tap ``t`` is at the memory's pins in cycle ``t + 1``, and its word
+is captured from them at the end of cycle ``t + 2``. The coefficient word of
+tap ``t`` is at the lane's port in cycle ``t + 1`` and passes two registers, so
+both operands of tap ``t`` are ready in cycle ``t + 3``. The new word goes to
 history slot ``m mod 8``, which holds frame ``m - 8`` and is read by no step
-of frame ``m``. The next step's first read falls in its own cycle 1, at the
-earliest cycle 11.
+of frame ``m``. The next step's first read falls in its own cycle 2, at the
+earliest cycle 12.
 
 Transform schedule
 ~~~~~~~~~~~~~~~~~~
