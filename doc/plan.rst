@@ -339,8 +339,11 @@ the schedule depends only on the step times.
 
 The filter step takes fixed phases after the cycle with ``coef_step`` high
 (phase ``p`` is ``p + 1`` cycles later). The history reads of taps 1 to 7
-take phases 1 to 7 and the write of the new word phase 8. The branch outputs
-are captured at phase 9. For ``q < 32`` port B writes ``v_2q`` and ``v_2q+1``
+take phases 1 to 7 and the write of the new word phase 8, each at the
+memory's pins. The branch outputs are captured at phase 12. The transform
+buffer's accesses below are given at the phase in which they are requested,
+and they reach the memory's pins one phase later. For ``q < 32`` port B
+writes ``v_2q`` and ``v_2q+1``
 at phases 13 and 14. For ``q >= 32`` port A reads back words ``n`` and ``n +
 1`` (``n = 2q - 64``) at phases 10 and 11, port B writes ``A_n`` and ``A_n+1``
 at phases 13 and 14 and ``B_n`` and ``B_n+1`` at phases 16 and 17, and the
