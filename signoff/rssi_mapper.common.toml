@@ -91,6 +91,12 @@ from = ["u_csr.request", "u_csr.core_ack", "u_reset_core.sync", "u_reset_csr.syn
 reason = "register port handshake: request and acknowledge levels, and each domain's reset state, cross through two-stage synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_core.sync"]
+modes = ["func"]
+reason = "the core's reset clears the register port's acknowledge synchronizer at once and is released on clk_csr through the two-stage u_csr.u_core_reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_csr.hold_write", "u_csr.hold_word", "u_csr.hold_wdata", "u_csr.read_data"]
 reason = "the held request words are read only once the synchronized request is seen, and the read word is taken only once the synchronized acknowledge is seen"
