@@ -300,7 +300,7 @@ def parse_jobs(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         fields = line.split()
-        if len(fields) != 5 or fields[1] not in TOOLS or not re.fullmatch(r"PASS|FAIL(:\w+)?", fields[4]):
+        if len(fields) != 5 or fields[1] not in TOOLS or not re.fullmatch(r"PASS|FAIL(:\w+(\|\w+)*)?", fields[4]):
             raise SystemExit(f"formal: {path}:{number}: cannot read the job line")
         name, kind, design, defines, expected = fields
         if design != "rtl" and design not in MUTANTS and design not in SETUPS:
@@ -455,9 +455,16 @@ def verdict(job, log, status):
               for label, step in re.findall(rf"failed assertion {job['top']}\.(\S+) at \S+ step (\d+)", log)]
     if not failed:
         raise JobError("sby failed without naming the assertion")
-    label, step = next((pair for pair in failed if "FAIL:" + pair[0] == job["expected"]), failed[0])
+    label, step = next((pair for pair in failed if "FAIL:" + pair[0] in expected_verdicts(job)), failed[0])
     others = sorted({pair[0] for pair in failed} - {label})
     return "FAIL:" + label, f"{label} fails at step {step}" + (f"; also {', '.join(others)}" if others else "")
+
+
+def expected_verdicts(job):
+    """FAIL:A|B accepts the failure of either assertion."""
+    if job["expected"].startswith("FAIL:"):
+        return {"FAIL:" + label for label in job["expected"][5:].split("|")}
+    return {job["expected"]}
 
 
 def setup(job, rtl, out, sram):
@@ -553,7 +560,7 @@ def main():
 
     lines = []
     for job, (got, detail, seconds) in zip(jobs, results):
-        ok = got == job["expected"]
+        ok = got in expected_verdicts(job)
         lines.append(f"formal: {'ok ' if ok else 'BAD'} {job['name']:32} expected {job['expected']:22} "
                      f"got {got:22} {seconds:6.1f} s  {detail}")
     bad = sum(line.startswith("formal: BAD") for line in lines)
