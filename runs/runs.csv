@@ -84,3 +84,9 @@ rssi_lane,signoff_c2e52b2,signoff,0.524,0.000,0.029,,0,
 rssi_mapper,signoff_c2e52b2,signoff,0.350,0.000,0.033,,0,
 rssi_lane,release_1_5_1,signoff,0.524,0.000,0.029,,0,
 rssi_mapper,release_1_5_1,signoff,0.350,0.000,0.086,1254,0,
+rssi_lane,lane_e,6_final,0.200,0.000,0.036,,0,660656
+rssi_lane,lane_e,signoff_trial,0.254,0.000,0.036,,,
+rssi_mapper,top_24,4_cts,0.286,0.000,0.215,,,
+rssi_mapper,top_24,5_1_grt,0.066,0.000,0.121,2492,,
+rssi_mapper,top_24,6_final,0.289,0.000,0.111,,0,
+rssi_mapper,top_24,signoff_trial,0.370,0.000,0.094,,,
