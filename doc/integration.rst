@@ -254,14 +254,15 @@ the mean clock arrival at that lane's registers. For an output it is the
 part of the period, less the setup uncertainty, that the top needs after
 the last cell inside the lane. The wire across the boundary is counted in
 the top's share, so a figure errs on the safe side by at most that wire's
-delay (0.131 ns or less at the worst pins below, run release_1_4). The check fails when a budget is broken, when a pin carries
+delay (0.087 ns or less at the worst pins below, run release_1_6). The check
+fails when a budget is broken, when a pin carries
 no clocked path and the top does not hold it constant (except ``rst_n`` in
 ``shift``, as above), when a mode, corner or group is missing from its
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-In the release run (run release_1_4), on the layouts of runs lane_d and
-top_19 as sign-off exported them, the check passes: every lane port is
+In the release run (run release_1_6), on the layouts of runs lane_e and
+top_24 as sign-off exported them, the check passes: every lane port is
 within its budget in both modes at both corners, and every path across the
 boundary has positive flat slack. The table gives the worst figures of each
 group in ``func``, each over the four lanes and every bit of the group; the
@@ -278,89 +279,77 @@ held at 0 in ``func`` (at 1 in ``shift``), and ``scan_en`` likewise.
      - worst flat setup slack
      - worst margin to the minimum
      - worst flat hold slack
+
    * - ``in_sync``
      - 4.900 ns, minimum 0.000 ns
-     - 4.861 ns (margin +0.039 ns)
-     - ``u_lane3/in_sync``
-     - +1.769 ns
-     - +0.201 ns (fast)
-     - +0.253 ns
+     - 4.519 ns (margin +0.381 ns)
+     - ``u_lane0/in_sync``
+     - +1.925 ns
+     - +0.186 ns (fast)
+     - +0.373 ns
    * - ``in_*``
      - 4.400 ns, minimum -0.300 ns
-     - 3.758 ns (margin +0.642 ns)
-     - ``u_lane2/in_iq[14]``
-     - +1.147 ns
-     - +0.355 ns (fast)
-     - +0.373 ns
+     - 4.017 ns (margin +0.383 ns)
+     - ``u_lane3/in_valid``
+     - +0.790 ns
+     - +0.331 ns (fast)
+     - +0.386 ns
    * - ``coef_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.693 ns (margin +0.807 ns)
-     - ``u_lane2/coef_step``
-     - +3.019 ns
-     - +0.533 ns (fast)
-     - +0.626 ns
+     - 1.569 ns (margin +0.931 ns)
+     - ``u_lane2/coef_data[13]``
+     - +2.630 ns
+     - +0.434 ns (fast)
+     - +0.502 ns
    * - ``cfg_*``
      - 2.500 ns, minimum -0.300 ns
-     - 0.845 ns (margin +1.655 ns)
+     - 1.192 ns (margin +1.308 ns)
      - ``u_lane2/cfg_enable``
-     - +2.308 ns
-     - +0.546 ns (fast)
-     - +0.736 ns
+     - +3.102 ns
+     - +0.476 ns (fast)
+     - +0.593 ns
    * - ``rst_n``
      - 5.755 ns, minimum 0.000 ns
-     - 5.721 ns (margin +0.034 ns)
+     - 5.000 ns (margin +0.755 ns)
      - ``u_lane0/rst_n``
-     - +0.575 ns
-     - +1.423 ns (fast)
-     - +1.618 ns
+     - +1.127 ns
+     - +1.196 ns (fast)
+     - +1.464 ns
    * - ``upd_*``
      - 4.255 ns, minimum 0.000 ns
-     - 1.241 ns (margin +3.014 ns)
-     - ``u_lane3/upd_power[35]``
-     - +5.472 ns
+     - 1.538 ns (margin +2.717 ns)
+     - ``u_lane1/upd_pair[2]``
+     - +5.626 ns
      - +0.105 ns (fast)
-     - +0.178 ns
+     - +0.233 ns
    * - ``stat_*``
      - 4.255 ns, minimum 0.000 ns
-     - 1.668 ns (margin +2.587 ns)
-     - ``u_lane2/stat_sync[0]``
-     - +4.527 ns
-     - +0.175 ns (fast)
-     - +0.291 ns
+     - 2.072 ns (margin +2.183 ns)
+     - ``u_lane2/stat_overrun``
+     - +4.392 ns
+     - +0.209 ns (fast)
+     - +0.378 ns
    * - ``scan_*``
      - 6.804 ns, minimum 0.000 ns
-     - 5.644 ns (margin +1.160 ns)
-     - ``u_lane2/scan_in[0]``
-     - +1.677 ns
-     - +0.153 ns (fast)
-     - +0.210 ns
+     - 6.497 ns (margin +0.307 ns)
+     - ``u_lane3/scan_in[1]``
+     - +0.720 ns
+     - +0.205 ns (fast)
+     - +0.334 ns
 
 In ``shift`` the figures are the same but for the groups whose budget
-follows the period: the scan pins use 18.240 ns of their 19.4 ns (margin
-+1.160 ns), the pair updates 1.241 ns of 20 ns, and ``rst_n`` carries no
+follows the period: the scan pins use 19.093 ns of their 19.4 ns (margin
++0.307 ns), the pair updates 1.538 ns of 20 ns, and ``rst_n`` carries no
 clocked path, since the synchronizer passes ``rst_core_n`` through.
 
-The least margins are those of the reset into ``u_lane0`` (+0.034 ns), which
-crosses the strip from the synchronizer at its centre through a chain of
-about 48 buffers that the repair builds for slew, and of ``in_sync``
-(+0.039 ns over the route from the strip's centre). The top's registers
-arrive 0.46 ns after the lanes' own registers at the slow corner in release
-1.4 (run top_19), as in release 1.2, and that lateness comes out of both
-budgets. The pair updates' minimum is +0.105 ns at the fast corner, against
-+0.054 ns in release 1.3 and +0.039 ns in release 1.2.
-
-In release 1.5.1 (run release_1_5_1) the routed top's margin repairs size
-the reset path to ``u_lane0`` (run top_23), and the reset's margin is
-+0.243 ns (``u_lane3``, slow corner). The least margin of any group is then
-the pair updates' minimum, +0.077 ns at ``u_lane0/upd_power[31]`` at the
-fast corner, and ``in_sync`` keeps +0.295 ns with the top's registers
-0.268 ns after the lanes'.
-
-In release 1.0 (run release_1_0) four groups broke their budgets of then:
-``in_*`` 4.480 ns against 3.8 ns at ``u_lane3/in_sync``, ``coef_*``
-3.955 ns against 2.5 ns, ``rst_n`` 5.059 ns against 4.255 ns and ``scan_*``
-6.403 ns against 3.404 ns (18.999 ns against 16 ns in ``shift``). Run top_15
-gives the causes and the changes that removed them.
+The least margin of any group is the pair updates' minimum, +0.105 ns at
+``u_lane0/upd_power[33]`` at the fast corner, against the target of
++0.066 ns. The reset into ``u_lane0`` crosses the strip from the
+synchronizer at its centre, and the routed top's margin stage sizes its
+cells until the top's own slack at each lane's ``rst_n`` is at least
+0.8 ns, which leaves it +0.755 ns of margin. ``in_sync`` keeps +0.381 ns
+with the top's registers arriving 0.206 ns after the lanes' registers at
+the slow corner, which comes out of its budget.
 
 Timing exceptions
 -----------------
@@ -458,14 +447,14 @@ arc.
      - ``set_case_analysis 0`` on ``scan_en``
      - ``func``
      - The scan enable is inactive in normal operation.
-     - the scan enables of the lane's 3,274 scan flip-flops
-     - 3,274 register pins held
+     - the scan enables of the lane's 3,285 scan flip-flops
+     - 3,285 register pins held
    * - lane
      - ``set_case_analysis 1`` on ``scan_en``
      - ``shift``
      - shifting
      - the same pins
-     - 3,274 register pins held
+     - 3,285 register pins held
 
 The endpoints were counted by ``scripts/exception_endpoints.tcl`` with
 OpenROAD on the routed databases (``build/rssi_mapper/6_final.def`` of run
@@ -491,8 +480,9 @@ No multicycle path and no false path inside one clock exist, so none needs
 a proof or an assertion of its own. The exceptions between the clocks rest
 on the register port's handshake. Sign-off's crossing check holds the
 crossings to their schemes (two-stage synchronizers for the request,
-acknowledge and reset states, qualified data for the held words and the
-read word). The testbench and ``make resets`` reset each domain alone in
+acknowledge and reset states, a reset synchronizer on ``clk_csr`` for the
+core reset's clear of the acknowledge synchronizer, qualified data for the
+held words and the read word). The testbench and ``make resets`` reset each domain alone in
 every phase of the handshake, in mid-traffic and with a request in the first
 cycle after the release, on the RTL and on the routed netlists, with the
 timing checks of the gate models off. No assertion checks that the held
@@ -528,5 +518,8 @@ A change at the top after the masks are made is an edit list in ``eco/``,
 applied to the released top by ``make eco-metal-top`` and judged by ``make
 eco-signoff-top`` ("Metal-only ECO on the top"). The changed nets are routed
 on Metal2 and Metal3, so the masks from Via3 up stay as released. The
+edit lists in ``eco/`` name cells of release 1.5.1's netlist and apply to
+its layout (commit ff8c6e3, tag ``v1.5.1``); a change to release 1.6 needs
+a list written against its own netlist. The
 lane's spares serve a change inside the lane, which needs the lane's own
 views again; no such stage is scripted for the lane.

@@ -1,10 +1,11 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_5_1): both
-levels with their spare clusters, the top with the clock tree of run top_20
-and the margin repairs of run top_23, rebuilt from a clean checkout, with each level's netlist and parasitics as
-sign-off extracted them.
+The figures below come from the release run (run release_1_6): both
+levels of the mended RTL with their spare clusters, the top with the clock
+tree of run top_20 and the margin repairs of run top_23, rebuilt from a
+clean checkout, with each level's netlist and parasitics as sign-off
+extracted them.
 
 Flat timing
 -----------
@@ -24,33 +25,32 @@ the real clock arrivals of both levels.
      - worst hold slack
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.350 ns
-     - +0.213 ns
+     - +0.253 ns
+     - +0.228 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.824 ns
-     - +0.086 ns
+     - +2.881 ns
+     - +0.094 ns
    * - ``shift``
      - slow
-     - +4.234 ns
-     - +0.213 ns
+     - +1.066 ns
+     - +0.228 ns
    * - ``shift``
      - fast
-     - +6.954 ns
-     - +0.086 ns
+     - +5.585 ns
+     - +0.094 ns
 
-Sign-off of the top with the lane as a hardened block read the same
-+0.350 ns setup and +0.086 ns hold in ``func``. The top's port budgets count
-from the mean clock arrival over the top's own registers, as in the top's
-sign-off; over both levels' registers, which arrive earlier in the lanes,
-release 1.4's flat hold had read +0.031 ns against the top's +0.062 ns (run
-top_21). The worst hold path is a bank's read data register into its
-memory's data input (``u_bank7.rdata_q[57]`` into ``A_DIN[57]``), whose
-memory holds its data 0.338 ns after the clock at the fast corner; release
-1.5's worst, ``u_bank4.rdata_q[31]`` into ``A_DIN[31]`` at +0.033 ns, has a
-hold buffer from the routed top's margin repairs (run top_23). In
-``shift`` both reset ports are held inactive, and the worst ``shift`` paths
-lie inside the top.
+Sign-off of the top with the lane as a hardened block read +0.370 ns setup
+and +0.094 ns hold in ``func``, and the lane's own sign-off +0.254 ns setup.
+The worst flat setup path lies inside a lane, from
+``u_transform.twiddle_held_real[10]`` to a partial product register of the
+transform's multiplier in ``u_lane0``, and is the lane's own worst path.
+The worst flat hold path is ``scan_in[17]`` into the scan input of
+``u_ctx.read_done``, which ``func`` times although the scan enable is held
+inactive. The top's port budgets count from the mean clock arrival over the
+top's own registers, as in the top's sign-off. In ``shift`` both reset
+ports are held inactive, and the worst ``shift`` setup path is the register
+port's read word (``u_csr.hold_word[1]`` into ``u_csr.read_data[2]``).
 
 Paths across a lane boundary
 ----------------------------
@@ -70,37 +70,37 @@ The worst flat slack of the paths through each group of lane ports, in
      - at pin
      - hold, fast corner
    * - ``in_sync``
-     - +2.117 ns
-     - ``u_lane3/in_sync``
-     - +0.278 ns
+     - +1.925 ns
+     - ``u_lane0/in_sync``
+     - +0.373 ns
    * - ``in_*``
-     - +1.197 ns
-     - ``u_lane2/in_iq[14]``
-     - +0.400 ns
+     - +0.790 ns
+     - ``u_lane3/in_valid``
+     - +0.386 ns
    * - ``coef_*``
-     - +4.026 ns
-     - ``u_lane1/coef_data[14]``
-     - +0.578 ns
+     - +2.630 ns
+     - ``u_lane2/coef_data[13]``
+     - +0.502 ns
    * - ``cfg_*``
-     - +1.953 ns
-     - ``u_lane1/cfg_enable``
-     - +0.648 ns
+     - +3.102 ns
+     - ``u_lane2/cfg_enable``
+     - +0.593 ns
    * - ``rst_n``
-     - +0.860 ns
-     - ``u_lane3/rst_n``
-     - +1.402 ns
+     - +1.127 ns
+     - ``u_lane0/rst_n``
+     - +1.464 ns
    * - ``upd_*``
-     - +5.523 ns
-     - ``u_lane3/upd_power[16]``
-     - +0.237 ns
+     - +5.626 ns
+     - ``u_lane1/upd_pair[2]``
+     - +0.233 ns
    * - ``stat_*``
-     - +4.618 ns
-     - ``u_lane1/stat_sync[1]``
-     - +0.301 ns
+     - +4.392 ns
+     - ``u_lane2/stat_overrun``
+     - +0.378 ns
    * - ``scan_*``
-     - +0.999 ns
-     - ``u_lane3/scan_in[0]``
-     - +0.279 ns
+     - +0.720 ns
+     - ``u_lane3/scan_in[1]``
+     - +0.334 ns
 
 Every path across a lane boundary meets, with the real delays of both
 levels, and every group stays within the lane's budget.
