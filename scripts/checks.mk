@@ -306,10 +306,10 @@ boundary:
 	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/boundary/$(mode)_$(corner).log))
 
 # formal jobs with yosys and SymbiYosys (tests/formal/jobs.txt): three mutants of rssi_csr.sv
-# that keep its ports under the host rules, the register port's handshake, and two mutants that
-# survive the sign-off's mutant run (the lane's history read at a write, the top's early done
-# index); the lane's jobs read the kit's SRAM model under PDK_ROOT; passes only if every job
-# ends with its expected verdict, PASS or FAIL
+# that keep its ports under the host rules, the register port's handshake, and three mutants
+# that survive the sign-off's mutant run (the lane's history read at a write, the lane's reader
+# kept active, the top's early done index); the lane's history jobs read the kit's SRAM model
+# under PDK_ROOT; passes only if every job ends with its expected verdict, PASS or FAIL
 FORMAL_DIR := $(CHECKS_DIR)/formal
 FORMAL_JOB_TIMEOUT ?= 300
 FORMAL_FLAGS ?=

@@ -63,10 +63,18 @@ USES = {
 
 EXPOSED = "execute core_ack csr_alive request_seen accept request ack_seen core_alive"
 
+# the reader's next read_active: its value after an issue, and the branch that holds it otherwise
+READ_DONE = "            read_active <= ~read_pass;\n"
+READER = "    end else begin\n      if (emit_last & held_pass & (held_group == 4'd15)) begin\n"
+
 # Mutants of the lane and the top: edits of files of rtl/, each (file, text, replacement); every
 # text must occur exactly once in its file.
 EDITS = {
     "history_read_always": [("rssi_sram_sp512x64.sv", ".A_REN       (req & ~write),", ".A_REN       (req & 1'b1),")],
+    "read_active_held": [("rssi_lane_transform.sv", READ_DONE, ""),
+                         ("rssi_lane_transform.sv", READER, READER.replace("begin\n", "begin\n      read_active <= 1'b1;\n", 1))],
+    "read_active_dropped": [("rssi_lane_transform.sv", READ_DONE, ""),
+                            ("rssi_lane_transform.sv", READER, READER.replace("begin\n", "begin\n      read_active <= 1'b0;\n", 1))],
     "done_index_early": [
         ("rssi_gate_decide.sv", "      done_index   <= 6'd0;\n", ""),
         ("rssi_gate_decide.sv", "      done_index   <= issue_cell;\n", ""),
@@ -87,8 +95,9 @@ FILTERS = ["rssi_lane_filter", "rssi_lane_filter_mutant"]
 # Harness setups beyond rssi_csr's. Each reads its models and kit files, its RTL files with their
 # concurrent assertions made immediate (immediate()), and with a mutant the mutant's copies of the
 # listed files, whose modules take the suffix _mutant. Its yosys commands run before the harness,
-# the module of the setup's name, is read, and its after commands run on the whole design. uses
-# lists, per file and signal, every line that names the signal, which the harness's argument
+# the module of the setup's name or of its harness entry, is read, and its after commands run on
+# the whole design. A setup with a harness entry runs another setup's harness on another mutant.
+# uses lists, per file and signal, every line that names the signal, which the harness's argument
 # relies on.
 SETUPS = {
     "lane_history": {
@@ -128,6 +137,50 @@ SETUPS = {
         "after": ["memory_map", "opt_clean", "setundef -zero -init"],
     },
 }
+
+TRANSFORMS = ["rssi_lane_transform", "rssi_lane_transform_mutant"]
+
+SETUPS["lane_transform"] = {
+    "models": ["clock_gate_cell.v"],
+    "rtl": ["rssi_clock_gate.sv", "rssi_lane_saturate.sv", "rssi_lane_rotate.sv", "rssi_lane_twiddle.sv",
+            "rssi_lane_radix8.sv", "rssi_lane_transform.sv"],
+    "mutant": ("read_active_held", ["rssi_lane_transform.sv"]),
+    "commands": [
+        "hierarchy",
+        "chformal -remove " + " ".join(TRANSFORMS),
+        "proc",
+        "expose " + " ".join(f"{module}/w:{wire}" for module in TRANSFORMS for wire in
+                             "issue read_active read_word read_group read_pass busy half held_full held_pass held_group "
+                             "emit_count credit emit land read_req read_addr write_req write_addr pass_one_writes "
+                             "fill_load multiply_valid multiply_power".split()),
+        "expose -input " + " ".join(f"{module}/w:read_data" for module in TRANSFORMS),
+        "delete " + " ".join(f"{module}/u_buffer" for module in TRANSFORMS),
+    ],
+    "uses": {
+        "rssi_lane_transform.sv": {
+            "read_data": ["logic [31:0] read_data;", "read_word_q <= read_data;", ".rd_data (read_data),"],
+            "read_word_q": ["logic [31:0] read_word_q;", "read_word_q <= read_data;", ".word (read_word_q),",
+                            "assign back_real = 17'(signed'(read_word_q[31:16]));",
+                            "assign back_imag = 17'(signed'(read_word_q[15:0]));"],
+            "back_real": ["logic signed [16:0] back_real;", "assign back_real = 17'(signed'(read_word_q[31:16]));",
+                          "assign mean_real = (back_real + branch_real) >>> 1;", "factor_real <= back_real - branch_real;"],
+            "back_imag": ["logic signed [16:0] back_imag;", "assign back_imag = 17'(signed'(read_word_q[15:0]));",
+                          "assign mean_imag = (back_imag + branch_imag) >>> 1;", "factor_imag <= back_imag - branch_imag;"],
+        },
+        "rssi_lane_radix8.sv": {
+            "even_real": ["logic signed [18:0] even_real [4];", "base_real = even_real[k];",
+                          "even_real[k] <= sum_real[k];", "held_even_real[k] <= even_real[k];"],
+            "even_imag": ["logic signed [18:0] even_imag [4];", "base_imag = even_imag[k];",
+                          "even_imag[k] <= sum_imag[k];", "held_even_imag[k] <= even_imag[k];"],
+            "odd_real": ["logic signed [18:0] odd_real [4];", "base_real = odd_real[k];", "odd_real[k] <= sum_real[k];"],
+            "odd_imag": ["logic signed [18:0] odd_imag [4];", "base_imag = odd_imag[k];", "odd_imag[k] <= sum_imag[k];"],
+        },
+    },
+}
+
+# the same harness on a mutant of the same net that changes the ports
+SETUPS["lane_transform_dropped"] = dict(SETUPS["lane_transform"], harness="lane_transform",
+                                        mutant=("read_active_dropped", ["rssi_lane_transform.sv"]))
 
 SETUPS["top_done"] = {
     "models": ["clock_gate_cell.v"],
@@ -312,7 +365,7 @@ def parse_jobs(path):
         if kind != "equiv" and expected == "FAIL":
             raise SystemExit(f"formal: {path}:{number}: a FAIL of a harness job names its assertion")
         jobs.append({"name": name, "kind": kind, "design": design, "expected": expected,
-                     "top": design if design in SETUPS else "csr_harness",
+                     "top": SETUPS[design].get("harness", design) if design in SETUPS else "csr_harness",
                      "defines": [] if defines == "-" else defines.split(",")})
     return jobs
 
@@ -325,7 +378,7 @@ def sby_script(options, engine, lines, files):
 def prepare_setup(job, rtl, out, sram):
     """Write the sources and script of a job on one of SETUPS; return the command line."""
     name, top = job["name"], job["top"]
-    setup = SETUPS[top]
+    setup = SETUPS[job["design"]]
     for file, signals in setup.get("uses", {}).items():
         text = (rtl / file).read_text()
         for signal_name, lines in signals.items():
