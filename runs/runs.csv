@@ -90,3 +90,5 @@ rssi_mapper,top_24,4_cts,0.286,0.000,0.215,,,
 rssi_mapper,top_24,5_1_grt,0.066,0.000,0.121,2492,,
 rssi_mapper,top_24,6_final,0.289,0.000,0.111,,0,
 rssi_mapper,top_24,signoff_trial,0.370,0.000,0.094,,,
+rssi_lane,release_1_6,signoff,0.254,0.000,0.036,,0,
+rssi_mapper,release_1_6,signoff,0.370,0.000,0.094,2492,0,
