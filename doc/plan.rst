@@ -567,7 +567,8 @@ frame before the first frame that meets any of them:
 
 A frame is decided with the lane enables that stand at its last step, and a
 discontinuity after that step, a change of the enabled lanes included, does
-not affect the frame.
+not affect the frame, except that a change that leaves no lane enabled within
+three cycles after the pop of its last step makes its timebase invalid.
 
 Measurements, readout and clearing
 ----------------------------------
