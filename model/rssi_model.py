@@ -259,7 +259,14 @@ SYNC = "sync"
 
 @dataclass(frozen=True)
 class Drop:
+    """Samples that a lane dropped before the next sample of its stream.
+
+    lead is how many samples before that next sample the step that counts the drop
+    pops first: 8 for a drop at a full buffer with no pop pending, the step after it
+    popping the buffer's two oldest samples; 6 for a drop between a step's issue and
+    its pop, which the step after that one counts."""
     count: int
+    lead: int = 8
 
 
 @dataclass
@@ -372,12 +379,11 @@ class _Cell:
 
 
 class Mapper:
-    def __init__(self, coefficients=None, open_windows=4, clear_frames=1, drop_lead=8):
+    def __init__(self, coefficients=None, open_windows=4, clear_frames=1):
         if not 2 <= open_windows <= 6:
             raise ValueError("OPEN_WINDOWS is accepted from 2 to 6")
         self.open_windows = open_windows
         self.clear_frames = clear_frames
-        self.drop_lead = drop_lead
         self.lanes = [Lane(coefficients) for _ in range(4)]
         self.cells = [_Cell() for _ in range(64)]
         self.slots = [[None] * open_windows for _ in range(4)]
@@ -400,7 +406,7 @@ class Mapper:
         self._schedule.append((at, len(self._schedule), "enables", mask & 0xF))
 
     def run(self, streams):
-        lanes = [_LaneStream(stream, self.drop_lead) for stream in streams]
+        lanes = [_LaneStream(stream) for stream in streams]
         start = len(self.records)
         while True:
             self._apply_schedule()
@@ -538,34 +544,43 @@ class Mapper:
 
 
 class _LaneStream:
-    def __init__(self, stream, lead):
+    def __init__(self, stream):
         self.samples = []
         self.syncs = []
         self.drops = []
+        # drops by the first sample of the step that counts them
+        self.counted = {}
         pending_sync = False
         pending_drop = 0
+        pending_leads = []
         for item in stream:
             if isinstance(item, str) and item == SYNC:
                 pending_sync = True
             elif isinstance(item, Drop):
                 pending_drop += item.count
+                pending_leads.append(item)
             else:
+                position = len(self.samples)
+                for drop in pending_leads:
+                    # a drop before sample j counts at the step that pops sample j - lead, and those before
+                    # the first step's second sample count at the first step
+                    first = max(position - drop.lead, 0)
+                    first -= first % 2
+                    self.counted[first] = self.counted.get(first, 0) + drop.count
                 self.samples.append((int(item[0]), int(item[1])))
                 self.syncs.append(pending_sync)
                 self.drops.append(pending_drop)
                 pending_sync = False
                 pending_drop = 0
-        self.lead = lead
+                pending_leads = []
         self.position = 0
 
     def ready(self):
         return self.position + 2 <= len(self.samples)
 
     def pop(self):
-        # a drop before sample j happens while the buffer is full, so it counts at the step that pops sample j - lead
         first = self.position
-        low = 0 if first == 0 else first + self.lead
-        lost = sum(self.drops[low:first + 2 + self.lead])
+        lost = self.counted.get(first, 0)
         sync = int(self.syncs[first]) | int(self.syncs[first + 1]) << 1
         self.position += 2
 

@@ -16,7 +16,9 @@ module rssi_gate_time (
 
   localparam logic [19:0] CYCLE         = 20'd460800;
   localparam logic [9:0]  HISTORY_STEPS = 10'd512;
-  // a drop comes only at a full buffer, so the four steps after it pop samples taken before it
+  // a drop comes only at a full buffer, whose eight samples leave with four steps: the step that
+  // counts the drop and the three after it, or, for a drop between a step's issue and its pop, which
+  // the next step counts, the step in flight and the three after it
   localparam logic [2:0]  DROP_STEPS    = 3'd4;
   // the centre of frame m is 128 m - 384, and its last step's first sample is 128 m + 126
   localparam logic [19:0] CENTRE_LAG    = 20'd510;
@@ -31,6 +33,8 @@ module rssi_gate_time (
   logic [3:0][18:0] drops;
   logic [18:0]      drop_max;
   logic [18:0]      drop_step;
+  logic [3:0]       drop_late;
+  logic             drop_late_step;
   logic [19:0]      sum;
   logic [19:0]      first;
   logic [19:0]      first_synced;
@@ -100,6 +104,18 @@ module rssi_gate_time (
     end
   end
 
+  // drops after the pop of the step in flight, which the lanes make five cycles after step_q; an
+  // overrun seen from step_q to stage 5 is a drop between that step's issue and its pop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_late <= 4'd0;
+    end else if (step_q) begin
+      drop_late <= 4'd0;
+    end else if (stage[5:2] == 4'd0) begin
+      drop_late <= drop_late | overrun_q;
+    end
+  end
+
   always_comb begin
     drop_max = 19'd0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -155,14 +171,17 @@ module rssi_gate_time (
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_step <= 19'd0;
+      drop_step      <= 19'd0;
+      drop_late_step <= 1'b0;
     end else begin
-      drop_step <= drop_max;
+      drop_step      <= drop_max;
+      drop_late_step <= |(drop_late & active_q);
     end
   end
 
   // refill counts the steps since the last drop or change of the enabled lanes, and windows wait
-  // refill_lead steps more, so that a change within four steps of a drop keeps the drop's wait
+  // refill_lead steps more, so that a change within four steps of a drop keeps the drop's wait; the
+  // wait is three steps when every drop that the step counts came before the pop of the step in flight
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum         <= 20'd0;
@@ -176,7 +195,7 @@ module rssi_gate_time (
         refill <= refill + 10'd1;
       end
       if (drop_step != 19'd0) begin
-        refill_lead <= DROP_STEPS;
+        refill_lead <= drop_late_step ? DROP_STEPS : DROP_STEPS - 3'd1;
       end else if (lanes_changed && refill >= 10'(refill_lead)) begin
         refill_lead <= 3'd0;
       end else if (lanes_changed) begin

@@ -13,7 +13,8 @@ extra_rules = false
 
 # runs beyond the twelve that the design's bench list holds: lane enables changed
 # after a frame's last step, a core reset against a register write, the refill and
-# STATUS bit 2 after a drop, and a dropped sample zero; their host is the design
+# STATUS bit 2 after a drop, a dropped sample zero, and the refill after a drop
+# between a step's issue and its pop; their host is the design
 # bench's host with three more operations (a wait in core cycles, a lane_sync
 # period of many samples and a core reset timed against a register write)
 [[extra_bench]]
@@ -26,6 +27,7 @@ plusargs = [
   "+test=refill_drop",
   "+test=status_refill",
   "+test=sync_drop",
+  "+test=refill_inflight",
 ]
 
 # workload power of release 1.3: no more than release 1.2's figures, with the

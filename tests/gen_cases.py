@@ -13,6 +13,9 @@ FRAME = 128
 BEATS = 65
 BUFFER = 8
 QUIET_CYCLES = 3000
+# edges from the one that completes a step to the lanes' pop, and the least edges between two steps
+POP_EDGES = 7
+STEP_GAP = 10
 
 OP_HEADER = 0x00
 OP_SEED = 0x01
@@ -108,6 +111,7 @@ class Case:
         self.controls = []
         self.resets = []
         self.epoch_starts = []
+        self.timed = []
         for lane in range(4):
             self.event(0, OP_SEED, lane, self.seeds[lane])
 
@@ -139,6 +143,17 @@ class Case:
     def stream(self, at, limit):
         self.event(at, OP_STREAM, 0, limit)
         self.limit = limit
+
+    def timed_stream(self, at, limit, cycles):
+        """A stream that starts after a wait_stream and that the simulation follows edge by edge.
+
+        Lane L takes sample i at edge (i - at) * cycles / 128 + L of the stream, and the lanes pop a
+        step POP_EDGES edges after the edge at which the last enabled lane's buffer reaches two
+        samples, so a sample that arrives in between meets the buffer before that pop. Elsewhere
+        the simulation pops a step at the sample index that completes it."""
+        self.pace(at, cycles)
+        self.stream(at, limit)
+        self.timed.append((at, limit, cycles))
 
     def wait_stream(self):
         self.event(0, OP_WAIT_STREAM)
@@ -240,6 +255,10 @@ class Case:
         marked = set()
         records = []
         mappers = []
+        timed = {}
+        for begin, end, cycles in self.timed:
+            for index in range(begin, end):
+                timed[index] = (begin, end, cycles)
         for start, stop in self.epochs():
             mapper = model.Mapper(coefficients=coefficients)
             mapper.overruns_expected = [0] * 4
@@ -266,6 +285,15 @@ class Case:
                 while contexts and contexts[0][0] <= index:
                     mapper.write_context(contexts.pop(0)[2], at=2 * steps)
                 if not run:
+                    continue
+
+                segment = timed.get(index)
+                if segment is not None:
+                    if index == segment[0]:
+                        if any(segment[0] < at < segment[1] for at, _, _ in controls + contexts):
+                            raise SystemExit(f"{self.name}: a timed stream holds a register or context write")
+                        steps = timed_arrivals(segment, enables, presence, sync_periods, marked, occupancy,
+                                               streams, values, mapper, steps)
                     continue
 
                 # arrivals in lane order, then the step that they complete
@@ -321,6 +349,54 @@ class Case:
                 last = int(number == len(beats) - 1)
                 lines.append(f"{last:01x}{beat:016x}")
         (directory / f"{self.name}.results.hex").write_text("\n".join(lines) + "\n")
+
+
+def timed_arrivals(segment, enables, presence, sync_periods, marked, occupancy, streams, values, mapper,
+                   steps):
+    """Arrivals of a timed stream in the order of their edges; returns the steps taken."""
+    begin, end, cycles = segment
+    arrivals = sorted(((index - begin) * cycles // FRAME + lane, lane, index)
+                      for index in range(begin, end) for lane in range(4)
+                      if (enables >> lane) & 1 and presence[lane][index])
+    active = [lane for lane in range(4) if (enables >> lane) & 1]
+    # samples of each lane that a step has claimed and not yet popped, the pops due and the last step
+    waiting = [0] * 4
+    pops = []
+    last = None
+    for edge, lane, index in arrivals:
+        # a pop at the edge of an arrival comes first
+        while pops and pops[0] <= edge:
+            pops.pop(0)
+            for popped in active:
+                occupancy[popped] -= 2
+                waiting[popped] -= 2
+        period = sync_periods.get(index)
+        first = period is not None and (lane, period) not in marked
+        if first:
+            marked.add((lane, period))
+        if occupancy[lane] >= BUFFER:
+            mapper.overruns_expected[lane] += 1
+            # with a pop pending, the step after the pending one counts the drop
+            streams[lane].append(model.Drop(1, lead=6 if waiting[lane] else 8))
+            continue
+        if first:
+            streams[lane].append(model.SYNC)
+        streams[lane].append(values[lane][index])
+        occupancy[lane] += 1
+        if all(occupancy[number] - waiting[number] >= 2 for number in active):
+            if pops or (last is not None and edge - last < STEP_GAP):
+                raise SystemExit("a timed stream completes a step within the step gap of the last, which its "
+                                 "simulation does not follow")
+            last = edge
+            for number in active:
+                waiting[number] += 2
+            pops.append(edge + POP_EDGES)
+            steps += 1
+    # the wait_stream that follows lets every pop complete
+    for _ in pops:
+        for popped in active:
+            occupancy[popped] -= 2
+    return steps
 
 
 def total(records, mappers):
@@ -746,6 +822,74 @@ def refill_drop(case):
     return 1
 
 
+# the refill after a drop that falls between a step's issue and its pop. As in refill_drop, lanes 0 and 1
+# run 700 steps, and lane 0 then fills its buffer and drops five samples while lane 1 is stalled. Lane 1
+# takes two samples, the second at edge E, which completes step 700, and the lanes pop it at E + 7. Lane
+# 0 takes one sample at E + k: for k from 1 to 6 it meets a full buffer and is dropped, and the eight
+# samples buffered at the drop leave with steps 700 to 703, so frame 18 (steps 704 to 1215) belongs
+# to the window, F = 5; the drop at E + 1 counts with step 700 and the others with step 701. In the
+# last epoch lane 0 takes samples at E + 7 and E + 8, after the pop, and drops the one at E + 9, so
+# steps 701 to 704 pop the samples buffered at the drop and the window holds frames 19 to 22, F = 4.
+# Each epoch follows a core reset.
+INFLIGHT_EDGES = ((1,), (2,), (3,), (4,), (5,), (6,), (7, 8, 9))
+
+
+def refill_inflight(case):
+    case.coefficients()
+    word = context(0, 0, 0, 1, symbols(2), 1, rsrp=10)
+    start = 0
+    for number, edges in enumerate(INFLIGHT_EDGES):
+        if number:
+            case.core_reset(start, 20)
+        case.ctx(start, word)
+        case.write(start, CTRL, 0x31)
+        case.sync(start, start)
+        case.present(start, 0, True)
+        case.present(start, 1, True)
+        case.pace(start, 652)
+        stop = start + 1400
+        case.stream(start, stop)
+        case.wait_stream()
+
+        # lane 0 alone: eight samples fill its buffer and five are dropped
+        case.present(stop, 1, False)
+        case.pace(stop, 256)
+        case.stream(stop, stop + 13)
+        case.wait_stream()
+
+        # one sample index an edge: lane 1 at E - 5 and E, lane 0 at E + k
+        begin = stop + 13
+        end = begin + 7 + edges[-1]
+        case.present(begin, 0, False)
+        case.present(begin, 1, True)
+        case.timed_stream(begin, end, FRAME)
+        case.present(begin + 1, 1, False)
+        case.present(begin + 5, 1, True)
+        case.present(begin + 6, 1, False)
+        for edge in edges:
+            case.present(begin + 6 + edge, 0, True)
+            case.present(begin + 7 + edge, 0, False)
+        case.wait_stream()
+        case.read(end, overrun(0), 6)
+
+        # lane 1 alone until both buffers are empty, then both lanes for 14 frames
+        buffered = 8 - 2 + len(edges) - 1
+        case.present(end, 1, True)
+        case.pace(end, 1280)
+        case.stream(end, end + buffered)
+        case.wait_stream()
+        case.present(end + buffered, 0, True)
+        case.pace(end + buffered, 652)
+        later = end + buffered + frames_to(14)
+        case.stream(end + buffered, later)
+        case.wait_stream()
+        case.wait_results(lambda records, mappers, epochs=number + 1: sum(len(mapper.records)
+                                                                          for mapper in mappers[:epochs]) * BEATS)
+        start = later
+    finish(case)
+    return len(INFLIGHT_EDGES)
+
+
 # STATUS bit 2 while no step can follow a drop, and after a change of the enabled lanes with no sample
 def status_refill(case):
     case.coefficients()
@@ -889,6 +1033,7 @@ CASES = {
     "enables_on": enables_on,
     "reset_request": reset_request,
     "sync_drop": sync_drop,
+    "refill_inflight": refill_inflight,
 }
 
 

@@ -197,6 +197,21 @@ def test_refill_restarts_after_the_samples_buffered_before_a_drop():
     assert mapper.fresh_steps == 2 * 64 * 10 - (128 * 11 + 8) // 2
 
 
+def test_a_drop_between_a_step_and_its_pop_counts_with_the_next_step():
+    # sample 1416 is the first after the drop; with no pop pending the step that pops sample 1408
+    # (step 704) counts it, and with the pop of that step pending the step after it does
+    # (step 705); lane 1's 1410 samples stop the run after step 704
+    for lead, timebase, fresh in ((8, 2 * 704 + 1, 0), (6, 2 * 704, 705)):
+        mapper = model.Mapper()
+        mapper.enable_lanes(0x3)
+        stream = tone_stream(10, 8000, 1420)
+        stream.insert(1 + 1416, model.Drop(1, lead=lead))
+        mapper.run([stream, tone_stream(10, 8000, 1410), [], []])
+        assert mapper.steps == 705
+        assert mapper.timebase == timebase
+        assert mapper.fresh_steps == fresh
+
+
 def test_the_largest_drop_of_the_enabled_lanes_advances_the_timebase():
     mapper = model.Mapper()
     streams = [tone_stream(10, 8000, 128 * 10) for _ in range(4)]
