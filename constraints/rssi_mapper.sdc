@@ -47,8 +47,12 @@ if {$sdc_mode eq "shift"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # flow: test mode is held inactive and the scan enable stays free for hold repair
+  # flow: test mode is held inactive and the scan enable stays free for hold repair. Its
+  # setup is timed at the tester's rate by sign-off's shift mode; at the core period the
+  # repair spent over a thousand buffers on paths from the west edge port to scan enables
+  # across the die and left them 1.2 ns short (run top_25), so the flow does not time it
   set_case_analysis 0 [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port drivers and loads

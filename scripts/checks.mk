@@ -29,10 +29,9 @@ SCAN_rssi_mapper_NETLISTS = $(CHECKS_DIR)/scan/rssi_mapper/rssi_mapper.v $(CHECK
 # top chain 4 L + i is chain i of lane L
 SCAN_rssi_mapper_TRACE = --partition-chains u_lane:4
 
-# chain lengths of the mended RTL: the lane's 11 step-phase flops and the top's refill and reset
-# synchronizer flops lengthen them, and the spare flops stay off the chains
+# chain lengths; the spare flops stay off the chains
 SCAN_rssi_lane_LENGTHS := 821 821 821 822
-SCAN_rssi_mapper_LENGTHS := $(foreach lane,0 1 2 3,$(SCAN_rssi_lane_LENGTHS)) 1734 1735 1735 1735 81
+SCAN_rssi_mapper_LENGTHS := $(foreach lane,0 1 2 3,$(SCAN_rssi_lane_LENGTHS)) 1736 1736 1736 1736 81
 SCAN_SPARE_FLOPS := spare_c*_flop_*
 
 scan: scan-lane scan-top

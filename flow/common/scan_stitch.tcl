@@ -75,8 +75,35 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock [list $x $y $inst]
 }
 
-# chains in vertical strips of equal count, each a serpentine from the north edge down;
-# a level whose lower scan ports belong to its partitions starts further up
+# index of the cell (x, y) along a Hilbert curve over a grid of n by n cells, n a power of two
+proc hilbert_index {n x y} {
+  set d 0
+  for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+    set rx [expr {($x & $s) > 0}]
+    set ry [expr {($y & $s) > 0}]
+    set d [expr {$d + $s * $s * ((3 * $rx) ^ $ry)}]
+    if {!$ry} {
+      if {$rx} {
+        set x [expr {$n - 1 - $x}]
+        set y [expr {$n - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $d
+}
+
+# chains in vertical strips of equal count. Each is a serpentine from the north edge
+# down, in rows of one band, or, where SCAN_ORDER is hilbert, follows a Hilbert curve over
+# the strip, whose hops stay short in both directions where a serpentine's rows run the
+# strip's width; a level whose lower scan ports belong to its partitions starts further up
+set order serpentine
+if {[info exists ::env(SCAN_ORDER)]} {
+  set order $::env(SCAN_ORDER)
+}
+if {$order ni {serpentine hilbert}} {
+  error "scan stitch: SCAN_ORDER is serpentine or hilbert, not $order"
+}
 set chain 0
 if {[info exists ::env(SCAN_FIRST_CHAIN)]} {
   set chain $::env(SCAN_FIRST_CHAIN)
@@ -92,13 +119,34 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set first [expr {$part * $total / $count}]
     set last [expr {($part + 1) * $total / $count - 1}]
     set strip {}
-    foreach member [lrange $members $first $last] {
-      lassign $member x y inst
-      set row [expr {-($y / $band)}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend strip [list $row $key $inst]
+    if {$order eq "hilbert"} {
+      set x0 [lindex $members $first 0]
+      set x1 [lindex $members $last 0]
+      set y0 {}
+      set y1 {}
+      foreach member [lrange $members $first $last] {
+        set y [lindex $member 1]
+        if {$y0 eq "" || $y < $y0} { set y0 $y }
+        if {$y1 eq "" || $y > $y1} { set y1 $y }
+      }
+      set grid 1024
+      set span [expr {max($x1 - $x0, $y1 - $y0) + 1}]
+      foreach member [lrange $members $first $last] {
+        lassign $member x y inst
+        set gx [expr {($x - $x0) * $grid / $span}]
+        set gy [expr {($y1 - $y) * $grid / $span}]
+        lappend strip [list [hilbert_index $grid $gx $gy] [$inst getName] $inst]
+      }
+      set strip [lsort -integer -index 0 [lsort -index 1 $strip]]
+    } else {
+      foreach member [lrange $members $first $last] {
+        lassign $member x y inst
+        set row [expr {-($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend strip [list $row $key $inst]
+      }
+      set strip [lsort -integer -index 0 [lsort -integer -index 1 $strip]]
     }
-    set strip [lsort -integer -index 0 [lsort -integer -index 1 $strip]]
 
     # Where SCAN_ENDS_FREE is set, each end of the chain is the nearest flop that
     # takes every clock edge: the ends are port registers, and those must be
@@ -150,7 +198,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     lassign [[lindex $strip end 2] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "scan stitch: chain $chain on $clock, [llength $strip] flops"
+    puts "scan stitch: chain $chain on $clock, [llength $strip] flops, $order order"
     incr chain
   }
 }

@@ -52,6 +52,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 export SCAN_CHAINS = clk_core 4 clk_csr 1
 export SCAN_FIRST_CHAIN = 16
 export SCAN_ENDS_FREE = 1
+# each chain follows a Hilbert curve over its strip: the serpentine's rows ran the
+# strip's 1,480 um width, and its hops, 399 mm in all after placement (run top_25),
+# added horizontal wire to the crossbar channel that global route overflowed
+export SCAN_ORDER = hilbert
 
 # placement
 export PLACE_DENSITY = 0.50

@@ -12,10 +12,19 @@ if { $::env(CLOCK_DISTRIBUTION) eq "designed" } {
   source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 }
 
+# the arrival at a clock pin of the edge that a rising edge of its clock launches: rising,
+# or falling inside a stretch that the tree builder drives through an inverter
 proc ::slow_arrival { pin } {
   with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
-  if { ![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late] } {
-    error "no rising clock arrival at [get_full_name $pin]"
+  if { ![regexp {\^\) r ([-\d.]+):([-\d.]+) f ([-\d.]+):([-\d.]+)} $text -> early late fall_early fall_late] } {
+    error "no clock arrival at [get_full_name $pin]: $text"
+  }
+  if { ![string is double -strict $early] || ![string is double -strict $late] } {
+    set early $fall_early
+    set late $fall_late
+  }
+  if { ![string is double -strict $early] || ![string is double -strict $late] } {
+    error "no clock arrival at [get_full_name $pin]: $text"
   }
   return [expr { ($early + $late) / 2 }]
 }
