@@ -310,7 +310,9 @@ boundary:
 # kept active, the top's early done index); the lane's history jobs read the kit's SRAM model
 # under PDK_ROOT; passes only if every job ends with its expected verdict, PASS or FAIL
 FORMAL_DIR := $(CHECKS_DIR)/formal
-FORMAL_JOB_TIMEOUT ?= 300
+# lane_transform's proof took 230 s on an idle machine and 406 s beside another run, and
+# timed out at 300 s in run release_1_7
+FORMAL_JOB_TIMEOUT ?= 900
 FORMAL_FLAGS ?=
 
 .PHONY: formal
