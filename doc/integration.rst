@@ -254,15 +254,15 @@ the mean clock arrival at that lane's registers. For an output it is the
 part of the period, less the setup uncertainty, that the top needs after
 the last cell inside the lane. The wire across the boundary is counted in
 the top's share, so a figure errs on the safe side by at most that wire's
-delay (0.087 ns or less at the worst pins below, run release_1_6). The check
+delay (0.138 ns or less at the worst pins below, run release_1_7). The check
 fails when a budget is broken, when a pin carries
 no clocked path and the top does not hold it constant (except ``rst_n`` in
 ``shift``, as above), when a mode, corner or group is missing from its
 results, or when the flat slack is negative. The results are written to
 ``build/checks/boundary/``.
 
-In the release run (run release_1_6), on the layouts of runs lane_e and
-top_24 as sign-off exported them, the check passes: every lane port is
+In the release run (run release_1_7), on the layouts of runs lane_e and
+top_25 as sign-off exported them, the check passes: every lane port is
 within its budget in both modes at both corners, and every path across the
 boundary has positive flat slack. The table gives the worst figures of each
 group in ``func``, each over the four lanes and every bit of the group; the
@@ -282,73 +282,74 @@ held at 0 in ``func`` (at 1 in ``shift``), and ``scan_en`` likewise.
 
    * - ``in_sync``
      - 4.900 ns, minimum 0.000 ns
-     - 4.519 ns (margin +0.381 ns)
-     - ``u_lane0/in_sync``
-     - +1.925 ns
-     - +0.186 ns (fast)
-     - +0.373 ns
+     - 4.629 ns (margin +0.271 ns)
+     - ``u_lane3/in_sync``
+     - +1.830 ns
+     - +0.212 ns (fast)
+     - +0.401 ns
    * - ``in_*``
      - 4.400 ns, minimum -0.300 ns
-     - 4.017 ns (margin +0.383 ns)
-     - ``u_lane3/in_valid``
-     - +0.790 ns
-     - +0.331 ns (fast)
-     - +0.386 ns
+     - 4.072 ns (margin +0.328 ns)
+     - ``u_lane2/in_valid``
+     - +0.865 ns
+     - +0.418 ns (fast)
+     - +0.484 ns
    * - ``coef_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.569 ns (margin +0.931 ns)
-     - ``u_lane2/coef_data[13]``
-     - +2.630 ns
-     - +0.434 ns (fast)
-     - +0.502 ns
+     - 1.988 ns (margin +0.512 ns)
+     - ``u_lane2/coef_data[27]``
+     - +2.638 ns
+     - +0.484 ns (fast)
+     - +0.571 ns
    * - ``cfg_*``
      - 2.500 ns, minimum -0.300 ns
-     - 1.192 ns (margin +1.308 ns)
-     - ``u_lane2/cfg_enable``
-     - +3.102 ns
-     - +0.476 ns (fast)
-     - +0.593 ns
+     - 1.273 ns (margin +1.227 ns)
+     - ``u_lane1/cfg_enable``
+     - +2.996 ns
+     - +0.503 ns (fast)
+     - +0.625 ns
    * - ``rst_n``
      - 5.755 ns, minimum 0.000 ns
-     - 5.000 ns (margin +0.755 ns)
+     - 5.348 ns (margin +0.407 ns)
      - ``u_lane0/rst_n``
-     - +1.127 ns
-     - +1.196 ns (fast)
-     - +1.464 ns
+     - +0.826 ns
+     - +1.592 ns (fast)
+     - +1.878 ns
    * - ``upd_*``
      - 4.255 ns, minimum 0.000 ns
-     - 1.538 ns (margin +2.717 ns)
-     - ``u_lane1/upd_pair[2]``
-     - +5.626 ns
-     - +0.105 ns (fast)
-     - +0.233 ns
+     - 1.498 ns (margin +2.757 ns)
+     - ``u_lane2/upd_power[12]``
+     - +5.646 ns
+     - +0.109 ns (fast)
+     - +0.247 ns
    * - ``stat_*``
      - 4.255 ns, minimum 0.000 ns
-     - 2.072 ns (margin +2.183 ns)
-     - ``u_lane2/stat_overrun``
-     - +4.392 ns
-     - +0.209 ns (fast)
-     - +0.378 ns
+     - 2.179 ns (margin +2.076 ns)
+     - ``u_lane2/stat_ready``
+     - +4.174 ns
+     - +0.164 ns (fast)
+     - +0.324 ns
    * - ``scan_*``
      - 6.804 ns, minimum 0.000 ns
-     - 6.497 ns (margin +0.307 ns)
-     - ``u_lane3/scan_in[1]``
-     - +0.720 ns
-     - +0.205 ns (fast)
-     - +0.334 ns
+     - 6.055 ns (margin +0.749 ns)
+     - ``u_lane2/scan_out[1]``
+     - +0.868 ns
+     - +0.214 ns (fast)
+     - +0.349 ns
 
 In ``shift`` the figures are the same but for the groups whose budget
-follows the period: the scan pins use 19.093 ns of their 19.4 ns (margin
-+0.307 ns), the pair updates 1.538 ns of 20 ns, and ``rst_n`` carries no
+follows the period: the scan pins use 18.651 ns of their 19.4 ns (margin
++0.749 ns), the pair updates 1.498 ns of 20 ns, and ``rst_n`` carries no
 clocked path, since the synchronizer passes ``rst_core_n`` through.
 
-The least margin of any group is the pair updates' minimum, +0.105 ns at
-``u_lane0/upd_power[33]`` at the fast corner, against the target of
+The least margin of any group is the pair updates' minimum, +0.109 ns at
+``u_lane0/upd_power[37]`` at the fast corner, against the target of
 +0.066 ns. The reset into ``u_lane0`` crosses the strip from the
 synchronizer at its centre, and the routed top's margin stage sizes its
-cells until the top's own slack at each lane's ``rst_n`` is at least
-0.8 ns, which leaves it +0.755 ns of margin. ``in_sync`` keeps +0.381 ns
-with the top's registers arriving 0.206 ns after the lanes' registers at
+cells toward a slack of 0.8 ns at each lane's ``rst_n`` in the top's own
+timing; in release 1.7 it reached 0.762 ns at ``u_lane0`` and 0.795 ns at
+``u_lane1``, which leaves the reset +0.407 ns of margin. ``in_sync`` keeps +0.271 ns
+with the top's registers arriving 0.314 ns after the lanes' registers at
 the slow corner, which comes out of its budget.
 
 Timing exceptions
@@ -518,8 +519,10 @@ A change at the top after the masks are made is an edit list in ``eco/``,
 applied to the released top by ``make eco-metal-top`` and judged by ``make
 eco-signoff-top`` ("Metal-only ECO on the top"). The changed nets are routed
 on Metal2 and Metal3, so the masks from Via3 up stay as released. The
-edit lists in ``eco/`` name cells of release 1.5.1's netlist and apply to
-its layout (commit ff8c6e3, tag ``v1.5.1``); a change to release 1.6 needs
-a list written against its own netlist. The
+edit lists in ``eco/`` name cells of earlier netlists and apply to their
+layouts: ``inverter_pair.txt`` and ``resize_spare.txt`` to commit ff8c6e3
+(tag ``v1.5.1``), ``inverter_pair_1_6.txt`` and ``resize_spare_1_6.txt``
+to commit 89707f7 (tag ``v1.6``). A change to release 1.7 needs a list
+written against its own netlist. The
 lane's spares serve a change inside the lane, which needs the lane's own
 views again; no such stage is scripted for the lane.

@@ -1,11 +1,10 @@
 Timing and latency results
 ==========================
 
-The figures below come from the release run (run release_1_6): both
-levels of the mended RTL with their spare clusters, the top with the clock
-tree of run top_20 and the margin repairs of run top_23, rebuilt from a
-clean checkout, with each level's netlist and parasitics as sign-off
-extracted them.
+The figures below come from the release run (run release_1_7): both
+levels with their spare clusters, the lane's layout that of release 1.6
+and the top's that of run top_25, rebuilt from a clean checkout, with each
+level's netlist and parasitics as sign-off extracted them.
 
 Flat timing
 -----------
@@ -26,31 +25,29 @@ the real clock arrivals of both levels.
    * - ``func``
      - slow, 1.08 V, 125 C
      - +0.253 ns
-     - +0.228 ns
+     - +0.205 ns
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +2.881 ns
-     - +0.094 ns
+     - +2.993 ns
+     - +0.093 ns
    * - ``shift``
      - slow
-     - +1.066 ns
-     - +0.228 ns
+     - +0.914 ns
+     - +0.205 ns
    * - ``shift``
      - fast
-     - +5.585 ns
-     - +0.094 ns
+     - +5.835 ns
+     - +0.093 ns
 
-Sign-off of the top with the lane as a hardened block read +0.370 ns setup
-and +0.094 ns hold in ``func``, and the lane's own sign-off +0.254 ns setup.
+Sign-off of the top with the lane as a hardened block read +0.268 ns setup
+and +0.093 ns hold in ``func``, and the lane's own sign-off +0.254 ns setup.
 The worst flat setup path lies inside a lane, from
 ``u_transform.twiddle_held_real[10]`` to a partial product register of the
-transform's multiplier in ``u_lane0``, and is the lane's own worst path.
-The worst flat hold path is ``scan_in[17]`` into the scan input of
-``u_ctx.read_done``, which ``func`` times although the scan enable is held
-inactive. The top's port budgets count from the mean clock arrival over the
+transform's multiplier in ``u_lane1``, and is the lane's own worst path.
+The worst flat hold path is ``u_bank5.power_q[3]`` into bank 5's memory. The top's port budgets count from the mean clock arrival over the
 top's own registers, as in the top's sign-off. In ``shift`` both reset
 ports are held inactive, and the worst ``shift`` setup path is the register
-port's read word (``u_csr.hold_word[1]`` into ``u_csr.read_data[2]``).
+port's read word (``u_csr.hold_word[5]`` into ``u_csr.read_data[2]``).
 
 Paths across a lane boundary
 ----------------------------
@@ -70,37 +67,37 @@ The worst flat slack of the paths through each group of lane ports, in
      - at pin
      - hold, fast corner
    * - ``in_sync``
-     - +1.925 ns
-     - ``u_lane0/in_sync``
-     - +0.373 ns
+     - +1.830 ns
+     - ``u_lane3/in_sync``
+     - +0.401 ns
    * - ``in_*``
-     - +0.790 ns
-     - ``u_lane3/in_valid``
-     - +0.386 ns
+     - +0.865 ns
+     - ``u_lane2/in_valid``
+     - +0.484 ns
    * - ``coef_*``
-     - +2.630 ns
-     - ``u_lane2/coef_data[13]``
-     - +0.502 ns
+     - +2.638 ns
+     - ``u_lane2/coef_data[27]``
+     - +0.571 ns
    * - ``cfg_*``
-     - +3.102 ns
-     - ``u_lane2/cfg_enable``
-     - +0.593 ns
+     - +2.996 ns
+     - ``u_lane1/cfg_enable``
+     - +0.625 ns
    * - ``rst_n``
-     - +1.127 ns
+     - +0.826 ns
      - ``u_lane0/rst_n``
-     - +1.464 ns
+     - +1.878 ns
    * - ``upd_*``
-     - +5.626 ns
-     - ``u_lane1/upd_pair[2]``
-     - +0.233 ns
+     - +5.646 ns
+     - ``u_lane2/upd_power[12]``
+     - +0.247 ns
    * - ``stat_*``
-     - +4.392 ns
-     - ``u_lane2/stat_overrun``
-     - +0.378 ns
+     - +4.174 ns
+     - ``u_lane2/stat_ready``
+     - +0.324 ns
    * - ``scan_*``
-     - +0.720 ns
-     - ``u_lane3/scan_in[1]``
-     - +0.334 ns
+     - +0.868 ns
+     - ``u_lane2/scan_out[1]``
+     - +0.349 ns
 
 Every path across a lane boundary meets, with the real delays of both
 levels, and every group stays within the lane's budget.

@@ -92,3 +92,12 @@ rssi_mapper,top_24,6_final,0.289,0.000,0.111,,0,
 rssi_mapper,top_24,signoff_trial,0.370,0.000,0.094,,,
 rssi_lane,release_1_6,signoff,0.254,0.000,0.036,,0,
 rssi_mapper,release_1_6,signoff,0.370,0.000,0.094,2492,0,
+rssi_mapper,top_25a,5_1_grt,0.111,0.000,0.111,3956,,
+rssi_mapper,top_25b,5_1_grt,-0.037,-0.059,0.056,3560,,
+rssi_mapper,top_25,3_place,0.574,0.000,,285,,
+rssi_mapper,top_25,4_cts,0.085,0.000,0.221,,,
+rssi_mapper,top_25,5_1_grt,-0.224,-0.375,0.103,2318,,
+rssi_mapper,top_25,6_final,0.201,0.000,0.105,,0,
+rssi_mapper,top_25,signoff_trial,0.268,0.000,0.093,,,
+rssi_lane,release_1_7,signoff,0.254,0.000,0.036,,0,
+rssi_mapper,release_1_7,signoff,0.268,0.000,0.093,2318,0,

@@ -15,17 +15,17 @@ rssi_lane,timed_endpoints,14144
 rssi_lane,wire_length_um,968560
 rssi_mapper,bench_frame_cycles,652
 rssi_mapper,bench_skipped_windows,0
-rssi_mapper,cell_area_um2,810790
-rssi_mapper,clock_register_power_mw,9.31748
+rssi_mapper,cell_area_um2,812408
+rssi_mapper,clock_register_power_mw,9.48772
 rssi_mapper,core_area_um2,8.73693e+06
 rssi_mapper,die_area_um2,8.78174e+06
 rssi_mapper,excepted_endpoints,2062
 rssi_mapper,exceptions,11
-rssi_mapper,hold_slack_ns,0.093962
+rssi_mapper,hold_slack_ns,0.093309
 rssi_mapper,max_delays_ns,8.51
 rssi_mapper,period_ns,8.51
-rssi_mapper,power_mw,72.4991
-rssi_mapper,setup_slack_ns,0.370364
-rssi_mapper,synth_cells,30664
-rssi_mapper,timed_endpoints,33961
-rssi_mapper,wire_length_um,5.31438e+06
+rssi_mapper,power_mw,72.639
+rssi_mapper,setup_slack_ns,0.268043
+rssi_mapper,synth_cells,30731
+rssi_mapper,timed_endpoints,33986
+rssi_mapper,wire_length_um,5.27828e+06
