@@ -180,7 +180,9 @@ Not run
   ran them. A run of their own on this top (``signoff run
   signoff/rssi_mapper_extra_rules.toml --only drc -j 1`` with its own output
   folder), started at 17:48 UTC beside the second release run, had not
-  ended when this record was written, about 100 minutes after its start. A
+  ended about 195 minutes after its start, when this record was written;
+  its DRC process had run 3 h on one core and held 25.6 GB, and was then
+  stopped. A
   first attempt at 16:41 was stopped after 20 minutes, at 14 GB, to keep
   memory for the first release run.
 * The metal-only ECO stage on release 1.7's top: no edit list names its
